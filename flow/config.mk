@@ -75,8 +75,31 @@ export PLACE_DENSITY         = 0.60
 export POST_DETAIL_PLACE_TCL = $(ICOV_FLOW)/supply_connect.tcl
 
 # ----------------------------------------------------------------------------
+# Scan chains and clock tree
+# ----------------------------------------------------------------------------
+
+# cts_pre.tcl stitches the 16 chains on the placed design, takes the SRAM
+# clock pins off the tree builder's net and sets M5 wire RC for the tree;
+# cts_post.tcl hangs the SRAMs on register-tree leaves, reads the SDC again
+# with ::clock_tree_built set, and repairs setup and then hold at both corners.
+export PRE_CTS_TCL            = $(ICOV_FLOW)/cts_pre.tcl
+export POST_CTS_TCL           = $(ICOV_FLOW)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export HOLD_SLACK_MARGIN      = 15
+export TNS_END_PERCENT        = 10
+
+# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
+
+# Setup is repaired once, after the tree. At global route the flow repairs
+# design rules and hold; the negative setup margin ends its setup pass at once.
+export SETUP_SLACK_MARGIN   = -1000
+export PRE_GLOBAL_ROUTE_TCL = $(ICOV_FLOW)/grt_pre.tcl
+export DETAILED_ROUTE_END_ITERATION  = 40
+export MAX_REPAIR_ANTENNAS_ITER_DRT  = 3
+export SKIP_REPORT_METRICS  = 1
 
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4

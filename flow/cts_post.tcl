@@ -1,0 +1,110 @@
+# ============================================================================
+# cts_post.tcl   After the clock tree: SRAM clocks, constraints, repair
+# ============================================================================
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins onto the register tree
+# ----------------------------------------------------------------------------
+
+# The root of an ungated leaf net: follow buffers back to a port. A clock
+# gate on the way means a gated branch, which an SRAM must not share.
+proc icov_ungated_leaf {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [expr {[$bterm getName] eq "clk"}]
+            }
+        }
+        set driver ""
+        foreach it [$net getITerms] {
+            if {[$it isOutputSignal]} {
+                set driver [$it getInst]
+                break
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return 0
+        }
+    }
+    return 0
+}
+
+# Flop clock pins with their locations
+set sinks {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match SDFH* $master] && ![string match DFF* $master]} {
+        continue
+    }
+    set pin [$inst findITerm CLK]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    lappend sinks [list $x $y [$pin getNet]]
+}
+
+foreach entry $::icov_sram_clock_pins {
+    lassign $entry name old_net
+    set inst [$block findInst $name]
+    set pin  [$inst findITerm clk]
+    set box  [$pin getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+
+    set ranked {}
+    foreach sink $sinks {
+        lassign $sink x y net
+        lappend ranked [list [expr {abs($x - $px) + abs($y - $py)}] $net]
+    }
+    set chosen ""
+    foreach item [lsort -integer -index 0 $ranked] {
+        set net [lindex $item 1]
+        if {[icov_ungated_leaf $net]} {
+            set chosen $net
+            set distance [lindex $item 0]
+            break
+        }
+    }
+    if {$chosen eq ""} {
+        error "cts_post: no ungated clk leaf for $name"
+    }
+    $pin connect $chosen
+    puts "cts_post: $name clk on leaf net [$chosen getName],\
+        [format %.1f [expr {$distance / 1000.0}]] um from its nearest flop"
+}
+
+# ----------------------------------------------------------------------------
+# Constraints with the tree built
+# ----------------------------------------------------------------------------
+
+# SDC_FILE is gone by this stage; ICOV_SDC names the same file.
+if {![info exists ::env(ICOV_SDC)]} {
+    error "cts_post: ICOV_SDC is not set"
+}
+set ::clock_tree_built 1
+sta::clear_sta
+read_sdc $::env(ICOV_SDC)
+estimate_parasitics -placement
+
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+
+# ----------------------------------------------------------------------------
+# Repair at both corners
+# ----------------------------------------------------------------------------
+
+repair_timing -setup -repair_tns 10 -max_passes 2000 -verbose
+repair_timing_helper -hold
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min

@@ -1,0 +1,216 @@
+# ============================================================================
+# scan_stitch.tcl   Stitch the scan flops into 16 chains by location
+# ============================================================================
+
+# Run on the placed design, ahead of the clock tree. Every SDFHx1 that
+# scan_swap.tcl made is put on a chain except the synchronizer flops
+# (instances under a *_sync module), so no chain starts, passes or ends on a
+# synchronizer stage. The reset synchronizers are DFFASRHQNx1 and were never
+# swapped. Chains 0 to 14 hold the clk flops and chain 15 the reg_clk flops,
+# so no chain mixes the two clocks and none needs a lockup latch.
+#
+# Order: the core is cut into horizontal bands one flop row pair high; the
+# bands are walked in a serpentine, west to east and back, and the walk is
+# cut into 15 chains of nearly equal length. SDFHx1 has only QN, so every
+# flop inverts the shifted bit; scan_out[c] is the last flop's QN.
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+
+set clock_chains 15
+set reg_chain    15
+
+# ----------------------------------------------------------------------------
+# Clock domain of a flop: follow its CLK net back through clock gates and
+# buffers to a clock port.
+# ----------------------------------------------------------------------------
+
+proc icov_clock_port {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 16} {incr depth} {
+        if {$net eq "NULL"} {
+            return ""
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver ""
+        foreach it [$net getITerms] {
+            if {[$it isOutputSignal]} {
+                set driver [$it getInst]
+                break
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [[$driver findITerm CLK] getNet]
+        } elseif {[string match BUF* $master] || [string match HB* $master]} {
+            set net [[$driver findITerm A] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+# ----------------------------------------------------------------------------
+# Collect the flops
+# ----------------------------------------------------------------------------
+
+set clk_flops {}
+set reg_flops {}
+set skipped_sync 0
+foreach inst [$block getInsts] {
+    if {![string match SDFHx1_ASAP7_75t_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {[regexp {_sync\.} [$inst getName]]} {
+        incr skipped_sync
+        continue
+    }
+    set port [icov_clock_port [$inst findITerm CLK]]
+    switch -- $port {
+        clk     { lappend clk_flops $inst }
+        reg_clk { lappend reg_flops $inst }
+        default { error "scan stitch: [$inst getName] has no clock port ($port)" }
+    }
+}
+puts "Scan stitch: [llength $clk_flops] clk flops, [llength $reg_flops] reg_clk flops,\
+    $skipped_sync synchronizer flops left off"
+if {[llength $clk_flops] == 0 || [llength $reg_flops] == 0} {
+    error "scan stitch: a clock domain has no scan flops"
+}
+
+# ----------------------------------------------------------------------------
+# Serpentine order
+# ----------------------------------------------------------------------------
+
+proc icov_serpentine {insts band} {
+    set keyed {}
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        set row [expr {$y / $band}]
+        set key [expr {($row % 2) ? -$x : $x}]
+        lappend keyed [list $row $key $inst]
+    }
+    set ordered {}
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+        lappend ordered [lindex $item 2]
+    }
+    return $ordered
+}
+
+set row_height [[lindex [$block getRows] 0] getSite]
+set band [expr {4 * [$row_height getHeight]}]
+
+# scan_swap.tcl kept repair off the SI tie; stitching now takes it apart.
+set scan_tie [$block findNet scan_tie]
+if {$scan_tie eq "NULL"} {
+    error "scan stitch: no scan_tie net; was scan_swap.tcl run?"
+}
+$scan_tie setDoNotTouch 0
+
+set clk_order [icov_serpentine $clk_flops $band]
+set reg_order [icov_serpentine $reg_flops $band]
+
+# ----------------------------------------------------------------------------
+# Stitch
+# ----------------------------------------------------------------------------
+
+proc icov_output_net {inst} {
+    set iterm [$inst findITerm QN]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_qn"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+proc icov_port_net {name} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "scan stitch: no port $name"
+    }
+    return $bterm
+}
+
+proc icov_stitch {chain flops} {
+    set block [ord::get_db_block]
+
+    # scan_in[c] to the first flop's SI
+    set in_bterm [icov_port_net "scan_in\[$chain\]"]
+    set in_net [$in_bterm getNet]
+    if {$in_net eq "NULL"} {
+        set in_net [odb::dbNet_create $block "scan_in\[$chain\]"]
+        $in_bterm connect $in_net
+    }
+    set previous $in_net
+    foreach flop $flops {
+        set si [$flop findITerm SI]
+        $si disconnect
+        $si connect $previous
+        set previous [icov_output_net $flop]
+    }
+
+    # The last QN to scan_out[c], whose tie is then removed if it is unused
+    set out_bterm [icov_port_net "scan_out\[$chain\]"]
+    set old_net [$out_bterm getNet]
+    $out_bterm disconnect
+    $out_bterm connect $previous
+    if {$old_net ne "NULL"} {
+        icov_remove_if_undriven_load $old_net
+    }
+}
+
+# A tie net left without loads goes, with its tie cell
+proc icov_remove_if_undriven_load {net} {
+    if {[llength [$net getBTerms]] > 0} {
+        return
+    }
+    set loads 0
+    set drivers {}
+    foreach it [$net getITerms] {
+        if {[$it isOutputSignal]} {
+            lappend drivers [$it getInst]
+        } else {
+            incr loads
+        }
+    }
+    if {$loads > 0} {
+        return
+    }
+    foreach inst $drivers {
+        if {[string match TIE* [[$inst getMaster] getName]]} {
+            odb::dbInst_destroy $inst
+        }
+    }
+    odb::dbNet_destroy $net
+}
+
+set total [llength $clk_order]
+set lengths {}
+for {set c 0} {$c < $clock_chains} {incr c} {
+    set first [expr {($c * $total) / $clock_chains}]
+    set last  [expr {(($c + 1) * $total) / $clock_chains - 1}]
+    set flops [lrange $clk_order $first $last]
+    icov_stitch $c $flops
+    lappend lengths [llength $flops]
+}
+icov_stitch $reg_chain $reg_order
+lappend lengths [llength $reg_order]
+
+puts "Scan stitch: chain lengths $lengths"
+
+# The SI tie now feeds only the synchronizer flops, whose SI stays low.
+icov_remove_if_undriven_load $scan_tie
+set scan_tie [$block findNet scan_tie]
+if {$scan_tie ne "NULL"} {
+    $scan_tie setDoNotTouch 1
+}
