@@ -36,28 +36,43 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	ICOV_RTL_FILES="$(abspath $(DESIGN_FILES))" \
 	DONT_USE_CELLS="$(DONT_USE)"
 
-FLOW_SCRIPTS = flow/config.mk $(wildcard flow/*.tcl)
-STAMPS       = $(BUILD_DIR)/stamps
+STAMPS = $(BUILD_DIR)/stamps
 
 # ----------------------------------------------------------------------------
 # Content stamps
 # ----------------------------------------------------------------------------
 
 # A stamp is rewritten only when the hash of its inputs changes, so a fresh
-# checkout with new dates reuses the databases under build/.
+# checkout with new dates reuses the databases under build/. Each stage hashes
+# its own section of flow/config.mk and its own hooks.
 define write_stamp
 	@mkdir -p $(STAMPS)
 	@{ $(1); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
 endef
 
+# A section runs from its ruled title to the next ruled title.
+config_section = awk -v title='$(1)' 'ruler && /^\# / { keep = ($$0 == "\# " title) } { ruler = /^\# ---/ } keep' flow/config.mk
+
 # The outline lines are left out of the synthesis stamp, because make size
 # rewrites them from the synthesis result.
 $(STAMPS)/synth.sha: FORCE
-	$(call write_stamp,cat $(DESIGN_FILES) constraints/func.sdc; grep -v -E '^export (DIE_AREA|CORE_AREA|ICOV_NOTCH)|^. .H = ' flow/config.mk)
+	$(call write_stamp,cat $(DESIGN_FILES) constraints/func.sdc; $(call config_section,Sources and constraints); $(call config_section,Libraries and corners); $(call config_section,Synthesis))
 
-$(STAMPS)/flow.sha: FORCE
-	$(call write_stamp,cat $(FLOW_SCRIPTS) constraints/func.sdc)
+$(STAMPS)/floorplan.sha: FORCE
+	$(call write_stamp,$(call config_section,Floorplan); cat flow/outline.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/channels.tcl)
+
+$(STAMPS)/place.sha: FORCE
+	$(call write_stamp,$(call config_section,Placement); cat flow/supply_connect.tcl)
+
+$(STAMPS)/cts.sha: FORCE
+	$(call write_stamp,$(call config_section,Scan chains and clock tree); cat flow/cts_pre.tcl flow/cts_post.tcl flow/scan_stitch.tcl)
+
+$(STAMPS)/route.sha: FORCE
+	$(call write_stamp,$(call config_section,Routing); cat flow/grt_pre.tcl)
+
+$(STAMPS)/finish.sha: FORCE
+	$(call write_stamp,$(call config_section,Reports); cat flow/layer_rc.tcl)
 
 .PHONY: FORCE
 FORCE:
@@ -66,7 +81,7 @@ FORCE:
 # Stages
 # ----------------------------------------------------------------------------
 
-.PHONY: synth floorplan place size check-floorplan vt-share picture clean-flow
+.PHONY: synth floorplan place cts route finish size check-floorplan vt-share picture clean-flow
 
 synth: $(BUILD_DIR)/synth.odb
 
@@ -74,21 +89,43 @@ floorplan: $(BUILD_DIR)/floorplan.odb
 
 place: $(BUILD_DIR)/placed.odb
 
+cts: $(BUILD_DIR)/cts.odb
+
+route: $(BUILD_DIR)/routed.odb
+
+finish: $(BUILD_DIR)/final.odb
+
 $(BUILD_DIR)/synth.odb: $(STAMPS)/synth.sha
 	$(ORFS) clean_synth
 	$(ORFS) synth
 	cp $(RESULTS)/1_synth.odb $@
 	cp $(RESULTS)/1_2_yosys.v $(BUILD_DIR)/synth.v
 
-$(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/synth.odb $(STAMPS)/flow.sha
+$(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/synth.odb $(STAMPS)/floorplan.sha
 	$(ORFS) clean_floorplan
 	$(ORFS) do-floorplan
 	cp $(RESULTS)/2_floorplan.odb $@
 
-$(BUILD_DIR)/placed.odb: $(BUILD_DIR)/floorplan.odb $(STAMPS)/flow.sha
+$(BUILD_DIR)/placed.odb: $(BUILD_DIR)/floorplan.odb $(STAMPS)/place.sha
 	$(ORFS) clean_place
 	$(ORFS) do-place
 	cp $(RESULTS)/3_place.odb $@
+
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/placed.odb $(STAMPS)/cts.sha
+	$(ORFS) clean_cts
+	$(ORFS) do-cts
+	cp $(RESULTS)/4_cts.odb $@
+
+$(BUILD_DIR)/routed.odb: $(BUILD_DIR)/cts.odb $(STAMPS)/route.sha
+	$(ORFS) clean_route
+	$(ORFS) do-route
+	cp $(RESULTS)/5_route.odb $@
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/routed.odb $(STAMPS)/finish.sha
+	$(ORFS) clean_finish
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+	cp $(RESULTS)/6_final.odb $@
 
 # ----------------------------------------------------------------------------
 # Outline and checks

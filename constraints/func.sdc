@@ -26,6 +26,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # so that the shift paths are timed and get hold repair.
 if {![info exists ::env(ICOV_SCAN_EN_FREE)]} {
     set_case_analysis 0 [get_ports scan_en]
+} else {
+    # In the flow scan_en stays free for the shift paths' hold repair. Its own
+    # paths to the SE pins are held constant in both sign-off modes, so they
+    # are left out rather than repaired.
+    set_false_path -from [get_ports scan_en]
 }
 
 # ----------------------------------------------------------------------------

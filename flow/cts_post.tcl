@@ -75,8 +75,20 @@ foreach entry $::icov_sram_clock_pins {
     if {$chosen eq ""} {
         error "cts_post: no ungated clk leaf for $name"
     }
+
+    # One level above the leaf, so the SRAM clocks about one buffer ahead of
+    # its flops. Its read data then gains setup time and its inputs, which
+    # need 50 ps of hold, gain hold margin.
+    foreach iterm [$chosen getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set parent [[$iterm getInst] findITerm A]
+            if {$parent ne "NULL" && [$parent getNet] ne "NULL"} {
+                set chosen [$parent getNet]
+            }
+        }
+    }
     $pin connect $chosen
-    puts "cts_post: $name clk on leaf net [$chosen getName],\
+    puts "cts_post: $name clk on net [$chosen getName],\
         [format %.1f [expr {$distance / 1000.0}]] um from its nearest flop"
 }
 
@@ -96,12 +108,13 @@ estimate_parasitics -placement
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
+write_db $::env(RESULTS_DIR)/4_1_cts_unrepaired.odb
 
 # ----------------------------------------------------------------------------
 # Repair at both corners
 # ----------------------------------------------------------------------------
 
-repair_timing -setup -repair_tns 10 -max_passes 2000 -verbose
+repair_timing -setup -repair_tns 10 -max_passes 500 -verbose
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose

@@ -6,10 +6,14 @@ include = "signoff/icov.limits.toml"
 design  = "design.json"
 patience = 4
 
+# The flow's results folder; a kept run is judged with -D results=FOLDER
+[vars]
+results = "build/icov/results/asap7/icov/base"
+
 [files]
-synth = "build/icov/results/asap7/icov/base/1_2_yosys.v"
-odb   = "build/icov/results/asap7/icov/base/6_final.odb"
-gds   = "build/icov/results/asap7/icov/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb   = "$results/6_final.odb"
+gds   = "$results/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -1,0 +1,72 @@
+# ============================================================================
+# sta_setup.tcl   Layout database, one corner and its parasitics
+# ============================================================================
+
+# Environment: ICOV_ODB (database after the tree), ICOV_CORNER (slow or fast),
+# ICOV_SPEF (optional parasitics of that corner; placement estimate if unset),
+# ICOV_MODE (func or shift, func if unset).
+# The sourcing script sets check_name for its failure lines.
+
+proc fail {message} {
+    puts "[string toupper $::check_name] FAIL: $message"
+    exit 1
+}
+
+foreach name {ICOV_ODB ICOV_CORNER} {
+    if {![info exists ::env($name)]} {
+        fail "$name is not set"
+    }
+}
+if {![file readable $::env(ICOV_ODB)]} {
+    fail "cannot read $::env(ICOV_ODB)"
+}
+switch -- $::env(ICOV_CORNER) {
+    slow    { set corner_tag SS }
+    fast    { set corner_tag FF }
+    default { fail "ICOV_CORNER must be slow or fast" }
+}
+
+# ----------------------------------------------------------------------------
+# Design and constraints
+# ----------------------------------------------------------------------------
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_db $::env(ICOV_ODB)
+set libraries [glob -nocomplain $platform/lib/NLDM/*_${corner_tag}_nldm*.lib*]
+if {[llength $libraries] == 0} {
+    fail "no $corner_tag Liberty under $platform/lib/NLDM"
+}
+foreach library $libraries {
+    if {![string match "*FAKE*" $library] && ![string match "*_SRAM_*" $library]} {
+        read_liberty $library
+    }
+}
+foreach ram {fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeram7_64x256} {
+    read_liberty $platform/lib/NLDM/$ram.lib
+}
+
+set ::clock_tree_built 1
+unset -nocomplain ::env(ICOV_SCAN_EN_FREE)
+set mode func
+if {[info exists ::env(ICOV_MODE)]} {
+    set mode $::env(ICOV_MODE)
+}
+set sdc [file join [file dirname [info script]] .. constraints $mode.sdc]
+if {![file readable $sdc]} {
+    fail "no constraints for mode $mode"
+}
+read_sdc $sdc
+
+if {[info exists ::env(ICOV_SPEF)] && $::env(ICOV_SPEF) ne ""} {
+    if {![file readable $::env(ICOV_SPEF)]} {
+        fail "cannot read $::env(ICOV_SPEF)"
+    }
+    read_spef $::env(ICOV_SPEF)
+    set parasitics "SPEF $::env(ICOV_SPEF)"
+} else {
+    source $platform/setRC.tcl
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+    set parasitics "placement estimate"
+}
+
