@@ -167,7 +167,7 @@ vectors-test:
 	diff -r $(BUILD_DIR)/cases tests/cases
 
 bench-test:
-	signoff run signoff/icov.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	signoff run signoff/icov.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 early: $(BUILD_DIR)/placed.odb
 	signoff run signoff/icov.toml --early $(BUILD_DIR)/placed.odb --out $(SIGNOFF_OUT)/early
