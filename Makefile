@@ -66,7 +66,7 @@ FORCE:
 # Stages
 # ----------------------------------------------------------------------------
 
-.PHONY: synth floorplan place size check-floorplan vt-share picture clean-flow
+.PHONY: synth floorplan place size check-port-reset check-floorplan vt-share picture clean-flow
 
 synth: $(BUILD_DIR)/synth.odb
 
@@ -99,6 +99,13 @@ $(BUILD_DIR)/placed.odb: $(BUILD_DIR)/floorplan.odb $(STAMPS)/flow.sha
 size: $(BUILD_DIR)/synth.odb
 	ICOV_SYNTH_ODB=$< ICOV_CONFIG=flow/config.mk \
 	openroad -no_init -no_splash -exit scripts/size_floorplan.tcl
+
+# The slow-corner Liberty files of the flow, as ORFS lists them
+SLOW_LIBS = $(shell $(ORFS) -s print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')
+
+check-port-reset: $(BUILD_DIR)/synth.odb
+	ICOV_LIBS="$(SLOW_LIBS)" ICOV_NETLIST=$(BUILD_DIR)/synth.v \
+	sta -no_init -no_splash -exit scripts/port_reset_paths.tcl
 
 check-floorplan: $(BUILD_DIR)/floorplan.odb $(BUILD_DIR)/placed.odb
 	ICOV_FLOORPLAN_ODB=$(BUILD_DIR)/floorplan.odb ICOV_PLACED_ODB=$(BUILD_DIR)/placed.odb \

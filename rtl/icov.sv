@@ -44,7 +44,6 @@ module icov #(
     // Control and resets
     // ------------------------------------------------------------------------
 
-    logic         rst_sync_n;
     logic         rst;
     logic         port_open;
     logic         stall;
@@ -58,7 +57,6 @@ module icov #(
         .ring_ready (ring_ready),
         .drained    (drained),
         .next_ready (next_ready),
-        .rst_sync_n (rst_sync_n),
         .rst        (rst),
         .port_open  (port_open),
         .stall      (stall)
@@ -150,7 +148,6 @@ module icov #(
         .clk                 (clk),
         .rst                 (rst),
         .port_open           (port_open),
-        .rst_sync_n          (rst_sync_n),
         .s_axis_tdata        (s_axis_tdata),
         .s_axis_tuser        (s_axis_tuser),
         .s_axis_tlast        (s_axis_tlast),
@@ -514,7 +511,6 @@ module icov #(
         .clk            (clk),
         .rst            (rst),
         .port_open      (port_open),
-        .rst_sync_n     (rst_sync_n),
         .word_available (word_available),
         .read_request   (read_request),
         .read_valid     (read_valid),

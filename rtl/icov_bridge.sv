@@ -27,7 +27,9 @@ module icov_bridge (
     // ------------------------------------------------------------------------
 
     logic       reg_rst_sync_n;
+    logic [1:0] front_pipe_q;
     logic [1:0] front_hold_q;
+    logic       front_reset_q;
     logic       front_reset;
 
     icov_reset_sync u_rst_sync (
@@ -36,15 +38,22 @@ module icov_bridge (
         .rst_sync_n (reg_rst_sync_n)
     );
 
+    // The synchronizer clears at once, so its assertion passes two more flops
+    // before it closes reg_ack, and the front end is reset a cycle later.
+    always_ff @(posedge reg_clk) begin
+        front_pipe_q <= {front_pipe_q[0], !reg_rst_sync_n};
+    end
+
     // Hold the front end in reset for two cycles after the release. An access
     // that the core carried out just before its half saw the reset can leave a
     // late acknowledge in the synchronizer, and the hold lets it drain before
     // the first new request.
     always_ff @(posedge reg_clk) begin
-        front_hold_q <= {front_hold_q[0], !reg_rst_sync_n};
+        front_hold_q  <= {front_hold_q[0], front_pipe_q[1]};
+        front_reset_q <= front_pipe_q[1] || front_hold_q[1];
     end
 
-    assign front_reset = !reg_rst_sync_n || front_hold_q[1];
+    assign front_reset = front_reset_q;
 
     // ------------------------------------------------------------------------
     // Front end handshake (reg_clk)
@@ -103,7 +112,7 @@ module icov_bridge (
         end
     end
 
-    assign reg_ack   = ack_q && reg_rst_sync_n;
+    assign reg_ack   = ack_q && !front_pipe_q[1];
     assign reg_rdata = rdata_q;
 
     // ------------------------------------------------------------------------
@@ -113,9 +122,12 @@ module icov_bridge (
     logic core_reset_n;
     logic request_sync;
 
+    // The core half is reset from the front end's reset, not from the
+    // synchronizer, so it never runs while the front end still holds a request
+    // from before the reset.
     icov_sync u_core_reset_sync (
         .clk (clk),
-        .d   (reg_rst_sync_n),
+        .d   (!front_reset_q),
         .q   (core_reset_n)
     );
 

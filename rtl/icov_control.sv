@@ -9,7 +9,6 @@ module icov_control (
     input  logic         drained,
     input  logic         next_ready,
 
-    output logic         rst_sync_n,
     output logic         rst,
     output logic         port_open,
     output logic         stall
@@ -19,8 +18,9 @@ module icov_control (
     // Reset
     // ------------------------------------------------------------------------
 
+    logic       rst_sync_n;
     logic [1:0] reset_pipe_q;
-    logic       port_open_q;
+    logic       rst_q;
 
     icov_reset_sync u_rst_sync (
         .clk        (clk),
@@ -28,17 +28,16 @@ module icov_control (
         .rst_sync_n (rst_sync_n)
     );
 
+    // The synchronizer clears at once, so its assertion passes two more flops
+    // before it closes the ports, and the control state is reset a cycle
+    // later. No port output then sees the reset without a clock edge.
     always_ff @(posedge clk) begin
         reset_pipe_q <= {reset_pipe_q[0], !rst_sync_n};
+        rst_q        <= reset_pipe_q[1];
     end
 
-    assign rst = reset_pipe_q[1];
-
-    always_ff @(posedge clk) begin
-        port_open_q <= !rst;
-    end
-
-    assign port_open = port_open_q;
+    assign rst       = rst_q;
+    assign port_open = !reset_pipe_q[1] && !rst_q;
 
     // ------------------------------------------------------------------------
     // Stall

@@ -6,7 +6,6 @@ module icov_egress (
     input  logic         clk,
     input  logic         rst,
     input  logic         port_open,
-    input  logic         rst_sync_n,
 
     input  logic         word_available,
     output logic         read_request,
@@ -43,7 +42,7 @@ module icov_egress (
     logic         accept;
     logic         word_done;
 
-    assign m_axis_tvalid = rst_sync_n && port_open && word_valid_q;
+    assign m_axis_tvalid = port_open && word_valid_q;
     assign accept        = m_axis_tvalid && m_axis_tready;
     assign word_done     = accept && beat_q;
 

@@ -8,7 +8,6 @@ module icov_ingress
     input  logic         clk,
     input  logic         rst,
     input  logic         port_open,
-    input  logic         rst_sync_n,
 
     input  logic [127:0] s_axis_tdata,
     input  logic [15:0]  s_axis_tuser,
@@ -55,8 +54,7 @@ module icov_ingress
 
     // Between subbands the next start waits for the Gold generator, which
     // still writes the hypotheses of the subband just received.
-    assign s_axis_tready = rst_sync_n
-                        && port_open
+    assign s_axis_tready = port_open
                         && !rst
                         && !sample_done_q[write_index_q]
                         && (active_q || !gold_busy);
