@@ -843,10 +843,48 @@ module icov_chan_array
     // Assertions
     // ------------------------------------------------------------------------
 
+    // Words written in this subband, and the hypothesis of each lane and PRB.
+    // They feed the assertions only, so synthesis removes them.
+    logic [127:0] written_q;
+    logic [5:0]   written_hyp_q [32];
+    logic         pass_b_run_q;
+    logic [6:0]   read_addr;
+
+    assign read_addr = {fetch_prb_q, fetch_word_q};
+
+    always_ff @(posedge gated_clk) begin
+        if (rst || pass_a_start) begin
+            written_q <= '0;
+        end else if (write_now) begin
+            written_q[write_addr_q] <= 1'b1;
+        end
+        if (write_now) begin
+            written_hyp_q[write_addr_q[6:2]] <= write_hyp_q;
+        end
+        if (rst) begin
+            pass_b_run_q <= 1'b0;
+        end else if (load_current && in_prb_q == 3'd0) begin
+            pass_b_run_q <= 1'b1;
+        end else if (slot_pass_b && in_last_q && in_group_q && in_prb_q == 3'd7) begin
+            pass_b_run_q <= 1'b0;
+        end
+    end
+
     always_ff @(posedge gated_clk) begin
         if (!rst) begin
-            // One channel SRAM access a cycle.
+            // One channel SRAM access a cycle, and the port does what the
+            // read tags expect.
             a_one_access: assert (!(write_now && read_now));
+            a_port_read: assert (!(fetch_tag_1_q.read && !(chan_enable_q && !chan_write_q)));
+
+            // A word is read only after the final-list hypothesis of its lane
+            // has written it in this subband.
+            a_written_first: assert (!(read_now && !(final_valid && written_q[read_addr]
+                                       && written_hyp_q[read_addr[6:2]] == lane_hyp[6*fetch_lane +: 6])));
+
+            // Pass B never waits: its 192 REs reach the lanes on consecutive
+            // cycles of the pipeline clock.
+            a_pass_b_gapless: assert (!(pass_b_run_q && !slot_pass_b));
 
             // Group-1 blocks of pass A are issued only once the final list is known.
             a_final_first: assert (!(slot_pass_a && in_group_q && !final_valid));
