@@ -58,6 +58,18 @@ table, with the bench run or layout run that covers each.
          last correlation read, past the plan's           sequencer waits for it if late
          12, so pass A would wait about 8 cycles
          a subband (968 cycles)
+   R14   A reset assertion reaches               high     The assertion passes two more flops behind   ``make check-port-reset`` on the
+         s_axis_tready, m_axis_tvalid and                 the DFFASRHQNx1 stages, the ports close on   synthesized netlist; bench runs
+         reg_ack through gates only, so a                 that clock edge and the logic behind them is ``core_reset`` and ``reg_reset``
+         neighbour still running can sample a             reset a cycle later
+         port that falls in its setup window.
+         Timing sign-off and zero-delay
+         simulation both pass
+   R16   With four detections in group 1, PRB    high     From PRB 1 on the prefetch has priority and  Bench run ``detect`` (four in group
+         7's 16 words of pass A are written               the late sums wait in the lanes' holding     1); assertions ``a_fetch_in_time``,
+         during pass B's first PRB beside the 16          registers                                    ``a_written_first`` and
+         reads of PRB 1, where the plan counted                                                        ``a_pass_b_gapless`` in the channel
+         all 24 slots free                                                                             array
    ===== ======================================= ======== ============================================ ======================================
 
 2. Later changes
@@ -65,3 +77,17 @@ table, with the bench run or layout run that covers each.
 
 Finding R12 arose while the specification was written. It changes the order
 of channel pass A and has not yet had an independent review of its own.
+
+Findings R14 and R16 came from a later reading of the plan against the
+statement of work. R14 replaces the fix of R5, so the ports still close within
+two cycles of a reset, but on a clock edge (interface specification,
+section 5). R16 needed no change to the RTL, whose prefetch already took
+priority over the late writes. In the bench's ``detect`` run a subband with
+four detections in group 1 writes 17 words during pass B, the last in its
+73rd cycle, and each PRB's words are in the next registers at least 2 cycles
+before its first RE. The budget is derived in the block specification,
+section 8.
+
+The bench runs ``core_reset`` and ``reg_reset`` still expect the ports to fall
+at the reset's edge, so they fail on the RTL of R14 until the testbench
+follows the latencies of the interface specification, section 5.

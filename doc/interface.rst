@@ -188,33 +188,67 @@ the following table.
 5. Resets
 =========
 
-Each reset asserts at once and releases on two edges of its own clock. A reset
-of one domain leaves the other working. The outcome of each reset alone is
-given in the following table.
+Each reset enters a synchronizer that asserts at once and releases on two
+edges of its own clock. Its assertion then passes two more flops before it
+reaches a port, so ``s_axis_tready``, ``m_axis_tvalid`` and ``reg_ack`` change
+only on a rising edge of their own clock. A reset of one domain leaves the
+other working, and a reset pulse shorter than a cycle still gives a full
+reset.
+
+The latencies are given in the following table, in rising edges of the
+reset's own clock counted from the reset's edge. When the reset's edge falls
+within the setup or recovery window of the first clock edge, every figure can
+grow by one.
+
+.. table::
+
+   ============================================= ======== ==========
+   Event                                         rst_n    reg_rst_n
+   ============================================= ======== ==========
+   Last edge on which a transfer completes       2        2
+   Port outputs low after edge                   2        2
+   Logic behind the ports in reset after edge    3        3
+   Logic out of reset after edge, counted from   5        7
+   the release
+   ============================================= ======== ==========
+
+``s_axis_tready`` and ``m_axis_tvalid`` may rise on the edge on which the core
+leaves reset, and the front end of the register port forwards a request from
+the edge after it leaves reset.
+
+A transfer on the first two edges after an assertion is a normal transfer. A
+beat taken then is lost with the rest of its subband, and a beat or an
+acknowledge sent then has left the block. A sender that raises a reset pulse
+must therefore see the port fall before it waits for the port to open again.
+At power-on the port outputs are defined from the second edge of their clock
+while the reset is held.
+
+The outcome of each reset alone is given in the following table.
 
 .. table::
 
    ================= ==========================================================
    Reset             Outcome
    ================= ==========================================================
-   rst_n             ``s_axis_tready`` and ``m_axis_tvalid`` fall at once. The
-                     ingress, both buffer pairs, the pipeline and the output
-                     ring are emptied, so subbands not yet sent are lost without
-                     a count. The registers return to their reset values. The
-                     ports open again within 6 ``clk`` cycles of the release.
+   rst_n             ``s_axis_tready`` and ``m_axis_tvalid`` fall on the second
+                     ``clk`` edge. The ingress, both buffer pairs, the pipeline
+                     and the output ring are then emptied, so subbands not yet
+                     sent are lost without a count. The registers return to
+                     their reset values. The ports open again within 6 ``clk``
+                     cycles of the release.
                      A register request that is pending, or arrives, during
                      the reset is not acknowledged until the reset ends, and
                      is then carried out once, on the reset values. An access
                      that the core carried out before the reset stands and is
                      acknowledged, and a value it wrote is then cleared
-   reg_rst_n         ``reg_ack`` falls at once. The front end and, through a
-                     synchronizer into ``clk``, the core half of the handshake
-                     are cleared. An access that the core has already carried
-                     out stands, and one in flight is carried out once or not
-                     at all. After the release, the front end forwards no
-                     request until it sees the core's acknowledge low, so a
-                     request raised in the first cycle after the release is
-                     carried out once and acknowledged
+   reg_rst_n         ``reg_ack`` falls on the second ``reg_clk`` edge. The front
+                     end and, through a synchronizer into ``clk``, the core
+                     half of the handshake are then cleared. An access that the
+                     core has already carried out stands, and one in flight is
+                     carried out once or not at all. After the release, the
+                     front end forwards no request until it sees the core's
+                     acknowledge low, so a request raised in the first cycle
+                     after the release is carried out once and acknowledged
    ================= ==========================================================
 
 No port accepts a transfer while the logic behind it is in reset. During

@@ -352,10 +352,18 @@ stable across the handshake. Every crossing, in both directions, is bounded by
 a maximum delay of 943 ps with its hold check removed.
 
 Each reset enters a two-flop synchronizer of DFFASRHQNx1 cells that asserts at
-once and releases on its clock. From there a pipelined synchronous reset
-reaches the control state only, and datapath registers have no reset. The
-synchronizer output gates ``s_axis_tready``, ``m_axis_tvalid`` and ``reg_ack``
-directly. What each reset alone does is given in the interface specification, section 5.
+once and releases on its clock. Behind it two plain flops synchronize the
+assertion as well. Their output closes ``s_axis_tready``, ``m_axis_tvalid``
+and ``reg_ack``, and one cycle later asserts a pipelined synchronous reset
+that reaches the control state only. Each port output is therefore a function
+of flops on its own clock, with no path from a reset pin that passes no clock
+edge (``make check-port-reset`` searches the synthesized netlist for such a
+path), and no port takes a transfer while the logic behind it is in reset.
+Datapath registers have no reset. The core half of the register handshake is
+reset from the front end's registered reset through a two-flop synchronizer
+into ``clk``, so it never runs on a request that the front end held before the
+reset. The latencies and what each reset alone does are given in the interface
+specification, section 5.
 
 Mode ``shift`` holds ``scan_en`` at 1 and both resets inactive, and runs both
 clocks at 100 MHz. Mode ``func`` holds ``scan_en`` at 0. Every pipeline
@@ -452,8 +460,41 @@ which 9 or 10 of them are eligible waits 1 or 2 cycles before pass A's
 group-1 blocks. With 8 or fewer eligible the sequencer never waits. At 12 lanes the last batch has
 8 hypotheses and the wait never occurs.
 
-The channel SRAM takes at most one access a cycle. Pass A writes at most 16
-words a PRB and pass B prefetches the 16 words of the next PRB. In pass A's
-first 48 cycles the PRB-0 words of group-0 candidates may be written before
-the final list is known, at most 16 words more, and pass A as a whole leaves
-at least 32 free slots for the prefetch of pass B's PRB 0.
+The channel SRAM takes at most one access a cycle, and pass B never waits for
+channel words. Pass A writes at most 16 words a PRB. In pass A's first 48
+cycles the PRB-0 words of group-0 candidates may be written before the final
+list is known, at most 16 words more, and pass A as a whole leaves at least 32
+free slots for the prefetch of pass B's PRB 0. During pass B the 16 words of
+PRB p + 1 are read into the lanes' next registers while PRB p runs.
+
+Pass A's last block is the group-1 block of PRB 7, whose sums are complete
+only after pass A ends. With four detections in group 1 its 16 words are still
+to be written while pass B's PRB 0 runs, and together with the 16 reads of
+PRB 1 they would need 32 accesses in 24 cycles. From PRB 1 on the prefetch
+therefore has priority. No new word enters the write pipeline while a
+prefetch runs, and the late sums wait in the lanes' holding registers. The
+prefetch of each PRB is budgeted in the following table, in cycles after the
+first RE of PRB p reaches the channel lanes.
+
+.. table::
+
+   ====== ==========================================================
+   Cycle  Event
+   ====== ==========================================================
+   0      first RE of PRB p; the next registers move to the current
+          ones
+   1      prefetch of PRB p + 1 starts
+   2-19   16 reads, and at most two writes already in the write
+          pipeline
+   22     last word in the next registers
+   24     first RE of PRB p + 1, 2 cycles later
+   ====== ==========================================================
+
+Each PRB of pass B leaves 6 slots for the late writes, which are taken oldest
+first. Even 32 late words, two whole PRBs, are written within pass B's first
+six PRBs, before the prefetch of PRB 7 needs them, so with four detections in
+one group a subband still takes 960 cycles. Assertions in the channel array
+check in simulation that the port carries one access a cycle, that no word is
+read before its lane's final-list hypothesis has written it in the same
+subband, that each PRB's words are in place before its first RE, and that pass
+B's REs reach the lanes without a gap.

@@ -47,6 +47,10 @@ figures from run R04 on the RTL of commit 0b944be, the bench figures from
   whole sign-off run has been made. The scan shift simulation and the
   four-state reset simulation are not written yet. `signoff/pending` lists
   every open item.
+- The handshake ports close on the second clock edge after a reset
+  asserts (design review R14). The bench runs `core_reset` and `reg_reset`
+  still expect them to fall at the reset's edge and fail on that until the
+  testbench follows the interface specification, section 5.
 - `make ci` takes about 65 minutes on this machine (most of it synthesis and
   placement of 156,000 cells), against the 20 minutes aimed at.
 
@@ -61,6 +65,7 @@ Python 3 with pytest.
 | `make test` | Model tests, vector check, and `signoff run --only lock,design,bench,mutants` |
 | `make synth floorplan place` | The flow to a placed database under `build/icov/` |
 | `make size` | Recomputes the outline from the synthesized area |
+| `make check-port-reset` | Fails on any path from a reset pin to a handshake output without a clock edge |
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets |
 | `make vt-share` | SLVT share of the placed cells |
 | `make picture` | The layout picture of the placed database |
