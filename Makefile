@@ -142,7 +142,7 @@ bench-test:
 early: $(BUILD_DIR)/placed.odb
 	signoff run signoff/icov.toml --early $(BUILD_DIR)/placed.odb --out $(SIGNOFF_OUT)/early
 
-ci: test place check-floorplan vt-share early
+ci: test place check-port-reset check-floorplan vt-share early
 
 # ----------------------------------------------------------------------------
 # Layout picture

@@ -81,12 +81,24 @@ of channel pass A and has not yet had an independent review of its own.
 Findings R14 and R16 came from a later reading of the plan against the
 statement of work. R14 replaces the fix of R5, so the ports still close within
 two cycles of a reset, but on a clock edge (interface specification,
-section 5). R16 needed no change to the RTL, whose prefetch already took
-priority over the late writes. In the bench's ``detect`` run a subband with
-four detections in group 1 writes 17 words during pass B, the last in its
-73rd cycle, and each PRB's words are in the next registers at least 2 cycles
-before its first RE. The budget is derived in the block specification,
-section 8.
+section 5). ``make check-port-reset`` traces the synthesized netlist at SS
+with the set and clear arcs enabled, which timing leaves off. On the netlist
+of run R04 it found 20 paths from ``rst_n`` to ``s_axis_tready``, 5 to
+``m_axis_tvalid`` and 5 from ``reg_rst_n`` to ``reg_ack`` that pass no clock
+edge, and on the netlist of the new RTL (155,830 cells) none. It also fails
+when it cannot trace a reset through its synchronizer, so an empty result
+cannot come from disabled arcs.
+
+R16 needed no change to the RTL, whose prefetch already took priority over
+the late writes. In the bench's ``detect`` run, with a monitor bound to the
+channel array for that run only, each subband with four detections in group 1
+writes 17 words during pass B, the last in its 73rd cycle, and each PRB's
+words are in the next registers at least 2 cycles before its first RE. The
+budget is derived in the block specification, section 8. Each new assertion
+failed once on a copy of the RTL with a planted fault: ``a_written_first``
+when PRB 0 was fetched after two pass A blocks instead of three,
+``a_port_read`` when a read went to the macro as a write, and
+``a_pass_b_gapless`` when the sequencer left every other pass B slot idle.
 
 The bench runs ``core_reset`` and ``reg_reset`` still expect the ports to fall
 at the reset's edge, so they fail on the RTL of R14 until the testbench

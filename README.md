@@ -57,7 +57,7 @@ figures from run R04 on the RTL of commit 0b944be, the bench figures from
 ## Use
 
 The project needs the machine's `signoff` command (its sign-off), Verilator,
-Yosys with read_slang, OpenROAD and OpenROAD-flow-scripts in `$FLOW_HOME`, and
+Yosys with read_slang, OpenROAD, OpenSTA (`sta`) and OpenROAD-flow-scripts in `$FLOW_HOME`, and
 Python 3 with pytest.
 
 | Command | What it does |
