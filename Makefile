@@ -81,7 +81,7 @@ FORCE:
 # Stages
 # ----------------------------------------------------------------------------
 
-.PHONY: synth floorplan place cts route finish size check-floorplan vt-share picture clean-flow
+.PHONY: synth floorplan place cts route finish size check-port-reset check-floorplan vt-share picture clean-flow
 
 synth: $(BUILD_DIR)/synth.odb
 
@@ -137,6 +137,13 @@ size: $(BUILD_DIR)/synth.odb
 	ICOV_SYNTH_ODB=$< ICOV_CONFIG=flow/config.mk \
 	openroad -no_init -no_splash -exit scripts/size_floorplan.tcl
 
+# The slow-corner Liberty files of the flow, as ORFS lists them
+SLOW_LIBS = $(shell $(ORFS) -s print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')
+
+check-port-reset: $(BUILD_DIR)/synth.odb
+	ICOV_LIBS="$(SLOW_LIBS)" ICOV_NETLIST=$(BUILD_DIR)/synth.v \
+	sta -no_init -no_splash -exit scripts/port_reset_paths.tcl
+
 check-floorplan: $(BUILD_DIR)/floorplan.odb $(BUILD_DIR)/placed.odb
 	ICOV_FLOORPLAN_ODB=$(BUILD_DIR)/floorplan.odb ICOV_PLACED_ODB=$(BUILD_DIR)/placed.odb \
 	ICOV_CONFIG=flow/config.mk \
@@ -172,7 +179,7 @@ bench-test:
 early: $(BUILD_DIR)/placed.odb
 	signoff run signoff/icov.toml --early $(BUILD_DIR)/placed.odb --out $(SIGNOFF_OUT)/early
 
-ci: test place check-floorplan vt-share early
+ci: test place check-port-reset check-floorplan vt-share early
 
 # ----------------------------------------------------------------------------
 # Layout picture
