@@ -20,6 +20,8 @@ CHECK_REGISTERS = 1
 CHECK_DETECTED  = 2
 CLEAR_FRAMING   = 4
 POLL_DETECTED   = 8
+SWITCH_EARLY    = 16
+SWITCH_LATE     = 32
 
 # ----------------------------------------------------------------------------
 # Configurations
@@ -473,6 +475,157 @@ def make_reset(configs):
 
 
 # ----------------------------------------------------------------------------
+# Dropped subbands at full rate
+# ----------------------------------------------------------------------------
+
+DROPPED_SLOT = 9
+
+
+def make_dropped(configs):
+    """Chunks sent back to back, each ended by a row that checks the registers."""
+    rng = random.Random(10010)
+    enabled = [c for c in range(model.CELLS) if (configs[1].cell_enable >> c) & 1]
+    plans = carrier_plans(enabled)
+
+    def good(crb0, kind):
+        plan, accept = plans[kind]
+        return build(rng, configs, 1, crb0, DROPPED_SLOT, plan, 150, accept)
+
+    def checked(subband, drops, status, flags):
+        entry = subband.entry(flags, drops)
+        entry.status = status
+        return entry
+
+    def after(subband, earlier):
+        # correlated against the earlier subband's sequences, it would differ
+        stale = model.process_subband(subband.samples, earlier.crb0, subband.slot, configs[1])
+        assert [b[0] for b in stale.beats] != [b[0] for b in subband.result.beats]
+        return subband
+
+    entries = []
+
+    # tlast missing on beat 191, next subband at once
+    dropped = good(0, "group1")
+    unmarked = dropped.beats()
+    unmarked[191] = (unmarked[191][0], unmarked[191][1], 0)
+    entries.append(Entry(unmarked, [], 1, note="CRB 0 without tlast"))
+    second = after(good(8, "mixed"), dropped)
+    entries.append(second.entry(note="CRB 8 after the drop"))
+    entries.append(after(good(16, "group1"), second).entry(note="CRB 16"))
+    entries.append(checked(good(24, "five"), 1, 1, CHECK_REGISTERS | CLEAR_FRAMING))
+
+    # first beat of the next subband cuts one short
+    cut = good(32, "group0")
+    entries.append(Entry(cut.beats()[:100], [], 1, note="CRB 32 cut at beat 100"))
+    entries.append(after(good(40, "group1"), cut).entry(note="CRB 40 after the cut"))
+    entries.append(checked(good(48, "mixed"), 2, 1, CHECK_REGISTERS | CLEAR_FRAMING))
+
+    # legal pair into an idle block
+    first = good(56, "group0")
+    entries.append(first.entry(note="CRB 56, first of a pair"))
+    entries.append(checked(after(good(64, "group1"), first), 2, 0, CHECK_REGISTERS))
+    return entries
+
+
+# ----------------------------------------------------------------------------
+# Settings written during traffic
+# ----------------------------------------------------------------------------
+
+SWITCH_SLOT = 2
+
+
+def add_switch_configs(configs):
+    rng = random.Random(11011)
+    first = random_nids(rng)
+    second = random_nids(rng)
+    configs[9] = model.Config(threshold=0x0300, cell_enable=0x0F, dmrs_symbols=0xB2,
+                              cov_shift=25, nid=first)
+    configs[10] = model.Config(threshold=0x0200, cell_enable=0xF0, dmrs_symbols=0xB2,
+                               cov_shift=25, nid=second)
+    configs[11] = model.Config(threshold=0x0200, cell_enable=0xF0, dmrs_symbols=0x93,
+                               cov_shift=23, nid=second)
+    configs[12] = model.Config(threshold=0x0200, cell_enable=0xB0, dmrs_symbols=0x93,
+                               cov_shift=23, nid=second)
+
+
+def make_switch(configs):
+    """Rows whose flags say when the bench writes the next row's settings.
+
+    Every subband that was accepted before a write must come out with the old
+    settings and every later one with the new, so each row is checked to give
+    another result under the settings on the other side of its write.
+    """
+    rng = random.Random(12012)
+
+    def spread(cells):
+        def plan(r):
+            hs = pick(r, 0, cells, 2) + pick(r, 1, cells, 2)
+            return [Interferer(r, h, r.uniform(600, 1300)) for h in hs]
+        return plan
+
+    def make(config_id, crb0, cells, accept=lambda r: len(r.final) == 4):
+        return build(rng, configs, config_id, crb0, SWITCH_SLOT, spread(cells), 150, accept)
+
+    def differs(subband, other_id):
+        other = model.process_subband(subband.samples, subband.crb0, subband.slot,
+                                      configs[other_id])
+        assert other.beats != subband.result.beats, (subband.crb0, other_id)
+        return subband
+
+    old_cells = [0, 1, 2, 3]
+    new_cells = [4, 5, 6, 7]
+    entries = []
+
+    # NID_c, CELL_ENABLE and THRESHOLD after the first beat of CRB 8
+    entries.append(make(9, 0, old_cells).entry(note="old cells"))
+    entries.append(differs(make(9, 8, old_cells), 10).entry(note="old cells, write follows"))
+    entries.append(differs(make(10, 16, new_cells), 9).entry(SWITCH_EARLY, note="new cells"))
+    entries.append(differs(make(10, 24, new_cells), 11).entry(note="write follows"))
+
+    # DMRS_SYMBOLS and COV_SHIFT after the first beat of CRB 24
+    entries.append(differs(make(11, 32, new_cells), 10).entry(SWITCH_EARLY,
+                                                              note="new symbols and shift"))
+    entries.append(make(11, 40, new_cells).entry())
+
+    # CELL_ENABLE between the group-0 candidates and the final list of CRB 48
+    def top_in_cell_6(result):
+        return (len(result.final) == 4 and result.final[0] < model.GROUP_SIZE
+                and result.final[0] >> 2 == 6)
+
+    def cell_6_first(r):
+        top = model.hypothesis_index(0, 6, r.randrange(2), r.randrange(2))
+        others = pick(r, 1, [4, 5, 7], 3)
+        return ([Interferer(r, top, 1500)]
+                + [Interferer(r, h, r.uniform(600, 900)) for h in others])
+
+    late = build(rng, configs, 11, 48, SWITCH_SLOT, cell_6_first, 150, top_in_cell_6)
+    entries.append(differs(late, 12).entry(note="top candidate in cell 6"))
+    entries.append(make(12, 56, [4, 5, 7]).entry(SWITCH_LATE, note="cell 6 disabled"))
+    return entries
+
+
+# ----------------------------------------------------------------------------
+# Sustained stream with four detections in one group
+# ----------------------------------------------------------------------------
+
+SUSTAINED_SLOT = 5
+SUSTAINED_GROUPS = [1, 1, 0, 1, 0, 0, 1, 1, 0, 1]
+
+
+def make_sustained(configs):
+    rng = random.Random(13013)
+    cells = list(range(model.CELLS))
+    entries = []
+    for index, group in enumerate(SUSTAINED_GROUPS):
+        plan = lambda r, g=group: [Interferer(r, h, r.uniform(600, 1300))
+                                   for h in pick(r, g, cells, 4)]
+        accept = lambda r, g=group: len(r.final) == 4 and in_group(r.final, g)
+        subband = build(rng, configs, 2, 80 + 8 * index, SUSTAINED_SLOT, plan, 150, accept)
+        entries.append(subband.entry(note=f"four in group {group}"))
+    return entries
+
+
+# ----------------------------------------------------------------------------
 # Files
 # ----------------------------------------------------------------------------
 
@@ -536,6 +689,7 @@ def main():
         CASES = sys.argv[1]
     os.makedirs(CASES, exist_ok=True)
     configs = make_configs()
+    add_switch_configs(configs)
     write_configs(configs)
 
     carrier = [s.entry() for s in make_carrier(configs)]
@@ -545,6 +699,9 @@ def main():
         "mask":    make_mask(configs),
         "framing": make_framing(configs),
         "reset":   make_reset(configs),
+        "dropped": make_dropped(configs),
+        "switch":  make_switch(configs),
+        "sustained": make_sustained(configs),
     }
     for name, entries in sets.items():
         write_set(name, entries)
