@@ -10,12 +10,15 @@ module icov_tb;
   // Constants
   // ==========================================================================
 
-  localparam int SETS        = 5;
+  localparam int SETS        = 8;
   localparam int CARRIER     = 0;
   localparam int DETECT      = 1;
   localparam int MASK        = 2;
   localparam int FRAMING     = 3;
   localparam int RESET       = 4;
+  localparam int DROPPED     = 5;
+  localparam int SWITCH      = 6;
+  localparam int SUSTAINED   = 7;
 
   localparam int MAX_BEATS   = 8192;
   localparam int MAX_OUTPUTS = 1024;
@@ -42,6 +45,8 @@ module icov_tb;
   localparam logic [7:0] CHECK_DETECTED  = 8'h02;
   localparam logic [7:0] CLEAR_FRAMING   = 8'h04;
   localparam logic [7:0] POLL_DETECTED   = 8'h08;
+  localparam logic [7:0] SWITCH_EARLY    = 8'h10;
+  localparam logic [7:0] SWITCH_LATE     = 8'h20;
 
   // Register handshake bounds in reg_clk cycles. The port answers within 8
   // cycles of the first edge that samples reg_req; after a reset release the
@@ -52,6 +57,13 @@ module icov_tb;
 
   localparam int REOPEN_CYCLES    = 6;
 
+  // A handshake output closes within this many edges of its own clock after
+  // its reset falls. Transfers on the edges before are real ones.
+  localparam int CLOSE_EDGES      = 4;
+
+  // Fraction of a period after an edge at which the directed resets fall
+  localparam real RESET_PHASE     = 0.3;
+
   localparam int SINK_READY  = 0;
   localparam int SINK_RANDOM = 1;
   localparam int SINK_BUDGET = 2;
@@ -61,6 +73,12 @@ module icov_tb;
 
   localparam int PULSE_PHASES = 12;
   localparam int PULSE_DELAY  = 300;
+
+  localparam int SUBBAND_CYCLES = 960;
+
+  // Cycles from one subband's last output beat to a CELL_ENABLE write that
+  // lands in the next subband's group-1 correlation passes
+  localparam int SWITCH_DELAY = 400;
 
   // ==========================================================================
   // Design
@@ -134,6 +152,12 @@ module icov_tb;
   bit          failed       = 1'b0;
   bit          port_checks  = 1'b0;
   int unsigned random_state [3];
+
+  // edges of each clock since its reset last fell
+  realtime clk_rise      = 0.0;
+  realtime reg_clk_rise  = 0.0;
+  int      core_edges    = 1 << 20;
+  int      reg_edges     = 1 << 20;
 
   function automatic void fail(string message);
     if (!failed) begin
@@ -234,7 +258,10 @@ module icov_tb;
       DETECT:  return "detect";
       MASK:    return "mask";
       FRAMING: return "framing";
-      default: return "reset";
+      RESET:   return "reset";
+      DROPPED: return "dropped";
+      SWITCH:  return "switch";
+      default: return "sustained";
     endcase
   endfunction
 
@@ -321,6 +348,8 @@ module icov_tb;
   int           source_cycles      = 0;
   int           source_idle_cycles = 0;
   int           source_blocked_run = 0;
+  bit           source_follows_reset = 1'b1;
+  int           first_beat_cycles  [$];
 
   function automatic logic [147:0] disturb_tuser(logic [147:0] beat);
     logic [147:0] result = beat;
@@ -333,7 +362,8 @@ module icov_tb;
 
   always @(posedge clk) begin
     if (s_axis_tvalid && s_axis_tready) begin
-      void'(source_queue.pop_front());
+      if (source_queue.size() > 0) void'(source_queue.pop_front());
+      if (s_axis_tuser[0]) first_beat_cycles.push_back(cycle);
       source_accepted++;
       if (source_first_cycle < 0) source_first_cycle = cycle;
       source_last_cycle = cycle;
@@ -350,7 +380,7 @@ module icov_tb;
     if (s_axis_tready) source_blocked_run = 0;
     else source_blocked_run++;
 
-    if (!rst_n) begin
+    if (!rst_n && source_follows_reset) begin
       s_axis_tvalid <= 1'b0;
     end else if (s_axis_tvalid && !s_axis_tready) begin
       // held until taken
@@ -427,8 +457,9 @@ module icov_tb;
     logic [147:0] beat;
     beat = {3'b000, m_axis_tlast, m_axis_tuser, m_axis_tdata};
 
-    // a stalled beat holds until taken
-    if (hold_pending && rst_n && port_checks && (!m_axis_tvalid || beat != hold_beat))
+    // a stalled beat holds until taken or until a reset closes the port
+    if (hold_pending && rst_n && port_checks && core_edges > CLOSE_EDGES + 1
+        && (!m_axis_tvalid || beat != hold_beat))
       fail("covariance beat changed or vanished while m_axis_tready was low");
     hold_pending = rst_n && m_axis_tvalid && !m_axis_tready;
     hold_beat = beat;
@@ -469,23 +500,53 @@ module icov_tb;
   // Reset and port monitors
   // ==========================================================================
 
-  // no port takes a transfer while its logic is in reset
-  always @(posedge clk)
-    if (port_checks && !rst_n && (s_axis_tready || m_axis_tvalid))
-      fail("stream port open during rst_n");
+  always @(posedge clk) clk_rise = $realtime;
+  always @(posedge reg_clk) reg_clk_rise = $realtime;
+  always @(negedge rst_n) core_edges = 0;
+  always @(negedge reg_rst_n) reg_edges = 0;
 
-  always @(negedge rst_n)
-    if (port_checks) begin
-      #0.01;
-      if (s_axis_tready || m_axis_tvalid)
-        fail("s_axis_tready or m_axis_tvalid did not fall at once with rst_n");
-    end
+  // edge-only handshake outputs
+  always @(s_axis_tready or m_axis_tvalid)
+    if (port_checks && $realtime - clk_rise > 0.001)
+      fail($sformatf("s_axis_tready or m_axis_tvalid changed %.3f ns after a clk edge (rst_n %0d)",
+                     $realtime - clk_rise, rst_n));
 
-  always @(negedge reg_rst_n)
-    if (port_checks) begin
-      #0.01;
-      if (reg_ack) fail("reg_ack did not fall at once with reg_rst_n");
+  always @(reg_ack)
+    if (port_checks && $realtime - reg_clk_rise > 0.001)
+      fail($sformatf("reg_ack changed %.3f ns after a reg_clk edge (reg_rst_n %0d)",
+                     $realtime - reg_clk_rise, reg_rst_n));
+
+  // The monitor samples before the design's edge, so edge n after the fall
+  // sees the value set on edge n - 1.
+  always @(posedge clk) begin
+    if (core_edges < (1 << 20)) core_edges++;
+    if (port_checks && !rst_n && core_edges > CLOSE_EDGES && (s_axis_tready || m_axis_tvalid))
+      fail($sformatf("stream port open %0d clk edges into rst_n", core_edges - 1));
+  end
+
+  always @(posedge reg_clk)
+    if (reg_edges < (1 << 20)) reg_edges++;
+
+  task automatic check_core_closing();
+    for (int edge_count = 1; edge_count <= CLOSE_EDGES; edge_count++) begin
+      @(posedge clk);
+      #(SKEW / 2.0);
+      if (!s_axis_tready && !m_axis_tvalid) return;
     end
+    fail($sformatf("stream port still open %0d clk edges after rst_n fell", CLOSE_EDGES));
+  endtask
+
+  task automatic check_register_closing();
+    for (int edge_count = 1; edge_count <= CLOSE_EDGES; edge_count++) begin
+      @(posedge reg_clk);
+      #(SKEW / 2.0);
+      if (!reg_ack) return;
+    end
+    fail($sformatf("reg_ack still high %0d reg_clk edges after reg_rst_n fell", CLOSE_EDGES));
+  endtask
+
+  always @(negedge rst_n) if (port_checks) check_core_closing();
+  always @(negedge reg_rst_n) if (port_checks) check_register_closing();
 
   bit reg_ack_previous   = 1'b0;
   bit register_reset_hit = 1'b0;
@@ -498,7 +559,8 @@ module icov_tb;
     @(posedge reg_clk);
     #(SKEW / 2.0);
     if (port_checks) begin
-      if (!reg_rst_n && reg_ack) fail("reg_ack high during reg_rst_n");
+      if (!reg_rst_n && reg_ack && reg_edges >= CLOSE_EDGES)
+        fail($sformatf("reg_ack high %0d reg_clk edges into reg_rst_n", reg_edges));
       if (reg_rst_n && !register_reset_hit) begin
         if (reg_ack && !reg_ack_previous && !reg_req) fail("reg_ack rose without reg_req");
         if (!reg_ack && reg_ack_previous && reg_req) fail("reg_ack fell while reg_req was high");
@@ -517,7 +579,13 @@ module icov_tb;
   endfunction
 
   task automatic reg_launch(bit write, logic [7:0] address, logic [31:0] data);
+    int count = 0;
     reg_tick();
+    while (reg_ack) begin
+      reg_tick();
+      count++;
+      if (count > ACK_DROP_CYCLES) fail({"reg_ack high before ", access_text(write, address)});
+    end
     reg_write = write;
     reg_addr  = address;
     reg_wdata = data;
@@ -957,6 +1025,33 @@ module icov_tb;
       previous = row_detected(DETECT, row);
     end
     check_counters(row_count[DETECT], 0, "after the detection cases");
+    run_sustained();
+  endtask
+
+  // Back-to-back subbands with four detections in one group. From the second
+  // on, each starts as the one before ends, so the gap between their last
+  // output beats is its own length.
+  task automatic run_sustained();
+    int count = row_count[SUSTAINED];
+    int first = tlast_cycles.size();
+    int longest = 0;
+
+    apply_config(row_config(SUSTAINED, 0));
+    send_range(SUSTAINED, 0, count - 1);
+    wait_sent(20000);
+    wait_received(20000);
+    for (int row = 1; row < count; row++) begin
+      int span = tlast_cycles[first + row] - tlast_cycles[first + row - 1];
+      logic [31:0] list = row_detected(SUSTAINED, row);
+      if (span > longest) longest = span;
+      if (span > SUBBAND_CYCLES)
+        fail($sformatf("sustained subband %0d, four in group %0d, took %0d cycles", row,
+                       list[5], span));
+    end
+    note($sformatf("sustained stream of %0d subbands, longest %0d cycles", count, longest));
+    wait_idle();
+    check_register(ADDR_DETECTED, row_detected(SUSTAINED, count - 1), "DETECTED after the stream");
+    check_counters(row_count[DETECT] + count, 0, "after the sustained stream");
   endtask
 
   // ==========================================================================
@@ -995,6 +1090,42 @@ module icov_tb;
     wait_idle();
     check_register(ADDR_STATUS, 0, "STATUS after the framing cases");
     check_register(ADDR_SUBBANDS, good, "SUBBANDS after the framing cases");
+    run_dropped(good);
+  endtask
+
+  // Each chunk goes in back to back at full rate and ends with a row that
+  // checks DROPS and FRAME_ERROR.
+  task automatic run_dropped(int good);
+    logic [31:0] drops_base;
+    int chunk_first = 0;
+    int first_index = first_beat_cycles.size();
+    string starts;
+
+    reg_read_word(ADDR_DROPS, drops_base);
+    for (int row = 0; row < row_count[DROPPED]; row++) begin
+      send(DROPPED, row);
+      if (row_outputs(DROPPED, row) > 0) good++;
+      if (row_flags(DROPPED, row) & CHECK_REGISTERS) begin
+        string what = $sformatf("after dropped chunk of rows %0d to %0d", chunk_first, row);
+        wait_sent(4000);
+        wait_received(8000);
+        cycles(20);
+        starts = "";
+        for (int i = first_index + 1; i < first_beat_cycles.size(); i++)
+          starts = {starts, $sformatf(" %0d", first_beat_cycles[i] - first_beat_cycles[first_index])};
+        note($sformatf("rows %0d to %0d: first beats taken at +0%s", chunk_first, row, starts));
+        check_register(ADDR_DROPS, drops_base + row_drops(DROPPED, row), what);
+        check_register(ADDR_STATUS, row_status(DROPPED, row), what, 32'h1);
+        if (row_flags(DROPPED, row) & CLEAR_FRAMING) begin
+          reg_write_word(ADDR_STATUS, 32'h1);
+          check_register(ADDR_STATUS, 0, {"FRAME_ERROR cleared ", what}, 32'h1);
+        end
+        wait_idle();
+        chunk_first = row + 1;
+        first_index = first_beat_cycles.size();
+      end
+    end
+    check_register(ADDR_SUBBANDS, good, "SUBBANDS after the dropped chunks");
   endtask
 
   // ==========================================================================
@@ -1066,17 +1197,137 @@ module icov_tb;
     end
     reg_read_word(ADDR_SUBBANDS, value);
     if (value != row_count[MASK]) fail("SUBBANDS after the masking cases");
+    run_switch();
+  endtask
+
+  // NID_c first, as software sets up the next slot's cells
+  task automatic write_changed(int from, int to);
+    logic [7:0] order [12] = '{ADDR_NID, ADDR_NID + 1, ADDR_NID + 2, ADDR_NID + 3, ADDR_NID + 4,
+                               ADDR_NID + 5, ADDR_NID + 6, ADDR_NID + 7, ADDR_CELL_ENABLE,
+                               ADDR_THRESHOLD, ADDR_DMRS_SYMBOLS, ADDR_COV_SHIFT};
+    foreach (order[i])
+      if (config_value(from, order[i]) != config_value(to, order[i]))
+        reg_write_word(order[i], config_value(to, order[i]));
+  endtask
+
+  // Settings for the next row are written while the rows before it are in
+  // the block. SWITCH_EARLY writes them after the previous row's first beat
+  // is taken. SWITCH_LATE writes them SWITCH_DELAY cycles after the last
+  // output beat of the row two back, into the previous row's correlation.
+  task automatic run_switch();
+    int in_base = source_accepted;
+    int out_base = received;
+    int current = row_config(SWITCH, 0);
+    int count = row_count[SWITCH];
+    logic [31:0] value;
+
+    apply_config(current);
+    for (int row = 0; row < count; row++) begin
+      int next = row_config(SWITCH, row);
+      if (next != current) begin
+        int start;
+        if (row_flags(SWITCH, row) & SWITCH_LATE) begin
+          while (received < out_base + out_offset[SWITCH][row - 1]) tick();
+          cycles(SWITCH_DELAY);
+        end else begin
+          while (source_accepted <= in_base + in_offset[SWITCH][row - 1]) tick();
+        end
+        start = cycle;
+        write_changed(current, next);
+        if (row_flags(SWITCH, row) & SWITCH_LATE) begin
+          reg_read_word(ADDR_DETECTED, value);
+          if (value != row_detected(SWITCH, row - 2))
+            fail($sformatf("switch row %0d: DETECTED %h, so the write came after the final list",
+                           row, value));
+        end
+        note($sformatf("settings of row %0d written in cycles %0d to %0d, %0d of %0d input beats taken",
+                       row, start, cycle, source_accepted - in_base, in_offset[SWITCH][row]));
+        current = next;
+      end
+      send(SWITCH, row);
+    end
+    wait_sent(12000);
+    wait_received(12000);
+    wait_idle();
+    reg_read_word(ADDR_SUBBANDS, value);
+    if (value != row_count[MASK] + count) fail("SUBBANDS after the settings written in traffic");
   endtask
 
   // ==========================================================================
   // Run: core_reset
   // ==========================================================================
 
+  // Beats may still pass on the edges before the port closes, and they are
+  // scored, so the expected beats are dropped only once it has closed.
+  task automatic wait_core_closed(string what, output int edges);
+    edges = 0;
+    while (s_axis_tready || m_axis_tvalid) begin
+      tick();
+      edges++;
+      if (edges >= CLOSE_EDGES && (s_axis_tready || m_axis_tvalid))
+        fail($sformatf("%s: stream port open %0d clk edges after rst_n fell", what, edges));
+    end
+  endtask
+
+  // rst_n falls RESET_PHASE of a period after an edge, mid-handshake. The
+  // outputs must hold until the next edge and close within CLOSE_EDGES.
+  task automatic core_reset_between_edges(string what);
+    logic ready_before = s_axis_tready;
+    logic valid_before = m_axis_tvalid;
+    int in_before = source_accepted;
+    int out_before = received;
+    int edges;
+
+    #(RESET_PHASE * period_ns - SKEW) rst_n = 1'b0;
+    #0.01;
+    if (s_axis_tready != ready_before || m_axis_tvalid != valid_before)
+      fail($sformatf("%s: handshake outputs changed right after rst_n fell", what));
+    #((1.0 - RESET_PHASE) * period_ns - 0.03);
+    if (s_axis_tready != ready_before || m_axis_tvalid != valid_before)
+      fail($sformatf("%s: handshake outputs changed before the first clk edge of rst_n", what));
+    wait_core_closed(what, edges);
+    note($sformatf("%s: closed on edge %0d, %0d input and %0d output beats after the fall", what,
+                   edges, source_accepted - in_before, received - out_before));
+    source_follows_reset = 1'b1;
+    flush_traffic();
+    cycles(5);
+    #0.29 rst_n = 1'b1;
+    wait_ports_open(what);
+    cycles(40);
+    check_counters(0, 0, {what, ", after the release"});
+    check_register(ADDR_STATUS, 0, {what, ", after the release"});
+  endtask
+
   task automatic run_core_reset();
     logic [31:0] value;
     int open_cycle;
     int offered;
     int base;
+    int edges;
+    realtime fall;
+
+    // input beats moving and an output beat waiting
+    apply_config(1);
+    source_follows_reset = 1'b0;
+    base = received;
+    offered = source_accepted;
+    send_range(CARRIER, 1, 3);
+    while (received < base + 5) tick();
+    sink_mode = SINK_BUDGET;
+    sink_budget = 0;
+    while (source_accepted < offered + 2 * SUBBAND_BEATS + 30) tick();
+    if (!m_axis_tvalid || !s_axis_tready || !s_axis_tvalid)
+      fail("stalled output and moving input not both present before the reset");
+    core_reset_between_edges("rst_n with input moving");
+    sink_mode = SINK_READY;
+
+    // output beats moving
+    apply_config(1);
+    source_follows_reset = 1'b0;
+    base = received;
+    send_range(CARRIER, 4, 5);
+    while (received < base + 4 || !(m_axis_tvalid && m_axis_tready)) tick();
+    core_reset_between_edges("rst_n with output moving");
 
     // a request raised during the reset is carried out once after it
     apply_config(1);
@@ -1124,6 +1375,7 @@ module icov_tb;
       begin
         reg_tick();
         #1.3 rst_n = 1'b0;
+        wait_core_closed("mid traffic", edges);
         flush_traffic();
         repeat (6) begin
           reg_tick();
@@ -1145,11 +1397,13 @@ module icov_tb;
     send_range(CARRIER, 4, 5);
     while (received < base + OUTPUT_BEATS + 3) tick();
     #0.41 rst_n = 1'b0;
+    fall = $realtime;
+    wait_core_closed("before the fresh subband", edges);
     flush_traffic();
     source_enable = 1'b0;
     send(RESET, 0);
     source_first_cycle = -1;
-    #13.3 rst_n = 1'b1;
+    #(fall + 13.3 - $realtime) rst_n = 1'b1;
     source_enable = 1'b1;
     wait_ports_open("fresh subband");
     open_cycle = cycle;
@@ -1175,6 +1429,7 @@ module icov_tb;
       cycles(PULSE_DELAY + phase);
       #0.3 rst_n = 1'b0;
       #0.4 rst_n = 1'b1;
+      wait_core_closed($sformatf("pulse at phase %0d", phase), edges);
       flush_traffic();
       wait_ports_open($sformatf("pulse at phase %0d", phase));
     end
@@ -1195,15 +1450,63 @@ module icov_tb;
     #(length) reg_rst_n = 1'b1;
   endtask
 
+  // reg_rst_n falls RESET_PHASE of a reg_clk period after an edge, while the
+  // master, which is not in reset, keeps its side of the handshake
+  task automatic register_reset_between_edges(string what, real length);
+    logic ack_before = reg_ack;
+    logic [31:0] data_before = reg_rdata;
+
+    #(RESET_PHASE * 4.0 - SKEW) reg_rst_n = 1'b0;
+    #0.01;
+    if (reg_ack != ack_before) fail($sformatf("%s: reg_ack changed right after reg_rst_n fell", what));
+    #((1.0 - RESET_PHASE) * 4.0 - 0.03);
+    if (reg_ack != ack_before)
+      fail($sformatf("%s: reg_ack changed before the first reg_clk edge of reg_rst_n", what));
+    if (reg_ack && reg_rdata != data_before)
+      fail($sformatf("%s: reg_rdata changed under reg_ack after reg_rst_n fell", what));
+    #(length) reg_rst_n = 1'b1;
+  endtask
+
   task automatic run_reg_reset();
     logic [31:0] value;
     logic [31:0] old_nid7 = config_value(1, ADDR_NID + 7);
+    logic [31:0] threshold = config_value(1, ADDR_THRESHOLD);
+    logic [31:0] shift = config_value(1, ADDR_COV_SHIFT);
+    int count;
 
     apply_config(1);
     sink_mode = SINK_RANDOM;
     sink_low_percent = 20;
     send_range(CARRIER, 0, 5);
     cycles(400);
+
+    // acknowledge high, request already lowered
+    reg_launch(1'b0, ADDR_THRESHOLD, '0);
+    wait_ack(ACK_CYCLES, "read of THRESHOLD");
+    if (reg_rdata != threshold) fail("THRESHOLD read before reg_rst_n");
+    reg_req = 1'b0;
+    register_reset_between_edges("reg_rst_n with reg_ack high", 13.1);
+    reg_access(1'b0, ADDR_THRESHOLD, '0, value, ACK_AFTER_RESET);
+    if (value != threshold) fail("THRESHOLD read after reg_rst_n with reg_ack high");
+
+    // request held through the reset, acknowledged once after it
+    reg_launch(1'b0, ADDR_COV_SHIFT, '0);
+    register_reset_between_edges("reg_rst_n with reg_req high", 9.3);
+    count = 0;
+    do begin
+      reg_tick();
+      count++;
+      if (count > ACK_AFTER_RESET)
+        fail("no reg_ack after reg_rst_n for a request held through it");
+    end while (!reg_ack);
+    if (reg_rdata != shift) fail($sformatf("read held through reg_rst_n returned %h", reg_rdata));
+    reg_req = 1'b0;
+    count = 0;
+    do begin
+      reg_tick();
+      count++;
+      if (count > ACK_DROP_CYCLES) fail("reg_ack stayed high after the read held through reg_rst_n");
+    end while (reg_ack);
 
     // before the acknowledge
     reg_launch(1'b1, ADDR_NID + 7, 32'hA5A5_0001);
@@ -1252,11 +1555,11 @@ module icov_tb;
       "workload":   return 60000;
       "ringfull":   return 60000;
       "gaps":       return 40000;
-      "registers":  return 40000;
-      "detect":     return 30000;
-      "framing":    return 30000;
-      "core_reset": return 45000;
-      "reg_reset":  return 20000;
+      "registers":  return 55000;
+      "detect":     return 45000;
+      "framing":    return 40000;
+      "core_reset": return 55000;
+      "reg_reset":  return 25000;
       "cold_start": return 12000;
       "idle_tail":  return 8000;
       default:      return 1000;
