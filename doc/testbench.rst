@@ -1,0 +1,195 @@
+.. ===========================================================================
+.. testbench.rst   Queenfish-ICE bench runs and directed cases
+.. ===========================================================================
+
+=============================
+Queenfish-ICE testbench
+=============================
+
+1. Bench
+========
+
+The bench ``icov_tb`` drives the sample stream and the register port of
+``icov`` and scores every covariance beat, bit for bit, against vectors that
+the reference model writes into ``tests/cases`` (``model/gen_cases.py``). Each
+run is one plusargs entry of ``design.json`` and stops at its first failure,
+with a line that starts ``BENCH FAIL``. Monitors that stay on in every run
+check the stream hold rule, the four-phase order of the register port, and the
+reset behaviour of the three handshake outputs.
+
+The reset monitors hold the design to the following rules, which the directed
+cases of section 3 also exercise.
+
+.. table::
+
+   =============================== ==============================================
+   Rule                            Check
+   =============================== ==============================================
+   Edge-only handshake outputs     ``s_axis_tready`` and ``m_axis_tvalid`` change
+                                   only in the time step of a rising ``clk``
+                                   edge, ``reg_ack`` only in that of a rising
+                                   ``reg_clk`` edge
+   Closing after a reset           Each port is closed within 4 edges of its own
+                                   clock after its reset falls
+   Transfers before closing        Beats taken on those edges are scored, so
+                                   they must be correct ones
+   =============================== ==============================================
+
+2. Runs
+=======
+
+The runs are listed in the following table.
+
+.. table::
+
+   ============== ===============================================================
+   Run            Contents
+   ============== ===============================================================
+   workload       The 35 subbands of a 273-PRB carrier at full rate, with the
+                  subband and carrier cycle figures
+   gaps           Eight subbands with random gaps on both streams (two seeds)
+   ringfull       Ring and buffers filled, then released a few beats at a time
+   idle_tail      One subband into an idle block
+   cold_start     One subband, then a pair, each into an idle block
+   core_reset     ``rst_n`` between edges, during traffic, with requests
+                  pending, and as short pulses
+   reg_reset      ``reg_rst_n`` between edges and at each phase of the handshake
+   detect         Detection corner cases, then a sustained stream of subbands
+                  with four detections in one group
+   framing        Each framing error of the interface specification, then
+                  dropped subbands followed back to back by good ones
+   registers      Reset values, masks and aliasing, ``CELL_ENABLE`` masking, then
+                  settings written during traffic
+   ============== ===============================================================
+
+3. Directed cases
+=================
+
+Four cases check the rules on dropped subbands, reset assertion, settings
+during traffic and the channel SRAM. Their stimulus and checks are given in
+the following table. Every subband that the cases send is bit-exact against
+the model.
+
+.. table::
+
+   ===================== =========== ===============================================
+   Case                  Run         Stimulus and check
+   ===================== =========== ===============================================
+   Dropped subband       framing     Set ``dropped``, in three chunks sent back to
+                                     back at full rate. CRB 0 without its tlast,
+                                     then CRBs 8, 16 and 24. CRB 32 cut at beat 100
+                                     by the first beat of CRB 40, then CRB 48. A
+                                     legal pair, CRBs 56 and 64, into an idle block,
+                                     whose second first beat meets a busy Gold
+                                     generator. DROPS and FRAME_ERROR are checked
+                                     after each chunk
+   Reset between edges   core_reset  ``rst_n`` falls 0.3 of a period after a
+                                     ``clk`` edge, once with input beats moving and
+                                     an output beat stalled, once with output beats
+                                     moving. The outputs are sampled 10 ps after
+                                     the fall and 20 ps before the next edge, the
+                                     port must close within 4 edges, and after the
+                                     release STATUS, SUBBANDS and DROPS read 0
+   Reset between edges   reg_reset   ``reg_rst_n`` falls 0.3 of a period after a
+                                     ``reg_clk`` edge, once with ``reg_ack`` high
+                                     and ``reg_rdata`` holding a read, once with a
+                                     read request that the master holds through the
+                                     reset and that must be acknowledged after it
+                                     with the right data
+   Settings in traffic   registers   Set ``switch``. New NID_c, CELL_ENABLE and
+                                     THRESHOLD are written after the first beat of
+                                     CRB 8 is taken and before CRB 16 is offered,
+                                     new DMRS_SYMBOLS and COV_SHIFT after the first
+                                     beat of CRB 24, and CELL_ENABLE alone 400
+                                     cycles after the last output beat of CRB 40,
+                                     which lands in the group-1 passes of CRB 48,
+                                     whose top candidate is in the disabled cell.
+                                     DETECTED must still show the earlier list
+                                     after that write
+   Channel SRAM          detect      Set ``sustained``, ten subbands at full rate,
+                                     each with four detections all in group 1 or
+                                     all in group 0. From the second subband on,
+                                     the gap between last output beats must not
+                                     exceed 960 cycles
+   ===================== =========== ===============================================
+
+The generator checks that each case can show its fault. A subband after a drop
+or a cut gives other covariance words when it is correlated against the
+dropped subband's sequences, and each subband of the ``switch`` set gives
+other words under the settings on the other side of its write.
+
+4. Results on the current RTL
+=============================
+
+The cases were run with ``signoff run signoff/icov.toml --only
+lock,design,bench`` on the RTL of commit f6aa4c4. The results are given in the
+following table. The three failing runs are listed in ``signoff/pending``.
+
+.. table::
+
+   ===================== ====== =========================================================
+   Case                  Result First failure line
+   ===================== ====== =========================================================
+   Dropped subband       pass   first beats taken at +0, 193, 424 and 1390 cycles in the
+                                first chunk
+   Reset between edges   fail   ``s_axis_tready or m_axis_tvalid changed 0.283 ns after a
+   (core_reset)                 clk edge (rst_n 0)``
+   Reset between edges   fail   ``reg_ack changed 1.200 ns after a reg_clk edge
+   (reg_reset)                  (reg_rst_n 0)``
+   Settings in traffic   fail   ``covariance beat mismatch on switch subband 1 beat 0``,
+                                received with no detection, as under the new
+                                CELL_ENABLE
+   Channel SRAM          pass   longest gap 960 cycles over the ten subbands
+   ===================== ====== =========================================================
+
+Because a run stops at its first failure, the later parts of the three
+failing runs were not reached. They were run once from a local copy of the
+bench that was not committed. With the edge-only checks taken out, both reset
+runs passed. Carrying on after a mismatch, ``registers`` mismatched on
+subbands 1, 2 and 3 of the ``switch`` set (the COV_SHIFT write reaches
+subband 2, still in flight). Started at subband 4 of the set, it passed, so
+the late CELL_ENABLE write into the group-1 passes of CRB 48 does not change
+that subband on this RTL.
+
+5. Checks seen failing
+======================
+
+Each new check was seen to fail once, on the current RTL or on a bad input, as
+given in the following table.
+
+.. table::
+
+   ============================ =============================================== =====================================================
+   Check                        Bad input                                       Failure line
+   ============================ =============================================== =====================================================
+   Edge-only outputs, both      Current RTL                                     See section 4
+   Settings in traffic          Current RTL                                     See section 4
+   Subband after a drop         Expected words of CRB 8 replaced by those from  ``covariance beat mismatch on dropped subband 1 beat
+                                the sequences of CRB 0                          0``
+   DROPS after a chunk          Expected DROPS of the first chunk lowered by 1  ``register 0x07 reads 00000006, expected 00000005``
+   Sustained subband length     Bound lowered to 959 cycles                     ``sustained subband 1, four in group 1, took 960
+                                                                                cycles``
+   Late write before the final  Set ``switch`` started at CRB 48, so the write  ``switch row 7: DETECTED 009ba58e, so the write came
+   list                         is timed from output beats that never came      after the final list``
+   ============================ =============================================== =====================================================
+
+6. Not checked
+==============
+
+The following points are not covered by the bench.
+
+- The closing bound of 4 edges was not seen to fail, because the current RTL
+  closes every port at once and no RTL that closes late was available.
+- The exact closing and reopening latencies are not checked. The bench still
+  expects the ports to reopen within 6 ``clk`` cycles of the release.
+- A beat that the sample port takes between a reset's fall and the port's
+  closing cannot be seen inside the block. The bench checks only that no
+  framing error, count or covariance beat follows from it.
+- Whether a first beat waits for the Gold generator is not visible at the
+  ports. The bench records the cycles at which first beats are taken and
+  checks the outputs.
+- A register write carried out in the same cycle as a first beat is not
+  aimed at.
+- Coverage and gate-level runs were not repeated for these cases. The
+  mutants check was run and is open, because it needs every run to pass with
+  no mutant on.
