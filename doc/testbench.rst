@@ -80,7 +80,7 @@ the model.
                                      then CRBs 8, 16 and 24. CRB 32 cut at beat 100
                                      by the first beat of CRB 40, then CRB 48. A
                                      legal pair, CRBs 56 and 64, into an idle block,
-                                     whose second first beat meets a busy Gold
+                                     where the first beat of CRB 64 meets a busy Gold
                                      generator. DROPS and FRAME_ERROR are checked
                                      after each chunk
    Reset between edges   core_reset  ``rst_n`` falls 0.3 of a period after a
@@ -127,20 +127,18 @@ following table. The three failing runs are listed in ``signoff/pending``.
 
 .. table::
 
-   ===================== ====== =========================================================
-   Case                  Result First failure line
-   ===================== ====== =========================================================
-   Dropped subband       pass   first beats taken at +0, 193, 424 and 1390 cycles in the
-                                first chunk
-   Reset between edges   fail   ``s_axis_tready or m_axis_tvalid changed 0.283 ns after a
-   (core_reset)                 clk edge (rst_n 0)``
-   Reset between edges   fail   ``reg_ack changed 1.200 ns after a reg_clk edge
-   (reg_reset)                  (reg_rst_n 0)``
-   Settings in traffic   fail   ``covariance beat mismatch on switch subband 1 beat 0``,
-                                received with no detection, as under the new
-                                CELL_ENABLE
-   Channel SRAM          pass   longest gap 960 cycles over the ten subbands
-   ===================== ====== =========================================================
+   ======================== ====== ====================================================
+   Case                     Result First failure line, or what was seen
+   ======================== ====== ====================================================
+   Dropped subband          pass   First beats taken at +0, 193, 424 and 1390 cycles in
+                                   the first chunk
+   Reset, ``core_reset``    fail   ``s_axis_tready or m_axis_tvalid changed 0.283 ns after a clk edge (rst_n 0)``
+   Reset, ``reg_reset``     fail   ``reg_ack changed 1.200 ns after a reg_clk edge (reg_rst_n 0)``
+   Settings in traffic      fail   ``covariance beat mismatch on switch subband 1 beat 0``,
+                                   received with no detection, as under the new
+                                   CELL_ENABLE
+   Channel SRAM             pass   Longest gap 960 cycles over the ten subbands
+   ======================== ====== ====================================================
 
 Because a run stops at its first failure, the later parts of the three
 failing runs were not reached. They were run once from a local copy of the
@@ -159,19 +157,18 @@ given in the following table.
 
 .. table::
 
-   ============================ =============================================== =====================================================
-   Check                        Bad input                                       Failure line
-   ============================ =============================================== =====================================================
-   Edge-only outputs, both      Current RTL                                     See section 4
-   Settings in traffic          Current RTL                                     See section 4
-   Subband after a drop         Expected words of CRB 8 replaced by those from  ``covariance beat mismatch on dropped subband 1 beat
-                                the sequences of CRB 0                          0``
-   DROPS after a chunk          Expected DROPS of the first chunk lowered by 1  ``register 0x07 reads 00000006, expected 00000005``
-   Sustained subband length     Bound lowered to 959 cycles                     ``sustained subband 1, four in group 1, took 960
-                                                                                cycles``
-   Late write before the final  Set ``switch`` started at CRB 48, so the write  ``switch row 7: DETECTED 009ba58e, so the write came
-   list                         is timed from output beats that never came      after the final list``
-   ============================ =============================================== =====================================================
+   ========================== ================================================= ==============================================================
+   Check                      Bad input                                         Failure line
+   ========================== ================================================= ==============================================================
+   Edge-only outputs          Current RTL                                       See section 4
+   Settings in traffic        Current RTL                                       See section 4
+   Subband after a drop       Expected words of CRB 8 replaced by those from    ``covariance beat mismatch on dropped subband 1 beat 0``
+                              the sequences of CRB 0
+   DROPS after a chunk        Expected DROPS of the first chunk lowered by 1    ``register 0x07 reads 00000006, expected 00000005``
+   Sustained subband length   Bound lowered to 959 cycles                       ``sustained subband 1, four in group 1, took 960 cycles``
+   Late write timing          Set ``switch`` started at CRB 48, so the write    ``switch row 7: DETECTED 009ba58e, so the write came after``
+                              is timed from output beats that never came        ``the final list``
+   ========================== ================================================= ==============================================================
 
 6. Not checked
 ==============
