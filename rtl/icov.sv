@@ -140,10 +140,12 @@ module icov #(
     logic         start_buffer;
     logic [8:0]   start_crb;
     logic [4:0]   start_slot;
+    logic [3:0]   start_tag;
     logic [1:0]   sample_done;
     logic [81:0]  buffer_energy;
     logic [17:0]  buffer_crb;
     logic [9:0]   buffer_slot;
+    logic [7:0]   buffer_tag;
     logic         ingress_busy;
 
     icov_ingress u_ingress (
@@ -167,16 +169,19 @@ module icov #(
         .start_buffer        (start_buffer),
         .start_crb           (start_crb),
         .start_slot          (start_slot),
+        .start_tag           (start_tag),
         .sample_done         (sample_done),
         .buffer_energy       (buffer_energy),
         .buffer_crb          (buffer_crb),
         .buffer_slot         (buffer_slot),
+        .buffer_tag          (buffer_tag),
         .busy                (ingress_busy),
         .frame_error         (frame_error),
         .subband_dropped     (subband_dropped)
     );
 
     logic [1:0]   hyp_done;
+    logic [7:0]   hyp_tag;
     logic         hyp_write;
     logic         hyp_write_buffer;
     logic [7:0]   hyp_write_addr;
@@ -190,11 +195,13 @@ module icov #(
         .start_buffer     (start_buffer),
         .start_crb        (start_crb),
         .start_slot       (start_slot),
+        .start_tag        (start_tag),
         .buffer_release   (buffer_release),
         .dmrs_symbols     (dmrs_symbols),
         .nid              (nid),
         .busy             (gold_busy),
         .hyp_done         (hyp_done),
+        .hyp_tag          (hyp_tag),
         .hyp_write        (hyp_write),
         .hyp_write_buffer (hyp_write_buffer),
         .hyp_write_addr   (hyp_write_addr),
@@ -276,6 +283,8 @@ module icov #(
         .scan_en        (scan_en),
         .sample_done    (sample_done),
         .hyp_done       (hyp_done),
+        .buffer_tag     (buffer_tag),
+        .hyp_tag        (hyp_tag),
         .buffer_energy  (buffer_energy),
         .buffer_crb     (buffer_crb),
         .buffer_slot    (buffer_slot),

@@ -11,6 +11,7 @@ module icov_gold (
     input  logic         start_buffer,
     input  logic [8:0]   start_crb,
     input  logic [4:0]   start_slot,
+    input  logic [3:0]   start_tag,
     input  logic [1:0]   buffer_release,
 
     input  logic [7:0]   dmrs_symbols,
@@ -18,6 +19,7 @@ module icov_gold (
 
     output logic         busy,
     output logic [1:0]   hyp_done,
+    output logic [7:0]   hyp_tag,
 
     output logic         hyp_write,
     output logic         hyp_write_buffer,
@@ -158,6 +160,22 @@ module icov_gold (
         end
     end
 
+    // Subband number of each job and of each complete buffer, for the pairing
+    // assertion in the sequencer only
+    logic [3:0] job_tag_q;
+    logic [3:0] hyp_tag_q [2];
+
+    always_ff @(posedge clk) begin
+        if (subband_start) begin
+            job_tag_q <= start_tag;
+        end
+        for (int i = 0; i < 2; i++) begin
+            if (write_end && (buffer_q == 1'(i))) begin
+                hyp_tag_q[i] <= job_tag_q;
+            end
+        end
+    end
+
     // ------------------------------------------------------------------------
     // Jump: x^N mod p(x), N = 1600 + 12 CRB0
     // ------------------------------------------------------------------------
@@ -286,6 +304,7 @@ module icov_gold (
 
     assign busy             = setup_q || generate_q || write_q;
     assign hyp_done         = done_q;
+    assign hyp_tag          = {hyp_tag_q[1], hyp_tag_q[0]};
     assign hyp_write        = write_q;
     assign hyp_write_buffer = buffer_q;
     assign hyp_write_addr   = write_addr_q;

@@ -29,11 +29,13 @@ module icov_ingress
     output logic         start_buffer,
     output logic [8:0]   start_crb,
     output logic [4:0]   start_slot,
+    output logic [3:0]   start_tag,
 
     output logic [1:0]   sample_done,
     output logic [81:0]  buffer_energy,
     output logic [17:0]  buffer_crb,
     output logic [9:0]   buffer_slot,
+    output logic [7:0]   buffer_tag,
 
     output logic         busy,
     output logic         frame_error,
@@ -180,16 +182,29 @@ module icov_ingress
     logic [8:0]  buffer_crb_q    [2];
     logic [4:0]  buffer_slot_q   [2];
     logic [40:0] buffer_energy_q [2];
+    logic [3:0]  buffer_tag_q    [2];
+    logic [3:0]  tag_q;
 
     always_ff @(posedge clk) begin
         for (int i = 0; i < 2; i++) begin
             if (accept && mark_first && (write_index_q == 1'(i))) begin
                 buffer_crb_q[i]  <= s_axis_tuser[9:1];
                 buffer_slot_q[i] <= s_axis_tuser[14:10];
+                buffer_tag_q[i]  <= tag_q;
             end
             if (energy_final && (write_index_q != 1'(i))) begin
                 buffer_energy_q[i] <= meter_total;
             end
+        end
+    end
+
+    // Subband number for the pairing assertions only. Nothing reads it in
+    // function, so synthesis removes it.
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            tag_q <= '0;
+        end else if (accept && mark_first) begin
+            tag_q <= tag_q + 4'd1;
         end
     end
 
@@ -221,11 +236,13 @@ module icov_ingress
     assign start_buffer        = sample_buffer_q;
     assign start_crb           = buffer_crb_q[sample_buffer_q];
     assign start_slot          = buffer_slot_q[sample_buffer_q];
+    assign start_tag           = buffer_tag_q[sample_buffer_q];
 
     assign sample_done         = sample_done_q;
     assign buffer_energy       = {buffer_energy_q[1], buffer_energy_q[0]};
     assign buffer_crb          = {buffer_crb_q[1], buffer_crb_q[0]};
     assign buffer_slot         = {buffer_slot_q[1], buffer_slot_q[0]};
+    assign buffer_tag          = {buffer_tag_q[1], buffer_tag_q[0]};
 
     assign busy                = active_q || (|finish_q);
     assign frame_error         = frame_error_q;

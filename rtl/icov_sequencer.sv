@@ -14,6 +14,8 @@ module icov_sequencer
 
     input  logic [1:0]   sample_done,
     input  logic [1:0]   hyp_done,
+    input  logic [7:0]   buffer_tag,
+    input  logic [7:0]   hyp_tag,
     input  logic [81:0]  buffer_energy,
     input  logic [17:0]  buffer_crb,
     input  logic [9:0]   buffer_slot,
@@ -291,6 +293,14 @@ module icov_sequencer
     // a read only from a complete, owned buffer pair
     a_slot_owned: assert property (@(posedge clk) disable iff (rst)
         !slot_q.valid || (sample_done[select_q] && hyp_done[select_q]));
+
+    // samples and hypotheses of one subband: a pair starts, and is read, only
+    // with the subband number of its sample buffer in its hypothesis buffer
+    a_pair_tag: assert property (@(posedge clk) disable iff (rst)
+        !start || buffer_tag[4*next_index_q +: 4] == hyp_tag[4*next_index_q +: 4]);
+
+    a_read_tag: assert property (@(posedge clk) disable iff (rst)
+        !read_slot_q.valid || buffer_tag[4*read_select_q +: 4] == hyp_tag[4*read_select_q +: 4]);
 
     a_read_owned: assert property (@(posedge clk) disable iff (rst)
         !read_slot_q.valid || (sample_done[read_select_q] && hyp_done[read_select_q]));
