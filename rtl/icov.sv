@@ -129,6 +129,9 @@ module icov #(
     // Ingress and Gold generator
     // ------------------------------------------------------------------------
 
+    settings_t    settings;
+    logic         settings_load;
+    logic [59:0]  buffer_settings;
     logic         gold_busy;
     logic [1:0]   buffer_release;
     logic         sample_write;
@@ -148,6 +151,10 @@ module icov #(
     logic [7:0]   buffer_tag;
     logic         ingress_busy;
 
+    assign settings.threshold   = threshold;
+    assign settings.cell_enable = cell_enable;
+    assign settings.cov_shift   = cov_shift;
+
     icov_ingress u_ingress (
         .clk                 (clk),
         .rst                 (rst),
@@ -158,12 +165,14 @@ module icov #(
         .s_axis_tlast        (s_axis_tlast),
         .s_axis_tvalid       (s_axis_tvalid),
         .s_axis_tready       (s_axis_tready),
+        .settings            (settings),
         .gold_busy           (gold_busy),
         .buffer_release      (buffer_release),
         .sample_write        (sample_write),
         .sample_write_buffer (sample_write_buffer),
         .sample_write_addr   (sample_write_addr),
         .sample_write_data   (sample_write_data),
+        .settings_load       (settings_load),
         .subband_start       (subband_start_in),
         .subband_abort       (subband_abort),
         .start_buffer        (start_buffer),
@@ -175,6 +184,7 @@ module icov #(
         .buffer_crb          (buffer_crb),
         .buffer_slot         (buffer_slot),
         .buffer_tag          (buffer_tag),
+        .buffer_settings     (buffer_settings),
         .busy                (ingress_busy),
         .frame_error         (frame_error),
         .subband_dropped     (subband_dropped)
@@ -190,6 +200,8 @@ module icov #(
     icov_gold u_gold (
         .clk              (clk),
         .rst              (rst),
+        .scan_en          (scan_en),
+        .settings_load    (settings_load),
         .subband_start    (subband_start_in),
         .subband_abort    (subband_abort),
         .start_buffer     (start_buffer),
@@ -273,32 +285,39 @@ module icov #(
     logic [40:0]  subband_energy;
     logic [8:0]   subband_crb;
     logic [4:0]   subband_slot;
+    logic [15:0]  subband_threshold;
+    logic [7:0]   subband_cell_enable;
+    logic [5:0]   subband_cov_shift;
 
     icov_sequencer #(
         .LANES (LANES)
     ) u_sequencer (
-        .clk            (clk),
-        .rst            (rst),
-        .stall          (stall),
-        .scan_en        (scan_en),
-        .sample_done    (sample_done),
-        .hyp_done       (hyp_done),
-        .buffer_tag     (buffer_tag),
-        .hyp_tag        (hyp_tag),
-        .buffer_energy  (buffer_energy),
-        .buffer_crb     (buffer_crb),
-        .buffer_slot    (buffer_slot),
-        .final_valid    (final_valid),
-        .read_addr      (read_addr),
-        .read_select    (read_select),
-        .read_slot      (read_slot),
-        .buffer_release (buffer_release),
-        .subband_start  (subband_start),
-        .subband_energy (subband_energy),
-        .subband_crb    (subband_crb),
-        .subband_slot   (subband_slot),
-        .drained        (drained),
-        .next_ready     (next_ready)
+        .clk                 (clk),
+        .rst                 (rst),
+        .stall               (stall),
+        .scan_en             (scan_en),
+        .sample_done         (sample_done),
+        .hyp_done            (hyp_done),
+        .buffer_tag          (buffer_tag),
+        .hyp_tag             (hyp_tag),
+        .buffer_energy       (buffer_energy),
+        .buffer_crb          (buffer_crb),
+        .buffer_slot         (buffer_slot),
+        .buffer_settings     (buffer_settings),
+        .final_valid         (final_valid),
+        .read_addr           (read_addr),
+        .read_select         (read_select),
+        .read_slot           (read_slot),
+        .buffer_release      (buffer_release),
+        .subband_start       (subband_start),
+        .subband_energy      (subband_energy),
+        .subband_crb         (subband_crb),
+        .subband_slot        (subband_slot),
+        .subband_threshold   (subband_threshold),
+        .subband_cell_enable (subband_cell_enable),
+        .subband_cov_shift   (subband_cov_shift),
+        .drained             (drained),
+        .next_ready          (next_ready)
     );
 
     // ------------------------------------------------------------------------
@@ -371,8 +390,8 @@ module icov #(
         .scan_en          (scan_en),
         .subband_start    (subband_start),
         .subband_energy   (subband_energy),
-        .threshold        (threshold),
-        .cell_enable      (cell_enable),
+        .threshold        (subband_threshold),
+        .cell_enable      (subband_cell_enable),
         .energy_valid     (energy_valid),
         .energy_group     (energy_group),
         .energy_batch     (energy_batch),
@@ -460,7 +479,7 @@ module icov #(
         .residual_valid  (residual_valid),
         .residual_prb    (residual_prb),
         .residual_energy (residual_energy),
-        .cov_shift       (cov_shift),
+        .cov_shift       (subband_cov_shift),
         .subband_crb     (subband_crb),
         .subband_slot    (subband_slot),
         .ring_write      (ring_write),

@@ -5,7 +5,9 @@
 module icov_gold (
     input  logic         clk,
     input  logic         rst,
+    input  logic         scan_en,
 
+    input  logic         settings_load,
     input  logic         subband_start,
     input  logic         subband_abort,
     input  logic         start_buffer,
@@ -206,10 +208,29 @@ module icov_gold (
     // c_init products
     // ------------------------------------------------------------------------
 
+    // The generator serves one buffer pair at a time and is idle, or restarted
+    // or cancelled on the next edge, whenever a first beat is accepted. Its
+    // copy of NID_c and DMRS_SYMBOLS is therefore the one held for the pair
+    // whose hypotheses it writes.
+    logic [255:0] nid_q;
+    logic [7:0]   symbols_q;
+    logic         settings_clk;
+
+    icov_clock_gate u_settings_gate (
+        .clk       (clk),
+        .enable    (settings_load),
+        .scan_en   (scan_en),
+        .gated_clk (settings_clk)
+    );
+
+    always_ff @(posedge settings_clk) begin
+        nid_q     <= nid;
+        symbols_q <= dmrs_symbols;
+    end
+
     // Below bit 17, c_init is 2N + s with no carry out, so only the 14-bit
     // product (14 n_s + l_d + 1)(2N + 1) mod 2^14 has to be computed. The 32
     // products, index 16 d + 2 c + s, shift into a chain over steps 3 to 34.
-    logic [255:0] nid_q;
     logic [8:0]   term_q [2];
     logic [13:0]  operand_n_q;
     logic [8:0]   operand_t_q;
@@ -221,9 +242,8 @@ module icov_gold (
 
     always_ff @(posedge clk) begin
         if (subband_start) begin
-            nid_q <= nid;
             for (int d = 0; d < 2; d++) begin
-                term_q[d] <= {start_slot, 4'd0} - {3'd0, start_slot, 1'b0} + {5'd0, dmrs_symbols[4*d +: 4]} + 9'd1;
+                term_q[d] <= {start_slot, 4'd0} - {3'd0, start_slot, 1'b0} + {5'd0, symbols_q[4*d +: 4]} + 9'd1;
             end
         end
     end
@@ -325,5 +345,9 @@ module icov_gold (
 
     a_release_done: assert property (@(posedge clk) disable iff (rst)
         (buffer_release & ~done_q) == 2'b00);
+
+    // the settings copy never changes under a job that goes on
+    a_settings_idle: assert property (@(posedge clk) disable iff (rst)
+        settings_load && busy |=> subband_abort || (subband_start && start_buffer == buffer_q));
 
 endmodule

@@ -16,6 +16,7 @@ module icov_ingress
     input  logic         s_axis_tvalid,
     output logic         s_axis_tready,
 
+    input  settings_t    settings,
     input  logic         gold_busy,
     input  logic [1:0]   buffer_release,
 
@@ -24,6 +25,7 @@ module icov_ingress
     output logic [7:0]   sample_write_addr,
     output logic [127:0] sample_write_data,
 
+    output logic         settings_load,
     output logic         subband_start,
     output logic         subband_abort,
     output logic         start_buffer,
@@ -36,6 +38,7 @@ module icov_ingress
     output logic [17:0]  buffer_crb,
     output logic [9:0]   buffer_slot,
     output logic [7:0]   buffer_tag,
+    output logic [59:0]  buffer_settings,
 
     output logic         busy,
     output logic         frame_error,
@@ -179,18 +182,22 @@ module icov_ingress
     // Buffer state
     // ------------------------------------------------------------------------
 
-    logic [8:0]  buffer_crb_q    [2];
-    logic [4:0]  buffer_slot_q   [2];
-    logic [40:0] buffer_energy_q [2];
-    logic [3:0]  buffer_tag_q    [2];
+    logic [8:0]  buffer_crb_q      [2];
+    logic [4:0]  buffer_slot_q     [2];
+    logic [40:0] buffer_energy_q   [2];
+    logic [3:0]  buffer_tag_q      [2];
+    settings_t   buffer_settings_q [2];
     logic [3:0]  tag_q;
 
+    // The settings are copied on the edge that accepts the first beat, so a
+    // register write carried out on that same edge is not in the copy.
     always_ff @(posedge clk) begin
         for (int i = 0; i < 2; i++) begin
             if (accept && mark_first && (write_index_q == 1'(i))) begin
-                buffer_crb_q[i]  <= s_axis_tuser[9:1];
-                buffer_slot_q[i] <= s_axis_tuser[14:10];
-                buffer_tag_q[i]  <= tag_q;
+                buffer_crb_q[i]      <= s_axis_tuser[9:1];
+                buffer_slot_q[i]     <= s_axis_tuser[14:10];
+                buffer_tag_q[i]      <= tag_q;
+                buffer_settings_q[i] <= settings;
             end
             if (energy_final && (write_index_q != 1'(i))) begin
                 buffer_energy_q[i] <= meter_total;
@@ -231,6 +238,7 @@ module icov_ingress
     assign sample_write_addr   = sample_addr_q;
     assign sample_write_data   = sample_data_q;
 
+    assign settings_load       = accept && mark_first;
     assign subband_start       = subband_start_q;
     assign subband_abort       = subband_abort_q;
     assign start_buffer        = sample_buffer_q;
@@ -243,6 +251,7 @@ module icov_ingress
     assign buffer_crb          = {buffer_crb_q[1], buffer_crb_q[0]};
     assign buffer_slot         = {buffer_slot_q[1], buffer_slot_q[0]};
     assign buffer_tag          = {buffer_tag_q[1], buffer_tag_q[0]};
+    assign buffer_settings     = {buffer_settings_q[1], buffer_settings_q[0]};
 
     assign busy                = active_q || (|finish_q);
     assign frame_error         = frame_error_q;

@@ -23,4 +23,11 @@ package icov_pkg;
         logic       pass_last;
     } slot_t;
 
+    // settings copied with each buffer pair
+    typedef struct packed {
+        logic [5:0]  cov_shift;
+        logic [7:0]  cell_enable;
+        logic [15:0] threshold;
+    } settings_t;
+
 endpackage

@@ -19,6 +19,7 @@ module icov_sequencer
     input  logic [81:0]  buffer_energy,
     input  logic [17:0]  buffer_crb,
     input  logic [9:0]   buffer_slot,
+    input  logic [59:0]  buffer_settings,
     input  logic         final_valid,
 
     output logic [7:0]   read_addr,
@@ -30,6 +31,9 @@ module icov_sequencer
     output logic [40:0]  subband_energy,
     output logic [8:0]   subband_crb,
     output logic [4:0]   subband_slot,
+    output logic [15:0]  subband_threshold,
+    output logic [7:0]   subband_cell_enable,
+    output logic [5:0]   subband_cov_shift,
 
     output logic         drained,
     output logic         next_ready
@@ -147,18 +151,23 @@ module icov_sequencer
     logic [40:0] subband_energy_q;
     logic [8:0]  subband_crb_q;
     logic [4:0]  subband_slot_q;
+    settings_t   subband_settings_q;
 
     always_ff @(posedge gated_clk) begin
         if (start) begin
-            subband_energy_q <= buffer_energy[41*next_index_q +: 41];
-            subband_crb_q    <= buffer_crb[9*next_index_q +: 9];
-            subband_slot_q   <= buffer_slot[5*next_index_q +: 5];
+            subband_energy_q   <= buffer_energy[41*next_index_q +: 41];
+            subband_crb_q      <= buffer_crb[9*next_index_q +: 9];
+            subband_slot_q     <= buffer_slot[5*next_index_q +: 5];
+            subband_settings_q <= buffer_settings[30*next_index_q +: 30];
         end
     end
 
-    assign subband_energy = subband_energy_q;
-    assign subband_crb    = subband_crb_q;
-    assign subband_slot   = subband_slot_q;
+    assign subband_energy      = subband_energy_q;
+    assign subband_crb         = subband_crb_q;
+    assign subband_slot        = subband_slot_q;
+    assign subband_threshold   = subband_settings_q.threshold;
+    assign subband_cell_enable = subband_settings_q.cell_enable;
+    assign subband_cov_shift   = subband_settings_q.cov_shift;
 
     // ------------------------------------------------------------------------
     // Block position
@@ -301,6 +310,10 @@ module icov_sequencer
 
     a_read_tag: assert property (@(posedge clk) disable iff (rst)
         !read_slot_q.valid || buffer_tag[4*read_select_q +: 4] == hyp_tag[4*read_select_q +: 4]);
+
+    // the detector and the synthesizer get the settings of the pair being read
+    a_settings_copy: assert property (@(posedge clk) disable iff (rst)
+        !slot_q.valid || subband_settings_q == buffer_settings[30*select_q +: 30]);
 
     a_read_owned: assert property (@(posedge clk) disable iff (rst)
         !read_slot_q.valid || (sample_done[read_select_q] && hyp_done[read_select_q]));

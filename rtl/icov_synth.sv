@@ -140,6 +140,7 @@ module icov_synth (
     logic [4:0]  count_q;
     logic [3:0]  lane_mask_q;
     logic [13:0] meta_q;
+    logic [5:0]  cov_shift_q;
 
     logic        sequence_active;
     logic [4:0]  sequence_count;
@@ -184,7 +185,8 @@ module icov_synth (
             lane_mask_q <= prb_lane_valid;
         end
         if (prb_valid && prb_index == 3'd0) begin
-            meta_q <= {subband_slot, subband_crb};
+            meta_q      <= {subband_slot, subband_crb};
+            cov_shift_q <= cov_shift;
         end
     end
 
@@ -396,11 +398,11 @@ module icov_synth (
         end
         imag_final_q      <= tag_3_step_q == 3'd5;
         offdiag_final_q   <= imag_due_q && imag_final_q;
-        offdiag_shifted_q <= shift_down(imag_due_q ? imag_hold_q : sum_real_q, cov_shift);
+        offdiag_shifted_q <= shift_down(imag_due_q ? imag_hold_q : sum_real_q, cov_shift_q);
     end
 
     always_ff @(posedge offdiag_clk) begin
-        offdiag_q <= {round_clamp(offdiag_shifted_q, cov_shift), offdiag_q[191:16]};
+        offdiag_q <= {round_clamp(offdiag_shifted_q, cov_shift_q), offdiag_q[191:16]};
     end
 
     // ------------------------------------------------------------------------
@@ -506,11 +508,11 @@ module icov_synth (
         diag_sum_last_q     <= diag_index_q == 2'd3;
         diag_sum_q          <= diag_raw_q[0] + WIDTH'(floor_sum_q) + WIDTH'(floor_carry_q);
         diag_shifted_last_q <= diag_sum_last_q;
-        diag_shifted_q      <= shift_down(diag_sum_q, cov_shift);
+        diag_shifted_q      <= shift_down(diag_sum_q, cov_shift_q);
     end
 
     always_ff @(posedge diag_word_clk) begin
-        diag_word_q <= {round_clamp(diag_shifted_q, cov_shift), diag_word_q[63:16]};
+        diag_word_q <= {round_clamp(diag_shifted_q, cov_shift_q), diag_word_q[63:16]};
     end
 
     // ------------------------------------------------------------------------
@@ -565,6 +567,24 @@ module icov_synth (
     // ------------------------------------------------------------------------
     // Assertions
     // ------------------------------------------------------------------------
+
+    // Set from a subband's PRB 0 until its last word leaves, for the check
+    // below only.
+    logic subband_open_q;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            subband_open_q <= 1'b0;
+        end else if (prb_valid && prb_index == 3'd0 && !stall) begin
+            subband_open_q <= 1'b1;
+        end else if (ring_write && ring_last) begin
+            subband_open_q <= 1'b0;
+        end
+    end
+
+    // COV_SHIFT and the framing hold until the subband's last word has left
+    a_settings_held: assert property (@(posedge clk) disable iff (rst)
+        !(prb_valid && prb_index == 3'd0 && !stall && subband_open_q));
 
     always_ff @(posedge gated_clk) begin
         if (!rst) begin
