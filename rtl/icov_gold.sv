@@ -348,6 +348,7 @@ module icov_gold (
 
     // the settings copy never changes under a job that goes on
     a_settings_idle: assert property (@(posedge clk) disable iff (rst)
-        settings_load && busy |=> subband_abort || (subband_start && start_buffer == buffer_q));
+        !$past(settings_load && busy && !rst) || subband_abort
+        || (subband_start && start_buffer == buffer_q));
 
 endmodule
