@@ -2,7 +2,7 @@
 # icov_model.py   Bit-exact reference model of Queenfish-ICE
 # ============================================================================
 
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 
 # ----------------------------------------------------------------------------
 # Sizes
@@ -92,6 +92,25 @@ class Config:
 
     def cell_nid(self, c, scid):
         return (self.nid[c] >> (16 * scid)) & 0xFFFF
+
+    def copy(self):
+        return replace(self, nid=list(self.nid))
+
+    def write(self, address, value):
+        """Apply a register write; other addresses are ignored."""
+        if address not in RW_MASKS:
+            return
+        value &= RW_MASKS[address]
+        if address == ADDR_THRESHOLD:
+            self.threshold = value
+        elif address == ADDR_CELL_ENABLE:
+            self.cell_enable = value
+        elif address == ADDR_DMRS_SYMBOLS:
+            self.dmrs_symbols = value
+        elif address == ADDR_COV_SHIFT:
+            self.cov_shift = value
+        else:
+            self.nid[address - ADDR_NID] = value
 
 
 # ----------------------------------------------------------------------------
@@ -450,3 +469,74 @@ def process_subband(samples, crb0, slot, config, gold=gold_jump):
 def entry_values(word):
     """The 16 signed entries of a covariance word."""
     return [to_signed(word >> (16 * e), 16) for e in range(16)]
+
+
+# ----------------------------------------------------------------------------
+# Sample stream and settings
+# ----------------------------------------------------------------------------
+
+@dataclass
+class Received:
+    crb0:    int
+    slot:    int
+    config:  Config
+    samples: list
+
+
+class Ingress:
+    """Framing, drops and the settings copy, one accepted beat at a time.
+
+    Events are applied in the order in which they take effect in the core. A
+    register write carried out in the same cycle as a first beat is applied
+    after that beat, so it is not in the beat's settings copy.
+    """
+
+    def __init__(self, config=None):
+        self.config = config.copy() if config else Config()
+        self.frame_error = 0
+        self.drops = 0
+        self.received = []
+        self._open = None
+
+    def write(self, address, value):
+        if address == ADDR_STATUS and value & 1:
+            self.frame_error = 0
+        self.config.write(address, value)
+
+    def _drop(self):
+        self.drops += 1
+        self.frame_error = 1
+
+    def beat(self, tdata, tuser, tlast):
+        if tuser & 1:
+            if self._open is not None:
+                self._drop()
+                self._open = None
+            if tlast:
+                self._drop()
+                return
+            crb0 = (tuser >> 1) & 0x1FF
+            slot = (tuser >> 10) & 0x1F
+            self._open = Received(crb0, slot, self.config.copy(), [unpack_samples(tdata)])
+            return
+
+        if self._open is None:
+            self.frame_error = 1
+            return
+
+        self._open.samples.append(unpack_samples(tdata))
+        last_beat = len(self._open.samples) == BEATS
+        if tlast and last_beat:
+            self.received.append(self._open)
+            self._open = None
+        elif tlast or last_beat:
+            self._drop()
+            self._open = None
+
+    def beats(self, beats):
+        for tdata, tuser, tlast in beats:
+            self.beat(tdata, tuser, tlast)
+
+    def results(self, gold=gold_jump):
+        """Result of every complete subband, in arrival order, each with its own copy."""
+        return [process_subband(r.samples, r.crb0, r.slot, r.config, gold) for r in self.received]

@@ -222,3 +222,124 @@ def test_lane_assignment_keeps_candidates():
     assert lanes == [40, 2, 33, 1]
     assert model.assign_lanes([5, 2], [5, 35]) == [5, 35, None, None]
     assert model.assign_lanes([], []) == [None] * 4
+
+
+# ----------------------------------------------------------------------------
+# Sample stream: settings copy and drops
+# ----------------------------------------------------------------------------
+
+CONFIG_A = model.Config(threshold=0x1000, cell_enable=0xFF, dmrs_symbols=0xB2, cov_shift=24,
+                        nid=[0x0101 * (c + 3) for c in range(8)])
+CONFIG_B = model.Config(threshold=0x1000, cell_enable=0xFB, dmrs_symbols=0x93, cov_shift=20,
+                        nid=[0x0203 * (c + 5) for c in range(8)])
+PLANTED = model.hypothesis_index(0, 2, 0, 0)
+
+
+def subband(config, crb0, slot=6):
+    samples = planted(config, crb0, slot, PLANTED, 100)
+    return samples, model.input_beats(samples, crb0, slot)
+
+
+def write_all(ingress, config):
+    for address, value in config.registers():
+        ingress.write(address, value)
+
+
+def same(result, expected):
+    return result.words == expected.words and result.final == expected.final
+
+
+@pytest.mark.parametrize("write_after", [1, 101, 192])
+def test_write_takes_effect_at_next_first_beat(write_after):
+    first_samples, first = subband(CONFIG_A, 40)
+    second_samples, second = subband(CONFIG_A, 48)
+    ingress = model.Ingress(CONFIG_A)
+    ingress.beats(first[:write_after])
+    write_all(ingress, CONFIG_B)
+    ingress.beats(first[write_after:] + second)
+    results = ingress.results()
+    assert len(results) == 2
+
+    # the first subband keeps the settings of its first beat
+    old = model.process_subband(first_samples, 40, 6, CONFIG_A)
+    new = model.process_subband(first_samples, 40, 6, CONFIG_B)
+    assert same(results[0], old)
+    assert not same(results[0], new)
+    assert results[0].final == [PLANTED]
+
+    # CELL_ENABLE of the copy leaves cell 2 out of the second subband
+    assert same(results[1], model.process_subband(second_samples, 48, 6, CONFIG_B))
+    assert PLANTED not in results[1].final
+
+
+def test_copy_is_not_shared_with_the_registers():
+    _, first = subband(CONFIG_A, 40)
+    ingress = model.Ingress(CONFIG_A)
+    ingress.beats(first)
+    ingress.write(model.ADDR_NID + 2, 0x1234)
+    assert ingress.received[0].config.nid == CONFIG_A.nid
+
+
+def mark(beat, first=None, last=None):
+    tdata, tuser, tlast = beat
+    if first is not None:
+        tuser = (tuser | 1) if first else (tuser & ~1)
+    if last is not None:
+        tlast = int(last)
+    return tdata, tuser, tlast
+
+
+def framing_case(name, first):
+    if name == "replaced":
+        return first[:60], 1, 1
+    if name == "one_beat_in_subband":
+        return first[:60] + [mark(first[0], last=True)], 2, 1
+    if name == "one_beat_alone":
+        return [mark(first[0], last=True)], 1, 1
+    if name == "early_tlast":
+        return first[:99] + [mark(first[99], last=True)], 1, 1
+    if name == "missing_tlast":
+        return first[:191] + [mark(first[191], last=False)], 1, 1
+    if name == "orphans":
+        return [mark(beat, first=False) for beat in first[5:8]], 0, 1
+    raise ValueError(name)
+
+
+@pytest.mark.parametrize("name", ["replaced", "one_beat_in_subband", "one_beat_alone",
+                                  "early_tlast", "missing_tlast", "orphans"])
+def test_bad_marks_then_good_subband(name):
+    _, first = subband(CONFIG_A, 40)
+    second_samples, second = subband(CONFIG_A, 48)
+    bad, drops, frame_error = framing_case(name, first)
+    ingress = model.Ingress(CONFIG_A)
+    ingress.beats(bad + second)
+
+    # the dropped subband leaves nothing behind for the next one
+    results = ingress.results()
+    assert len(results) == 1
+    assert same(results[0], model.process_subband(second_samples, 48, 6, CONFIG_A))
+    assert ingress.drops == drops
+    assert ingress.frame_error == frame_error
+
+
+def test_dropped_subband_copy_is_discarded():
+    _, first = subband(CONFIG_A, 40)
+    second_samples, second = subband(CONFIG_A, 48)
+    ingress = model.Ingress(CONFIG_A)
+    ingress.beats(first[:191] + [mark(first[191], last=False)])
+    write_all(ingress, CONFIG_B)
+    ingress.beats(second)
+    results = ingress.results()
+    assert len(results) == 1
+    assert same(results[0], model.process_subband(second_samples, 48, 6, CONFIG_B))
+
+
+def test_frame_error_cleared_by_writing_one():
+    _, first = subband(CONFIG_A, 40)
+    ingress = model.Ingress(CONFIG_A)
+    ingress.beats(first[:10] + [mark(first[10], last=True)])
+    assert (ingress.drops, ingress.frame_error) == (1, 1)
+    ingress.write(model.ADDR_STATUS, 0xFFFFFFFE)
+    assert ingress.frame_error == 1
+    ingress.write(model.ADDR_STATUS, 1)
+    assert ingress.frame_error == 0
