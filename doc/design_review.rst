@@ -58,6 +58,21 @@ table, with the bench run or layout run that covers each.
          last correlation read, past the plan's           sequencer waits for it if late
          12, so pass A would wait about 8 cycles
          a subband (968 cycles)
+   R13   A subband dropped at its last beat      high     Sample and hypothesis buffer k form pair k.  Assertions ``a_pair_tag`` and
+         leaves its Gold job running. The job             A drop cancels the Gold job and frees the    ``a_read_tag`` in the sequencer; model
+         completes the hypothesis buffer, the             pair. A first beat waits on                  tests of bad marks; bench directed run
+         next subband reuses the sample buffer,           ``s_axis_tready`` until the generator can    (to follow)
+         and the sequencer correlates it against          take its job
+         the dropped subband's hypotheses. A
+         start that meets a busy generator is
+         lost
+   R15   Settings written during traffic reach   high     All settings copied on the edge that accepts Assertions ``a_settings_copy``
+         the Gold generator, the detector and             a subband's first beat, kept with its buffer (sequencer), ``a_settings_idle`` (Gold
+         the synthesizer of one subband at                pair and used only from that copy            generator) and ``a_settings_held``
+         different times, and a CELL_ENABLE                                                            (synthesizer); model tests of the
+         write between the group-0 candidates                                                          copy; bench directed run (to follow)
+         and the final list can drop the
+         strongest hypothesis
    ===== ======================================= ======== ============================================ ======================================
 
 2. Later changes
@@ -65,3 +80,12 @@ table, with the bench run or layout run that covers each.
 
 Finding R12 arose while the specification was written. It changes the order
 of channel pass A and has not yet had an independent review of its own.
+
+Findings R13 and R15 came from a later reading of the plan, and each was then
+checked on the RTL. The RTL already avoided R13, since the Gold job was
+cancelled on a drop and a first beat waited for the generator, but the
+specification stated neither rule. R15 held in the RTL, where the detector
+took THRESHOLD and CELL_ENABLE at its first correlation read and the
+synthesizer read COV_SHIFT live. The detector held both for the whole
+subband, so a write between the group-0 candidates and the final list could
+not change the list. The settings copy was added to fix the rest.

@@ -67,14 +67,17 @@ beat of a subband only.
    tlast          Last (192nd) beat of the subband
    ============== ===============================================
 
-``s_axis_tready`` is high while a sample buffer and its hypothesis buffer are
-free and the core is out of reset. It may fall and rise at any cycle, and a
-sender may hold ``s_axis_tvalid`` low for any number of cycles within a
-subband.
+``s_axis_tready`` is high while a buffer pair (a sample buffer and its
+hypothesis buffer) is free and the core is out of reset. Before a subband's
+first beat it also waits until the Gold generator can take the subband (block
+specification, section 2.5). It may fall and rise at any cycle, and a sender
+may hold ``s_axis_tvalid`` low for any number of cycles within a subband.
 
 A subband whose marks are wrong is dropped whole: it produces no output, sets
-STATUS.FRAME_ERROR and increments DROPS. The cases are listed in the following
-table.
+STATUS.FRAME_ERROR and increments DROPS. A drop frees the subband's buffer
+pair and cancels its hypothesis generation, so the next subband is written
+into the same pair and is correlated only against its own hypotheses. The
+cases are listed in the following table.
 
 .. table::
 
@@ -147,6 +150,11 @@ registers are listed in the following table.
                                              cell c (c = 0 to 7)
    ======= ============= ====== ============ ====================================
 
+THRESHOLD, CELL_ENABLE, DMRS_SYMBOLS, COV_SHIFT and every NID_c are copied when
+a subband's first beat is accepted. The copy travels with the subband's
+buffer pair, and every unit uses only that copy for the subband, so a write
+takes effect from the next first beat on and may be made at any time.
+
 BUSY is 1 while any subband is in the buffers, the pipeline or the output
 ring. SUBBANDS counts subbands whose last beat has left the covariance stream.
 DETECTED is updated when a subband's final list is formed, and the byte of a
@@ -178,10 +186,9 @@ the following table.
    ============================================== ================================
    Write of 1 to FRAME_ERROR in the cycle in      The bit stays set
    which a framing error sets it
-   Write to THRESHOLD, CELL_ENABLE, DMRS_SYMBOLS, The order is free: a subband in
-   COV_SHIFT or NID_c while BUSY is 1             flight may use the old or the
-                                                  new value. Write them while BUSY
-                                                  is 0
+   Write to THRESHOLD, CELL_ENABLE, DMRS_SYMBOLS, The value is not in that
+   COV_SHIFT or NID_c carried out in the core in  subband's copy (section 4.1)
+   the same cycle as a subband's first beat
    Read of a counter in the cycle it counts       Old or new value, never another
    ============================================== ================================
 

@@ -70,12 +70,14 @@ The units are listed in data-flow order in the following table.
    ======================= ==================================================
    Unit                    Function
    ======================= ==================================================
-   Ingress                 AXI4-Stream slave. Checks framing, writes the free
+   Ingress                 AXI4-Stream slave. Checks framing, copies the
+                           settings at a subband's first beat, writes the free
                            sample buffer and passes each beat to the energy
                            meter
    Energy meter            Sums the total energy of the subband's samples
    Gold generator          Writes one 64-bit hypothesis word per RE into the
-                           free hypothesis buffer
+                           hypothesis buffer paired with the subband's sample
+                           buffer
    Read sequencer          Issues one RE address a cycle to the subband's
                            sample and hypothesis buffers, in the order of
                            section 2.4, with a valid bit
@@ -144,6 +146,36 @@ The sequencer waits, with idle slots, in two places only: before a subband
 while the next buffers are incomplete, and before pass A's first group-1 RE
 until the detector's final list is valid. The second wait costs at most two
 cycles at 11 lanes (section 8).
+
+2.5 Buffer pairs and settings
+-----------------------------
+
+Sample buffer k and hypothesis buffer k (k = 0 or 1) form buffer pair k. A
+subband holds one pair from its first accepted beat until the pair is
+released after pass B (section 4), and its Gold generator job writes the
+hypothesis buffer of that pair.
+
+The ingress accepts a subband's first beat only when the Gold generator can
+take the subband's job on the next cycle, so no start is lost. Between
+subbands ``s_axis_tready`` stays low while the generator still writes the
+previous subband's hypotheses. The generator is busy for 231 cycles from the
+edge that accepts a first beat, so at full input rate the second subband of
+a carrier waits 39 cycles. In steady state the ingress waits longer than that
+for a free pair, and the subbands still follow each other every 960 cycles.
+
+A dropped subband (interface specification, section 2) frees its pair. Its
+generator job is cancelled in the cycle after the beat that shows the error,
+its hypothesis buffer is marked incomplete and its energy total is never
+posted, so nothing of it reaches the read sequencer. A start mark that
+replaces a subband in progress restarts the job on the same pair.
+
+The settings are copied as the interface specification, section 4.1,
+requires. THRESHOLD, CELL_ENABLE and COV_SHIFT are copied into the pair, taken
+by the sequencer when the pair starts, loaded by the detector at the
+subband's first correlation read and kept by the synthesizer from the
+subband's PRB 0 until its last word. NID_c and DMRS_SYMBOLS are used only by
+the Gold generator, which serves one pair at a time and keeps its copy behind
+its own clock gate.
 
 3. Arithmetic
 =============
