@@ -58,6 +58,14 @@ table, with the bench run or layout run that covers each.
          last correlation read, past the plan's           sequencer waits for it if late
          12, so pass A would wait about 8 cycles
          a subband (968 cycles)
+   R13   A subband dropped at its last beat      high     Sample and hypothesis buffer k form pair k.  Assertions ``a_pair_tag`` and
+         leaves its Gold job running. The job             A drop cancels the Gold job and frees the    ``a_read_tag`` in the sequencer; model
+         completes the hypothesis buffer, the             pair. A first beat waits on                  tests of bad marks; bench run
+         next subband reuses the sample buffer,           ``s_axis_tready`` until the generator can    ``framing`` (dropped subbands)
+         and the sequencer correlates it against          take its job
+         the dropped subband's hypotheses. A
+         start that meets a busy generator is
+         lost
    R14   A reset assertion reaches               high     The assertion passes two more flops behind   ``make check-port-reset`` on the
          s_axis_tready, m_axis_tvalid and                 the DFFASRHQNx1 stages, the ports close on   synthesized netlist; bench runs
          reg_ack through gates only, so a                 that clock edge and the logic behind them is ``core_reset`` and ``reg_reset``
@@ -65,11 +73,19 @@ table, with the bench run or layout run that covers each.
          port that falls in its setup window.
          Timing sign-off and zero-delay
          simulation both pass
-   R16   With four detections in group 1, PRB    high     From PRB 1 on the prefetch has priority and  Bench run ``detect`` (four in group
-         7's 16 words of pass A are written               the late sums wait in the lanes' holding     1); assertions ``a_fetch_in_time``,
-         during pass B's first PRB beside the 16          registers                                    ``a_written_first`` and
-         reads of PRB 1, where the plan counted                                                        ``a_pass_b_gapless`` in the channel
-         all 24 slots free                                                                             array
+   R15   Settings written during traffic reach   high     All settings copied on the edge that accepts Assertions ``a_settings_copy``
+         the Gold generator, the detector and             a subband's first beat, kept with its buffer (sequencer), ``a_settings_idle`` (Gold
+         the synthesizer of one subband at                pair and used only from that copy            generator) and ``a_settings_held``
+         different times, and a CELL_ENABLE                                                            (synthesizer); model tests of the
+         write between the group-0 candidates                                                          copy; bench run ``registers``
+         and the final list can drop the
+         strongest hypothesis
+   R16   With four detections in group 1, PRB    high     From PRB 1 on the prefetch has priority and  Bench run ``detect`` (ten full-rate
+         7's 16 words of pass A are written               the late sums wait in the lanes' holding     subbands, four in one group);
+         during pass B's first PRB beside the 16          registers                                    assertions ``a_fetch_in_time``,
+         reads of PRB 1, where the plan counted                                                        ``a_written_first`` and
+         all 24 slots free                                                                             ``a_pass_b_gapless`` in the channel
+                                                                                                       array
    ===== ======================================= ======== ============================================ ======================================
 
 2. Later changes
@@ -77,6 +93,15 @@ table, with the bench run or layout run that covers each.
 
 Finding R12 arose while the specification was written. It changes the order
 of channel pass A and has not yet had an independent review of its own.
+
+Findings R13 and R15 came from a later reading of the plan, and each was then
+checked on the RTL. The RTL already avoided R13, since the Gold job was
+cancelled on a drop and a first beat waited for the generator, but the
+specification stated neither rule. R15 held in the RTL, where the detector
+took THRESHOLD and CELL_ENABLE at its first correlation read and the
+synthesizer read COV_SHIFT live. The detector held both for the whole
+subband, so a write between the group-0 candidates and the final list could
+not change the list. The settings copy was added to fix the rest.
 
 Findings R14 and R16 came from a later reading of the plan against the
 statement of work. R14 replaces the fix of R5, so the ports still close within
@@ -99,7 +124,3 @@ failed once on a copy of the RTL with a planted fault: ``a_written_first``
 when PRB 0 was fetched after two pass A blocks instead of three,
 ``a_port_read`` when a read went to the macro as a write, and
 ``a_pass_b_gapless`` when the sequencer left every other pass B slot idle.
-
-The bench runs ``core_reset`` and ``reg_reset`` still expect the ports to fall
-at the reset's edge, so they fail on the RTL of R14 until the testbench
-follows the latencies of the interface specification, section 5.
