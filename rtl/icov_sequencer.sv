@@ -311,9 +311,10 @@ module icov_sequencer
     a_read_tag: assert property (@(posedge clk) disable iff (rst)
         !read_slot_q.valid || buffer_tag[4*read_select_q +: 4] == hyp_tag[4*read_select_q +: 4]);
 
-    // the detector and the synthesizer get the settings of the pair being read
+    // the detector and the synthesizer get the settings of the pair being
+    // issued; the copy changes at a start, with the cursor, not with slot_q
     a_settings_copy: assert property (@(posedge clk) disable iff (rst)
-        !slot_q.valid || subband_settings_q == buffer_settings[30*select_q +: 30]);
+        !issue || subband_settings_q == buffer_settings[30*cursor_select_q +: 30]);
 
     a_read_owned: assert property (@(posedge clk) disable iff (rst)
         !read_slot_q.valid || (sample_done[read_select_q] && hyp_done[read_select_q]));
