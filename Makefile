@@ -190,5 +190,42 @@ picture: $(BUILD_DIR)/placed.odb
 	openroad -no_init -no_splash -exit scripts/picture_dump.tcl
 	ICOV_RECTS=$(BUILD_DIR)/picture.txt ICOV_PNG=$(BUILD_DIR)/placed.png $(PYTHON_EXE) scripts/picture_draw.py
 
-vt-share: $(BUILD_DIR)/placed.odb
+VT_ODB ?= $(BUILD_DIR)/placed.odb
+
+vt-share: $(VT_ODB)
 	ICOV_ODB=$< openroad -no_init -no_splash -exit scripts/vt_share.tcl
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# signoff's own extraction of the final layout, one SPEF for each corner
+SIGNOFF_DIR = build/signoff/icov
+SPEF_DIR    = $(SIGNOFF_DIR)/parasitics
+
+.PHONY: signoff clock-report path-groups
+
+clock-report: $(BUILD_DIR)/final.odb
+	for corner in slow fast; do \
+		ICOV_ODB=$< ICOV_CORNER=$$corner ICOV_SPEF=$(SPEF_DIR)/$$corner.spef \
+		openroad -no_init -no_splash -exit scripts/clock_report.tcl || exit 1; \
+	done
+
+path-groups: $(BUILD_DIR)/final.odb
+	for corner in slow fast; do \
+		ICOV_ODB=$< ICOV_CORNER=$$corner ICOV_SPEF=$(SPEF_DIR)/$$corner.spef \
+		openroad -no_init -no_splash -exit scripts/path_groups.tcl || exit 1; \
+	done
+
+# Every check runs, and the target fails at the end if any of them failed.
+SIGNOFF_OWN = check-floorplan clock-report path-groups
+
+signoff: $(BUILD_DIR)/final.odb
+	@failed=""; \
+	signoff run signoff/icov.toml --out $(SIGNOFF_DIR) || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory vt-share VT_ODB=$(BUILD_DIR)/final.odb || failed="$$failed vt-share"; \
+	for check in $(SIGNOFF_OWN); do \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every check passed"
