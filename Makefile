@@ -148,3 +148,37 @@ picture: $(BUILD_DIR)/placed.odb
 
 vt-share: $(BUILD_DIR)/placed.odb
 	ICOV_ODB=$< openroad -no_init -no_splash -exit scripts/vt_share.tcl
+
+# ----------------------------------------------------------------------------
+# Gate-level simulations
+# ----------------------------------------------------------------------------
+
+SCAN_ODB      ?= $(RESULTS)/4_1_cts.odb
+RESET_NETLIST ?= $(BUILD_DIR)/synth.v
+SIM_DIR       ?= $(BUILD_DIR)/sim
+
+.PHONY: scan-shift scan-shift-full scan-shift-faults reset-check reset-check-fault
+
+scan-shift:
+	scripts/scan_shift.sh $(SCAN_ODB) $(SIM_DIR)/scan
+
+scan-shift-full:
+	scripts/scan_shift.sh --full $(SCAN_ODB) $(SIM_DIR)/scan-full
+
+# Each fault must fail the check, for the reason given.
+scan-shift-faults:
+	@mkdir -p $(SIM_DIR)
+	! scripts/scan_shift.sh --fault skip $(SCAN_ODB) $(SIM_DIR)/scan-skip > $(SIM_DIR)/scan-skip.log 2>&1
+	grep -E "^error: chain 3: after 100 flops the chain reaches 2 " $(SIM_DIR)/scan-skip.log
+	! scripts/scan_shift.sh --fault gate $(SCAN_ODB) $(SIM_DIR)/scan-gate > $(SIM_DIR)/scan-gate.log 2>&1
+	grep -E "^chain  0 .* (mismatches +[1-9]|unknown +[1-9])" $(SIM_DIR)/scan-gate.log
+	@echo "SCAN SHIFT FAULTS CAUGHT"
+
+reset-check:
+	scripts/reset_check.sh $(RESET_NETLIST) $(SIM_DIR)/reset
+
+reset-check-fault:
+	@mkdir -p $(SIM_DIR)
+	! scripts/reset_check.sh --fault $(RESET_NETLIST) $(SIM_DIR)/reset-fault > $(SIM_DIR)/reset-fault.log 2>&1
+	grep -E "^FAIL s_axis_tready, m_axis_tvalid never X" $(SIM_DIR)/reset-fault.log
+	@echo "RESET FAULT CAUGHT"

@@ -13,7 +13,9 @@ FLAVOURS = {"LVT": "L", "RVT": "R", "SLVT": "SL"}
 
 # Yosys leaves out the statetable cells, so the clock gates get this model.
 # The enable latch is written with a blocking assignment so that a gated
-# clock edge and its ungated source land in the same time step.
+# clock edge and its ungated source land in the same time step. An unknown
+# enable holds the gated clock at X, because the flop models would take
+# every 0 to X step as a rising edge and shift as if the gate were open.
 CLOCK_GATE = """\
 module {name} (GCLK, ENA, SE, CLK);
   input ENA;
@@ -23,7 +25,7 @@ module {name} (GCLK, ENA, SE, CLK);
   reg enable_latch;
   always @(CLK or ENA or SE)
     if (!CLK) enable_latch = ENA | SE;
-  assign GCLK = CLK & enable_latch;
+  assign GCLK = enable_latch === 1'bx ? 1'bx : CLK & enable_latch;
 endmodule
 """
 
