@@ -43,10 +43,12 @@ figures from run R04 on the RTL of commit 0b944be, the bench figures from
 - At 11 lanes a subband whose last correlation batch has 9 or 10 eligible
   sequences waits 1 or 2 cycles for the detector, so that case takes 961 or
   962 cycles (block specification, section 8). The workload meets 960.
-- Scan chains are not stitched, there is no clock tree or routing yet, and no
-  whole sign-off run has been made. The scan shift simulation and the
-  four-state reset simulation are not written yet. `signoff/pending` lists
-  every open item.
+- There is no routing yet, and no whole sign-off run has been made.
+  `signoff/pending` lists every open item.
+- The scan shift simulation passed on the clock-tree database of run R06 (16
+  chains, 15 of 1,452 flops and one of 77), and the four-state reset
+  simulation on the synthesized netlist of R04. Both are zero-delay
+  (gate-level checks, sections 2 and 3).
 - `make ci` takes about 65 minutes on this machine (most of it synthesis and
   placement of 156,000 cells), against the 20 minutes aimed at.
 
@@ -65,6 +67,9 @@ Python 3 with pytest.
 | `make vt-share` | SLVT share of the placed cells |
 | `make picture` | The layout picture of the placed database |
 | `make early` | `signoff run --early` on the placed database |
+| `make scan-shift` | Traces the 16 chains of `SCAN_ODB` and shifts a random pattern through them |
+| `make reset-check` | Four-state reset simulation of `RESET_NETLIST` |
+| `make scan-shift-faults reset-check-fault` | The same checks on broken copies, which must fail |
 | `make ci` | What `.ci/run` runs: the test and the flow through placement |
 
 The test command is `make test`.
@@ -81,5 +86,5 @@ The test command is `make test`.
 | `flow/` | ORFS configuration and hooks |
 | `scripts/` | Sizing and floorplan checks |
 | `signoff/` | Sign-off configuration, locked limits and open items |
-| `doc/` | Specification, interface specification and review record |
+| `doc/` | Specification, interface specification, gate-level checks and review record |
 | `runs/` | Runs table and run records |
