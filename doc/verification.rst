@@ -121,6 +121,7 @@ gate enable pass the clock (section 2.3).
    Run                           Netlist   Cells   Simulation   Total    Result
    ============================= ========= ======= ============ ======== ==========
    R06 ``4_1_cts.odb``           cone      35,494  379 s        426 s    16 passed
+   R06 ``4_1_cts.odb``           whole     173,095 2,028 s      2,103 s  16 passed
    R06, first models             whole     173,095 2,452 s      2,526 s  16 passed
    R04 placed, first models      cone      22,717  541 s        \-       16 passed
    R04 placed, first models      whole     156,084 2,090 s      \-       16 passed
