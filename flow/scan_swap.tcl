@@ -21,7 +21,7 @@ if {$scan_enable eq "NULL"} {
 
 # One tie cell holds every SI until stitching replaces it
 set tie_master [$db findMaster TIELOx1_ASAP7_75t_L]
-set tie [odb::dbInst_create $block $tie_master scan_tie]
+set tie [odb::dbInst_create $block $tie_master scan_tie_cell]
 set scan_tie [odb::dbNet_create $block scan_tie]
 [$tie findITerm L] connect $scan_tie
 
