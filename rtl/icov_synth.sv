@@ -49,18 +49,30 @@ module icov_synth (
     endfunction
 
     // Second half: add the rounding bit, drop it, clamp.
+    // The increment is written as a 17-bit add and wide reductions, because
+    // a full-width add ahead of the range check maps as a serial chain.
     function automatic logic [15:0] round_clamp(input logic [WIDTH-1:0] value,
                                                 input logic [5:0]       shift);
-        logic [WIDTH-1:0] rounded;
+        logic        carry;
+        logic [17:0] low;
+        logic        fits;
+        logic        sign;
+
         if (shift == 6'd0) begin
-            rounded = value;
+            low  = {1'b0, value[15:0], 1'b0};
+            fits = &value[WIDTH-1:15] || !(|value[WIDTH-1:15]);
+            sign = value[WIDTH-1];
         end else begin
-            rounded = WIDTH'($signed(value + WIDTH'(1)) >>> 1);
+            carry = &value[15:0];
+            low   = {1'b0, value[16:0]} + 18'd1;
+            fits  = carry ? &value[WIDTH-1:17]
+                          : &value[WIDTH-1:16] || !(|value[WIDTH-1:16]);
+            sign  = value[WIDTH-1] ^ (carry && &value[WIDTH-2:16]);
         end
-        if (&rounded[WIDTH-1:15] || !(|rounded[WIDTH-1:15])) begin
-            return rounded[15:0];
+        if (fits) begin
+            return low[16:1];
         end
-        return rounded[WIDTH-1] ? 16'h8000 : 16'h7FFF;
+        return sign ? 16'h8000 : 16'h7FFF;
     endfunction
 
     // ------------------------------------------------------------------------
