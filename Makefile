@@ -66,7 +66,7 @@ FORCE:
 # Stages
 # ----------------------------------------------------------------------------
 
-.PHONY: synth floorplan place size check-floorplan vt-share picture clean-flow
+.PHONY: synth floorplan place size check-floorplan vt-share slack-synth slack-placed picture clean-flow
 
 synth: $(BUILD_DIR)/synth.odb
 
@@ -148,3 +148,11 @@ picture: $(BUILD_DIR)/placed.odb
 
 vt-share: $(BUILD_DIR)/placed.odb
 	ICOV_ODB=$< openroad -no_init -no_splash -exit scripts/vt_share.tcl
+
+# Worst setup slack by unit at SS, without wires after synthesis and with
+# wires estimated from placement
+slack-synth: $(BUILD_DIR)/synth.odb
+	ICOV_NETLIST=$(BUILD_DIR)/synth.v sta -no_init -no_splash -threads $(NUM_CORES) -exit scripts/unit_slack.tcl
+
+slack-placed: $(BUILD_DIR)/placed.odb
+	ICOV_ODB=$< openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/unit_slack.tcl

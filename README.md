@@ -63,6 +63,7 @@ Python 3 with pytest.
 | `make size` | Recomputes the outline from the synthesized area |
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets |
 | `make vt-share` | SLVT share of the placed cells |
+| `make slack-synth`, `make slack-placed` | Worst setup slack at SS by unit, after synthesis or placement |
 | `make picture` | The layout picture of the placed database |
 | `make early` | `signoff run --early` on the placed database |
 | `make ci` | What `.ci/run` runs: the test and the flow through placement |
