@@ -4,7 +4,9 @@
 
 # Runs under OpenROAD on a placed database (ICOV_ODB, wires estimated from
 # placement) or under OpenSTA on a synthesized netlist (ICOV_NETLIST, no
-# wires). Both read the SS views and the functional constraints.
+# wires). Both read the SS views and the functional constraints. A netlist
+# of one unit (ICOV_TOP) gets the clock, uncertainty and derates of those
+# constraints, and its inputs arrive one clock-to-output after the edge.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set sdc      [expr {[info exists ::env(ICOV_SDC)] ? $::env(ICOV_SDC) : "constraints/func.sdc"}]
@@ -27,6 +29,16 @@ if {[info exists ::env(ICOV_ODB)]} {
     read_sdc $sdc
     source $platform/setRC.tcl
     estimate_parasitics -placement
+} elseif {[info exists ::env(ICOV_NETLIST)] && [info exists ::env(ICOV_TOP)]} {
+    read_verilog $::env(ICOV_NETLIST)
+    link_design $::env(ICOV_TOP)
+    create_clock -name clk -period 943 [get_ports clk]
+    set_clock_uncertainty -setup 28 [get_clocks clk]
+    set_timing_derate -late 1.05 -cell_delay
+    set_timing_derate -late 1.05 -net_delay
+    set_input_delay 60 -clock clk [delete_from_list [all_inputs] [get_ports clk]]
+    set_output_delay 0 -clock clk [all_outputs]
+    set_load 2 [all_outputs]
 } elseif {[info exists ::env(ICOV_NETLIST)]} {
     read_verilog $::env(ICOV_NETLIST)
     link_design icov
@@ -42,7 +54,8 @@ if {[info exists ::env(ICOV_ODB)]} {
 
 report_tns -digits 1
 report_wns -digits 1
-foreach group {clk broadcast stall} {
+set groups [expr {[info exists ::env(ICOV_TOP)] ? {clk} : {clk broadcast stall}}]
+foreach group $groups {
     if {![sta::is_path_group_name $group]} {
         puts "UNIT SLACK FAIL: path group $group is not defined"
         exit 1
