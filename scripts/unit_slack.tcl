@@ -17,7 +17,11 @@ set rows     [expr {[info exists ::env(ICOV_ROWS)] ? $::env(ICOV_ROWS) : 40}]
 # Design
 # ----------------------------------------------------------------------------
 
+# The SRAM-row variants and the fake flop view are not used by the flow.
 foreach lib [glob $platform/lib/NLDM/*_SS_nldm*.lib*] {
+    if {[string match "*SRAM*" $lib] || [string match "*DFFHQN*FAKE*" $lib]} {
+        continue
+    }
     read_liberty $lib
 }
 foreach ram {fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeram7_64x256} {
