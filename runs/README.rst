@@ -27,4 +27,6 @@ from the router yet.
                                                                        at placement
    R05   b57bb59       global placement,  -201       -69.1      \-     \-                \-     \-
                        stopped
+   R07   77bff6b       detailed placement -61        -2.0       \-     1.01 congestion   \-     28,924
+                                                                       at placement
    ===== ============= ================== ========== ========== ====== ================= ====== ==================

@@ -1,0 +1,142 @@
+.. ===========================================================================
+.. r07_timing.rst   Third timing round, the synthesizer's clamp
+.. ===========================================================================
+
+===============================================
+R07 Third timing round, the synthesizer's clamp
+===============================================
+
+1. Cause
+========
+
+The flow maps the whole flat netlist in one ABC run with the speed script.
+ABC's delay target is the slowest cone it can build anywhere in the design,
+and area recovery then lets every other cone grow towards that delay. The
+carry ripples of MAJ cells seen in runs R04 and R05 are this area recovery,
+not yosys's adder mapping, and rewriting one adder in the RTL cannot hold
+against it. Each unit synthesized alone with the flow's yosys and ABC
+settings comes out far faster than inside the flat netlist, as given in the
+following table (worst slack at SS without wires, with the functional
+constraints' uncertainty and derates).
+
+.. table::
+
+   ================= ============ ============ ==================
+   Unit              Alone (ps)   Flat (ps)    Placed in R04 (ps)
+   ================= ============ ============ ==================
+   icov_detector     +366         +16          -191
+   icov_corr_lane    +413         -7           -65
+   icov_chan_lane    +474         -3           -74
+   icov_synth        +108         -7           -37
+   icov_chan_array   +207         +19          -89
+   icov_energy_meter +543         +25          -23
+   ================= ============ ============ ==================
+
+The slowest cone alone is the synthesizer's round and clamp, whose 52-bit
+increment ahead of the range check maps as a chain of twelve OR4 cells. In
+the flat R04 netlist its class (``offdiag_shifted_q`` to ``offdiag_q``) is
+the worst one, at -6.9 ps, and every other unit was relaxed to within
+about 30 ps of it.
+
+2. Fix
+======
+
+The clamp takes its range check from the AND and OR reductions of the
+unrounded value and of a 17-bit increment of its low bits (commit 77bff6b).
+A SAT proof showed the new function equal to the old one for every value
+and shift, and the bench passes bit-exact at 960 cycles a subband. No other
+RTL changed.
+
+3. Measure before placement
+===========================
+
+``make slack-synth`` reports the worst slack by unit and by register-pair
+class of the synthesized netlist in 30 seconds, at SS with the functional
+constraints and no wires. Against run R04 it reads as follows.
+
+.. code-block:: text
+
+   R04 netlist     wns -6.9    broadcast 695.0   stall 312.5
+   77bff6b         wns +118.2  broadcast 695.0   stall 313.7
+
+      118.2  u_corr...u_lane.square_restart_q  -> u_corr...u_lane.energy_q[*]
+      132.3  u_chan.scale_imag_q[*]           -> u_chan.write_imag_q[*]
+      141.5  u_chan...u_lane.term_carry_q[*]  -> u_chan...u_lane.acc_q[*]
+      147.4  u_detector.candidate_energy_q[*] -> u_detector.lane_hyp[*]
+
+Placement costs each class a different amount. Between the R04 netlist and
+the R04 placement the detector's lane select lost 189 to 207 ps, the channel
+array's residual tree 107 ps, the lanes' adds 59 to 76 ps and the
+synthesizer 30 to 60 ps. These losses added to the new netlist's slacks
+predicted about -41 ps for the detector's lane select and more than +40 ps
+elsewhere.
+
+4. Placement
+============
+
+The netlist of commit 77bff6b (155,280 cells, 27,183 um2 after synthesis,
+against 155,858 cells for run R04) was placed with the outline and settings
+of run R04 at 4 threads. Synthesis took 14 minutes and the floorplan and
+placement 47. Global placement ended at a weighted routing congestion of
+1.01, as in run R04. The design area after placement is 28,924 um2, and
+SLVT cells are 6.45% of the 151,386 logic cells (``make vt-share``). The slack was
+measured with ``make slack-placed``, which gives the R04 figures exactly
+when run on the R04 database, and is given in the following table.
+
+.. table::
+
+   ======================== ========= ========= ========== ========== ==========
+   Database                 WNS (ps)  TNS (ns)  Endpoints  broadcast  stall
+   ======================== ========= ========= ========== ========== ==========
+   R04 global placement     -204      -19.9     552        +546       +85
+   R04 detailed placement   -191      -17.5     555        +547       +86
+   R07 global placement     -69       -2.2      108        +489       +134
+   R07 detailed placement   -61       -2.0      106        +580       +131
+   ======================== ========= ========= ========== ========== ==========
+
+The classes that still fail after detailed placement are these:
+
+.. code-block:: text
+
+   -61.0  u_detector.candidate_energy_q[*] -> u_detector.lane_hyp[*]
+   -37.7  u_chan.launch_lane_q[*]          -> u_chan.scale_real_q[*]
+   -22.9  u_detector.candidate_energy_q[*] -> u_detector.list_energy_q[*]
+    -9.3  u_chan.launch_lane_q[*]          -> u_chan.scale_imag_q[*]
+    -8.7  u_detector.candidate_energy_q[*] -> u_detector.lane_valid[*]
+    -3.9  u_corr...u_lane.square_restart_q -> u_corr...u_lane.energy_q[*]
+
+The target of -47 ps is missed by 14 ps. The detector's lane select came
+out at -61 ps against the -41 ps predicted. Its worst path still spends
+about 400 ps in a ripple of nine MAJ cells for the 48-bit compare and then
+about 480 ps in the rank select behind buffers of fanout 12 to 18. The
+channel array's lane select into the scale registers lost 190 ps to
+placement (+152.7 ps before, -37.7 ps after) against 123 ps in run R04, so
+the losses of section 3 are not stable from run to run. These two selects
+are the paths to work on next.
+
+5. What was tried and not kept
+==============================
+
+A one-hot select of the detector's lane options (in place of the encoded
+rank) was faster when the detector was synthesized alone (+399 ps against
++366 ps) but the whole netlist with it came out at +51.2 ps instead of
++118.2 ps, with the loss spread over the channel lanes, correlator lanes
+and synthesizer, which it does not touch. It was not placed and not kept.
+The flat ABC run therefore moves by tens of picoseconds with any change of
+the RTL, and a change must be judged on the whole netlist, not on its unit.
+
+6. Not checked
+==============
+
+The floorplan check (``make check-floorplan``) passed all 17 items, with the
+L used to 51.1%. Hold, the shift mode and the fast corner were not timed,
+and the early sign-off items were not rerun on this placement. The clock
+tree, routing and the sign-off run were not made. The bench was run on the
+RTL (15 of 15 items, 960 cycles a subband), but the mutant and coverage runs
+of ``make test`` were not.
+
+The per-unit losses to placement in section 3 come from one run and are
+estimates. The unit synthesis of ``scripts/synth_unit.sh`` gives different
+slacks for the same RTL after a change of cell names alone (+294 ps against
++346 ps for the synthesizer), so unit figures below about 50 ps of
+difference were not taken as results.

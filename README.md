@@ -14,32 +14,33 @@ SRAM macros, at 943 ps (1.06 GHz) at SS.
 
 Status: **not signed off.** The trial netlist is placed; routing, GDS and the
 whole sign-off run are open. Figures below come from the runs named in each row: the layout
-figures from run R04 on the RTL of commit 0b944be, the bench figures from
-`make test` on the same RTL.
+figures from run R07 on the RTL of commit 77bff6b and from run R04 on that of
+commit 0b944be, the bench figures from `make test` on the RTL of R04. The
+bench gives the same cycle counts on the RTL of R07.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS | 943 ps | WNS -191 ps placed, TNS -17.5 ns, ideal clocks | R04 |
+| Core clock at SS | 943 ps | WNS -61 ps placed, TNS -2.0 ns, ideal clocks | R07 |
 | Subband throughput (`bench_subband_cycles`) | at most 960 cycles | 960 | bench `workload` |
 | Carrier of 273 PRBs (`bench_carrier_cycles`) | at most 35,333 cycles | 33,860 | bench `workload` |
 | Bench on RTL | every run bit-exact | 11 of 11 pass | `make test` |
 | Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 16 of 20 | `make test` |
 | Coverage | 90% of lines and branches | 100% and 100% | `signoff run --only coverage` |
 | Random gaps on input valid and output ready | over 30% each, bit-exact | 60% and 77%, 63% and 58% | bench `gaps` |
-| Size | about 50,000 placed cells | 155,858 synthesized, 156,050 placed, at 11 lanes | R01, R04 |
-| Starting utilization of the L | 52% | 51.2% of a 328.32 x 205.20 um L | R04 |
-| Path groups `broadcast` and `stall` at SS | non-negative | +547 ps and +86 ps placed, ideal clocks | R04 |
-| SLVT share | at most 32% of cells | 3.6% of 156,050 placed cells | R04 |
+| Size | about 50,000 placed cells | 155,280 synthesized, 151,386 placed, at 11 lanes | R01, R07 |
+| Starting utilization of the L | 52% | 51.1% of a 328.32 x 205.20 um L | R07 |
+| Path groups `broadcast` and `stall` at SS | non-negative | +580 ps and +131 ps placed, ideal clocks | R07 |
+| SLVT share | at most 32% of cells | 6.45% of 151,386 placed logic cells | R07 |
 | Hold at FF, IR drop, power, DRC, LVS | see the locked limits | not yet run | |
 
 ## Open items
 
 - The design is about three times the plan's 50,000 cells (run record R01);
   11 lanes is the count nearest the target and is the planned size.
-- Placed setup slack at SS is -191 ps (R04), against the trial target of
-  -47 ps. The remaining paths are carry ripples in the detector's compare and
-  in 21 to 52-bit adds. A second round of RTL fixes placed worse (R05) and
-  was taken back, so the RTL is that of R04.
+- Placed setup slack at SS is -61 ps (R07), against the trial target of
+  -47 ps. ABC maps the flat netlist towards its slowest cone, so the deepest
+  cone sets the depth of every adder (run record R07). The detector's rank
+  select and the channel array's lane select still fail.
 - At 11 lanes a subband whose last correlation batch has 9 or 10 eligible
   sequences waits 1 or 2 cycles for the detector, so that case takes 961 or
   962 cycles (block specification, section 8). The workload meets 960.
