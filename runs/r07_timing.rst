@@ -9,12 +9,14 @@ R07 Third timing round, the synthesizer's clamp
 1. Cause
 ========
 
-The flow maps the whole flat netlist in one ABC run with the speed script.
-ABC's delay target is the slowest cone it can build anywhere in the design,
-and area recovery then lets every other cone grow towards that delay. The
-carry ripples of MAJ cells seen in runs R04 and R05 are this area recovery,
-not yosys's adder mapping, and rewriting one adder in the RTL cannot hold
-against it. Each unit synthesized alone with the flow's yosys and ABC
+The flow maps the whole flat netlist in one ABC run with the speed script,
+which sets no delay target of its own (a unit gave the same slack with and
+without the flow's -D 943). The measurements below are read as follows.
+ABC's target becomes the delay of the slowest cone it can build anywhere
+in the design, and area recovery then lets every other cone grow towards
+that delay. The carry ripples of MAJ cells seen in runs R04 and R05 are
+this area recovery, not yosys's adder mapping, and rewriting one adder in
+the RTL cannot hold against it. Each unit synthesized alone with the flow's yosys and ABC
 settings comes out far faster than inside the flat netlist, as given in the
 following table (worst slack at SS without wires, with the functional
 constraints' uncertainty and derates).
@@ -77,11 +79,11 @@ elsewhere.
 The netlist of commit 77bff6b (155,280 cells, 27,183 um2 after synthesis,
 against 155,858 cells for run R04) was placed with the outline and settings
 of run R04 at 4 threads. Synthesis took 14 minutes and the floorplan and
-placement 47. Global placement ended at a weighted routing congestion of
+placement 53. Global placement ended at a weighted routing congestion of
 1.01, as in run R04. The design area after placement is 28,924 um2, and
-SLVT cells are 6.45% of the 151,386 logic cells (``make vt-share``). The slack was
-measured with ``make slack-placed``, which gives the R04 figures exactly
-when run on the R04 database, and is given in the following table.
+SLVT cells are 6.45% of the 151,386 logic cells (``make vt-share``). The
+slack was measured with ``make slack-placed``, which gives the R04 figures
+exactly when run on the R04 database, and is given in the following table.
 
 .. table::
 
@@ -119,7 +121,7 @@ are the paths to work on next.
 
 A one-hot select of the detector's lane options (in place of the encoded
 rank) was faster when the detector was synthesized alone (+399 ps against
-+366 ps) but the whole netlist with it came out at +51.2 ps instead of
++366 ps, before the unit script renamed cells) but the whole netlist with it came out at +51.2 ps instead of
 +118.2 ps, with the loss spread over the channel lanes, correlator lanes
 and synthesizer, which it does not touch. It was not placed and not kept.
 The flat ABC run therefore moves by tens of picoseconds with any change of
@@ -129,8 +131,9 @@ the RTL, and a change must be judged on the whole netlist, not on its unit.
 ==============
 
 The floorplan check (``make check-floorplan``) passed all 17 items, with the
-L used to 51.1%. Hold, the shift mode and the fast corner were not timed,
-and the early sign-off items were not rerun on this placement. The clock
+L used to 51.1%, and the early sign-off run passed placement, constrained,
+exceptions and sdc (lock not applicable in the work tree). Hold, the shift
+mode and the fast corner were not timed. The clock
 tree, routing and the sign-off run were not made. The bench was run on the
 RTL (15 of 15 items, 960 cycles a subband), but the mutant and coverage runs
 of ``make test`` were not.
