@@ -53,6 +53,8 @@ def make_configs():
                               cov_shift=0, nid=random_nids(rng))
     configs[8] = model.Config(threshold=0x0400, cell_enable=0xFF, dmrs_symbols=0xA3,
                               cov_shift=36, nid=[rng.getrandbits(32)] * model.CELLS)
+    configs[13] = model.Config(threshold=EDGE_THRESHOLD, cell_enable=0xFF, dmrs_symbols=0xB2,
+                               cov_shift=32, nid=random_nids(random.Random(14014)))
     return configs
 
 
@@ -313,6 +315,13 @@ def make_detect(configs):
     for group, family, crb0 in [(0, 0, 272), (1, 1, 136), (0, 2, 456), (1, 3, 24)]:
         subband = strong_family(configs, 8, crb0, 10 + family, group, family)
         entries.append(subband.entry(flags, note=f"eight copies of {32 * group + family}"))
+
+    for draw, (h, crb0, slot) in enumerate([(23, 312, 6), (8, 96, 17)]):
+        exact = energy_edge(configs, 13, crb0, slot, h, draw, extra=False)
+        above = energy_edge(configs, 13, crb0, slot, h, draw, extra=True)
+        assert exact.result.beats != above.result.beats
+        entries.append(exact.entry(flags, note=f"{h} exactly at the threshold"))
+        entries.append(above.entry(flags, note=f"{h} one step below it"))
     return entries
 
 
@@ -363,6 +372,50 @@ def strong_family(configs, config_id, crb0, slot, group, family):
     result = model.process_subband(samples, crb0, slot, config)
     copies = [32 * group + family + 4 * c for c in range(model.DETECTED_MAX)]
     assert result.final == copies, result.final
+    return Subband(samples, crb0, slot, config_id, result)
+
+
+# THRESHOLD of 24.0, the largest ratio E_h / E_tot that a group can give
+EDGE_THRESHOLD = 24 * 256
+
+
+def energy_edge(configs, config_id, crb0, slot, h, draw, extra):
+    """Group 0 carries hypothesis h alone, through a channel constant over each block.
+
+    Then S = 24 A in every block and E_h = 24 E_tot exactly, so h sits on the
+    threshold and any error in E_tot moves it across. With extra set, one
+    group-1 sample of 1 raises E_tot by one and h falls just short. The
+    channels span the whole sample range on every antenna.
+    """
+    rng = random.Random(15015 + draw)
+    config = configs[config_id]
+    assert config.threshold == EDGE_THRESHOLD and h < model.GROUP_SIZE
+    words = model.hypothesis_words(config, crb0, slot)
+    channels = {}
+    for p in range(model.PRBS):
+        for a in range(model.ANTENNAS):
+            size = rng.choice([32767, rng.randrange(16384, 32768), rng.randrange(32768)])
+            real = rng.randint(-size, size)
+            imag = rng.choice([-1, 1]) * (size - abs(real))
+            channels[p, a] = (real, imag)
+    samples = []
+    for b in range(model.BEATS):
+        _, p, _, g, _ = model.beat_fields(b)
+        s_i, s_q = model.hypothesis_symbol(words[b], h)
+        beat = []
+        for a in range(model.ANTENNAS):
+            real, imag = channels[p, a]
+            if g == 0:
+                beat.append((real * s_i - imag * s_q, real * s_q + imag * s_i))
+            else:
+                beat.append((0, 0))
+        samples.append(beat)
+    if extra:
+        samples[model.beat_index(1, 3, 5)][0] = (1, 0)
+    result = model.process_subband(samples, crb0, slot, config)
+    assert 256 * result.energies[h] - config.threshold * result.total_energy == (
+        -config.threshold if extra else 0)
+    assert result.final == ([] if extra else [h]), result.final
     return Subband(samples, crb0, slot, config_id, result)
 
 
@@ -466,11 +519,17 @@ def make_framing(configs):
 def make_reset(configs):
     rng = random.Random(7007)
     h = model.hypothesis_index(1, 0, 1, 0)
-    plan = lambda r: [Interferer(r, h, 1100),
-                      Interferer(r, model.hypothesis_index(0, 0, 0, 1), 500)]
-    # every cell has identity 0 after reset, so the eight copies of h tie
-    subband = build(rng, configs, 0, 88, 17, plan, 150,
-                    lambda r: r.final == [h, h + 4, h + 8, h + 12])
+    plan = lambda r: [Interferer(r, h, 500),
+                      Interferer(r, model.hypothesis_index(0, 0, 0, 1), 250)]
+
+    # Every cell has identity 0 after reset, so the eight copies of h tie. No
+    # diagonal entry may saturate, so that each PRB's white floor shows.
+    def accept(result):
+        diagonal = [v for word in result.words for v in model.entry_values(word)[:4]]
+        return (result.final == [h, h + 4, h + 8, h + 12]
+                and all(abs(v) < 32767 for v in diagonal))
+
+    subband = build(rng, configs, 0, 88, 17, plan, 150, accept)
     return [subband.entry(CHECK_DETECTED, note="reset values")]
 
 
