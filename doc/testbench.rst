@@ -54,8 +54,9 @@ The runs are listed in the following table.
    core_reset     ``rst_n`` between edges, during traffic, with requests
                   pending, and as short pulses
    reg_reset      ``reg_rst_n`` between edges and at each phase of the handshake
-   detect         Detection corner cases, then a sustained stream of subbands
-                  with four detections in one group
+   detect         Detection corner cases, hypotheses exactly on the threshold,
+                  then a sustained stream of subbands with four detections in
+                  one group
    framing        Each framing error of the interface specification, then
                   dropped subbands followed back to back by good ones
    registers      Reset values, masks and aliasing, ``CELL_ENABLE`` masking, then
@@ -147,7 +148,8 @@ runs passed. Carrying on after a mismatch, ``registers`` mismatched on
 subbands 1, 2 and 3 of the ``switch`` set (the COV_SHIFT write reaches
 subband 2, still in flight). Started at subband 4 of the set, it passed, so
 the late CELL_ENABLE write into the group-1 passes of CRB 48 does not change
-that subband on this RTL.
+that subband on this RTL. On the RTL of commit d17d349 every run passes
+(section 6).
 
 5. Checks seen failing
 ======================
@@ -168,9 +170,106 @@ given in the following table.
    Sustained subband length   Bound lowered to 959 cycles                       ``sustained subband 1, four in group 1, took 960 cycles``
    Late write timing          Set ``switch`` started at CRB 48, so the write    ``switch row 7: DETECTED 009ba58e, so the write came after``
                               is timed from output beats that never came        ``the final list``
+   Threshold edge             Mutants 2 and 29 of the draw                      ``covariance beat mismatch on detect subband 16 beat 0``
+   Floor after a pulse        Mutant 94 of the draw                             ``covariance beat mismatch on reset subband 0 beat 0``
    ========================== ================================================= ==============================================================
 
-6. Not checked
+6. Mutants
+==========
+
+The mutants check of ``signoff run signoff/icov.toml --only
+lock,design,bench,coverage,mutants`` on commit d17d349 left 4 of the 30
+mutants drawn over all modules and 4 of the 20 drawn in control logic alive.
+Two cases were added for them, as given in the following table.
+
+.. table::
+
+   ===================== =========== ===============================================
+   Case                  Run         Stimulus and check
+   ===================== =========== ===============================================
+   Threshold edge        detect      Config 13 sets THRESHOLD to 24.0 (0x1800).
+                                     Group 0 carries one hypothesis (23, then 8)
+                                     through a channel that is constant over each
+                                     block and spans the sample range on every
+                                     antenna, and group 1 is zero. Then S = 24 A in
+                                     every block and 256 E_h equals THRESHOLD x
+                                     E_tot exactly, so the hypothesis is detected.
+                                     Its twin has one group-1 sample of 1, which
+                                     raises E_tot by one, and detects nothing. An
+                                     error of either sign in E_tot changes the
+                                     list of one subband of the pair
+   Floor after a pulse   core_reset  The reset subband is drawn so that no
+                                     diagonal entry saturates under the reset
+                                     values, so each PRB's white floor reaches the
+                                     output. It follows each of the 12 short
+                                     ``rst_n`` pulses
+   ===================== =========== ===============================================
+
+The outcome for each survivor is given in the following table. The five
+mutants marked equivalent were argued from the RTL, as set out below. The
+check's own proof did not decide them, so they remain survivors.
+
+.. table::
+
+   ======== ================================================ =====================================
+   Mutant   Change                                           Outcome
+   ======== ================================================ =====================================
+   2        Energy meter, bit 4 of one 3:2 sum stuck at 0    Caught by the threshold edge, detect
+                                                             subband 16
+   29       Energy meter, partial product of bits 5 and 14   Caught by the threshold edge, detect
+            of one square stuck at 0                         subband 16
+   94       Channel array, ``energy_valid_q`` reset to 1     Caught by the floor after a pulse,
+                                                             reset subband 0
+   12       Synthesizer, bit 1 of ``diag_index_q`` inverted  Equivalent, argument 1
+   18       Correlator lane 1, energy-sum clock gate on the  Equivalent, argument 2
+            inverted clock
+   96       Channel lane 3, next register of antenna 1       Equivalent, argument 3
+            loads during a stall
+   98       Correlator lane 5 decodes every pass as a        Equivalent, argument 4
+            correlation pass
+   102      Synthesizer, ``word_high_ready_q`` set after     Equivalent, argument 5
+            reset and never cleared
+   ======== ================================================ =====================================
+
+Mutant 94 makes ``total_valid_q`` pulse on the edge after a reset. When a
+group-1 block end is still in the residual tags at that edge, a stray
+residual strobe sets the synthesizer's ``floor_ready_q``. PRB 0 of the next
+subband then takes a stale floor, because its own residual arrives two cycles
+after its diagonal sums. The old reset subband saturated every diagonal
+entry, which hid the floor.
+
+With the two cases the same command on commit 14c4dd7 draws the same
+mutants. It catches 28 of 30 over all modules and 17 of 20 in control logic,
+and every bench run passes with no mutant on. The 11 runs took 8.0 s together,
+as before.
+
+The arguments are as follows.
+
+1. ``diag_index_q`` is read only by two compares with 3. With bit 1 of its
+   output inverted, the value w read steps to (w + 1) xor 2, so from the idle
+   value 2 it reads 2, 1, 0 and 3 where it read 0, 1, 2 and 3. It reaches 3 in
+   the same cycle, so ``diag_busy_q`` and ``diag_sum_last_q`` are unchanged.
+2. ``energy_sum_q`` is then written on the falling edge of ``clk``, half a
+   cycle early, with the enable and operands of the same cycle, since these
+   come from rising-edge registers. Its only other reader is ``energy_q``,
+   whose gate is enabled by ``square_last_q`` and so never in a cycle in which
+   ``energy_sum_q`` is written. Only the timing of the path changes.
+3. During a stall the channel SRAM wrapper repeats its last access as a read
+   and drops writes, and the fetch tags hold. The next register reloads the
+   word that it takes on the first edge after the stall in any case.
+4. Only lane 0's ``energy_valid`` leaves the correlator array. Lane 5 also
+   sums in passes A and B, so its ``energy_q`` and report registers change
+   after each channel pass. The detector reads them only in the cycles after
+   lane 0's ``energy_valid``, and by then lane 5 has rewritten both from the
+   correlation pass that just ended, its energy restarted at PRB 0.
+5. The off-diagonal half of a word is complete 3 cycles after the PRB's last
+   product step. The diagonal half waits for ``diag_ready_q``, a four-cycle
+   sum and two register stages, so it is complete 8 cycles after that step at
+   the earliest. ``word_high_ready_q`` is therefore set whenever
+   ``word_low_ready_q`` is, and ``word_send`` is unchanged. Both registers are
+   behind the same clock gate, so a stall keeps the order.
+
+7. Not checked
 ==============
 
 The following points are not covered by the bench.

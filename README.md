@@ -22,8 +22,8 @@ figures from run R04 on the RTL of commit 0b944be, the bench figures from
 | Core clock at SS | 943 ps | WNS -191 ps placed, TNS -17.5 ns, ideal clocks | R04 |
 | Subband throughput (`bench_subband_cycles`) | at most 960 cycles | 960 | bench `workload` |
 | Carrier of 273 PRBs (`bench_carrier_cycles`) | at most 35,333 cycles | 33,860 | bench `workload` |
-| Bench on RTL | every run bit-exact | 8 of 11 pass; `core_reset`, `reg_reset` and `registers` fail their directed cases | `make test` |
-| Mutants | 26 of 30, and 14 of 20 in control | not judged while three runs fail (28 of 30, 16 of 20 before the directed cases) | `make test` |
+| Bench on RTL | every run bit-exact | 11 of 11 pass (commit 14c4dd7) | `make test` |
+| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30 and 17 of 20 (commit 14c4dd7). The five survivors are argued equivalent in the testbench description, section 6 | `make test` |
 | Coverage | 90% of lines and branches | 100% and 100% | `signoff run --only coverage` |
 | Random gaps on input valid and output ready | over 30% each, bit-exact | 60% and 77%, 63% and 58% | bench `gaps` |
 | Size | about 50,000 placed cells | 155,858 synthesized, 156,050 placed, at 11 lanes | R01, R04 |
@@ -47,11 +47,6 @@ figures from run R04 on the RTL of commit 0b944be, the bench figures from
   whole sign-off run has been made. The scan shift simulation and the
   four-state reset simulation are not written yet. `signoff/pending` lists
   every open item.
-- Three bench runs fail on the current RTL (testbench description, section 4).
-  A reset that falls between clock edges reaches `s_axis_tready`,
-  `m_axis_tvalid` and `reg_ack` at once, and CELL_ENABLE and THRESHOLD
-  written after a subband's first beat still reach that subband. They are
-  listed in `signoff/pending`.
 - `make ci` takes about 65 minutes on this machine (most of it synthesis and
   placement of 156,000 cells), against the 20 minutes aimed at.
 
