@@ -263,9 +263,9 @@ The arguments are as follows.
    lane 0's ``energy_valid``, and by then lane 5 has rewritten both from the
    correlation pass that just ended, its energy restarted at PRB 0.
 5. The off-diagonal half of a word is complete 3 cycles after the PRB's last
-   product step. The diagonal half waits for ``diag_ready_q``, a four-cycle
-   sum and two register stages, so it is complete 8 cycles after that step at
-   the earliest. ``word_high_ready_q`` is therefore set whenever
+   product step. The diagonal half waits for ``diag_ready_q`` and then takes
+   7 cycles from ``floor_start``, so it is complete 8 cycles after that step
+   at the earliest. ``word_high_ready_q`` is therefore set whenever
    ``word_low_ready_q`` is, and ``word_send`` is unchanged. Both registers are
    behind the same clock gate, so a stall keeps the order.
 
