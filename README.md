@@ -23,8 +23,8 @@ bench gives the same cycle counts on the RTL of R07.
 | Core clock at SS | 943 ps | WNS -61 ps placed, TNS -2.0 ns, ideal clocks | R07 |
 | Subband throughput (`bench_subband_cycles`) | at most 960 cycles | 960 | bench `workload` |
 | Carrier of 273 PRBs (`bench_carrier_cycles`) | at most 35,333 cycles | 33,860 | bench `workload` |
-| Bench on RTL | every run bit-exact | 8 of 11 pass; `core_reset`, `reg_reset` and `registers` fail their directed cases | `make test` |
-| Mutants | 26 of 30, and 14 of 20 in control | not judged while three runs fail (28 of 30, 16 of 20 before the directed cases) | `make test` |
+| Bench on RTL | every run bit-exact | 11 of 11 pass (commit 14c4dd7) | `make test` |
+| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30 and 17 of 20 (commit 14c4dd7). The five survivors are argued equivalent in the testbench description, section 6 | `make test` |
 | Coverage | 90% of lines and branches | 100% and 100% | `signoff run --only coverage` |
 | Random gaps on input valid and output ready | over 30% each, bit-exact | 60% and 77%, 63% and 58% | bench `gaps` |
 | Size | about 50,000 placed cells | 155,280 synthesized, 151,386 placed, at 11 lanes | R01, R07 |
