@@ -93,9 +93,12 @@ export TNS_END_PERCENT        = 10
 # Routing
 # ----------------------------------------------------------------------------
 
-# Setup is repaired once, after the tree. At global route the flow repairs
-# design rules and hold; the negative setup margin ends its setup pass at once.
-export SETUP_SLACK_MARGIN   = -1000
+# Setup and hold are repaired after the tree only. The flow's repair at
+# global route worked one hold endpoint at a time and had not converged after
+# an hour in run R06 (stuck at -34 ps on the ring SRAM's write data), so it is
+# skipped, and what the routed parasitics leave goes to the ECO stage.
+export SETUP_SLACK_MARGIN      = -1000
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(ICOV_FLOW)/grt_pre.tcl
 export DETAILED_ROUTE_END_ITERATION  = 40
 export MAX_REPAIR_ANTENNAS_ITER_DRT  = 3
