@@ -96,7 +96,8 @@ export TNS_END_PERCENT        = 10
 # Setup and hold are repaired after the tree only. The flow's repair at
 # global route worked one hold endpoint at a time and had not converged after
 # an hour in run R06 (stuck at -34 ps on the ring SRAM's write data), so it is
-# skipped, and what the routed parasitics leave goes to the ECO stage.
+# skipped. What the routed parasitics leave needs an ECO on the routed
+# database, which is not written yet.
 export SETUP_SLACK_MARGIN      = -1000
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(ICOV_FLOW)/grt_pre.tcl
