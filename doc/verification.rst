@@ -231,3 +231,36 @@ shift. The reset check judges three outputs and four register reads, not
 the internal state, so a flop whose X never reaches them goes unseen. The
 reset fault targets flops by name, so a renamed register needs the script's
 ``--flop`` and ``--reset-flop`` options.
+
+5. Other checks of the project
+==============================
+
+The remaining targets that the sign-off command does not measure are held by
+short scripts, listed in the following table. Each fails when its input is
+missing or cannot be read. ``make signoff`` runs them after the whole
+sign-off run, on the final database and the parasitics that sign-off
+extracted.
+
+.. table::
+
+   ========================= =================================== ===============================================
+   Command                   Measures                            Seen to fail on
+   ========================= =================================== ===============================================
+   ``make check-floorplan``  utilization of the L, outline,      a moved pin; repair buffers with unconnected
+                             notch, pin sides, macro             supplies
+                             orientation, layers, scan swap
+   ``make vt-share``         SLVT share of the logic cells,      a copy of the database swapped to SLVT
+                             at most 32%
+   ``make check-port-reset`` no path from a reset port to a      the netlist of run R04 (30 paths)
+                             handshake output without a clock
+                             edge
+   ``make clock-report``     insertion delay and skew by sink    a database with one flop's clock pin
+                             group, at SS and FF                 disconnected
+   ``make path-groups``      worst setup and hold slack of       the clock-tree database of run R06 before
+                             ``broadcast`` and ``stall`` at SS   repair (stall -139 ps)
+                             and FF
+   ========================= =================================== ===============================================
+
+Flat timing across a hierarchy does not apply. The block is one flat level
+with no hardened partition, so the sign-off command's own timing of the
+final netlist already covers every path.
