@@ -9,6 +9,23 @@ source [file join [file dirname [info script]] sta_setup.tcl]
 # Worst path of each group
 # ----------------------------------------------------------------------------
 
+# ----------------------------------------------------------------------------
+# Whole design
+# ----------------------------------------------------------------------------
+
+foreach check {max min} {
+    set paths [find_timing_paths -path_delay $check -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+    set total 0.0
+    set worst 0.0
+    foreach path $paths {
+        set slack [get_property $path slack]
+        set total [expr {$total + $slack}]
+        set worst [expr {min($worst, $slack)}]
+    }
+    puts [format "Design %-5s worst %8.1f ps  total %10.1f ps  failing endpoints %d" \
+        [expr {$check eq "max" ? "setup" : "hold"}] $worst $total [llength $paths]]
+}
+
 set failed 0
 puts "Path groups at $::env(ICOV_CORNER), mode $mode ($parasitics), ps"
 puts [format "%-10s %-6s %9s  %s" group check slack endpoint]

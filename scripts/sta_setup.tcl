@@ -3,7 +3,8 @@
 # ============================================================================
 
 # Environment: ICOV_ODB (database after the tree), ICOV_CORNER (slow or fast),
-# ICOV_SPEF (optional parasitics of that corner; placement estimate if unset),
+# ICOV_SPEF (optional parasitics of that corner; else the global route's
+# estimate with ICOV_GLOBAL_ROUTE=1, else the placement estimate),
 # ICOV_MODE (func or shift, func if unset).
 # The sourcing script sets check_name for its failure lines.
 
@@ -63,6 +64,10 @@ if {[info exists ::env(ICOV_SPEF)] && $::env(ICOV_SPEF) ne ""} {
     }
     read_spef $::env(ICOV_SPEF)
     set parasitics "SPEF $::env(ICOV_SPEF)"
+} elseif {[info exists ::env(ICOV_GLOBAL_ROUTE)] && $::env(ICOV_GLOBAL_ROUTE) eq "1"} {
+    source $platform/setRC.tcl
+    estimate_parasitics -global_routing
+    set parasitics "global route estimate"
 } else {
     source $platform/setRC.tcl
     set_wire_rc -clock -layer M5
