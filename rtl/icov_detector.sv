@@ -64,11 +64,19 @@ module icov_detector #(
     logic [47:0]          candidate_energy_q;
     logic [LANE_BITS-1:0] candidate_lane_q;
     logic [5:0]           candidate_index;
+    logic [3:0]           beats_list;
+    logic                 beats_ranked;
+    logic [3:0]           above;
+
+    logic                 ranked_valid_q;
+    logic [47:0]          ranked_energy_q;
+    logic [5:0]           ranked_index_q;
+    logic [3:0]           ranked_above_q;
+    logic                 publish_q;
 
     logic [3:0]           list_valid_q;
     logic [3:0][47:0]     list_energy_q;
     logic [3:0][5:0]      list_index_q;
-    logic [3:0]           above;
     logic [3:0]           next_valid;
     logic [3:0][47:0]     next_energy;
     logic [3:0][5:0]      next_index;
@@ -196,8 +204,8 @@ module icov_detector #(
     // ------------------------------------------------------------------------
 
     // A pass finishes in the first cycle with no lane left to pick, when the
-    // last candidate is inserted and the lanes are published from the list
-    // it leaves.
+    // last candidate is ranked. It is inserted in the next cycle, which
+    // publishes the lanes from the list it leaves.
     assign finish = busy_q && pending_q == '0;
 
     always_ff @(posedge gated_clk) begin
@@ -205,6 +213,8 @@ module icov_detector #(
             busy_q            <= 1'b0;
             pending_q         <= '0;
             candidate_valid_q <= 1'b0;
+            ranked_valid_q    <= 1'b0;
+            publish_q         <= 1'b0;
             candidates_pass_q <= 1'b0;
             final_pass_q      <= 1'b0;
         end else begin
@@ -217,6 +227,8 @@ module icov_detector #(
             end
             pending_q         <= source & ~pick;
             candidate_valid_q <= |source;
+            ranked_valid_q    <= candidate_valid_q;
+            publish_q         <= finish;
         end
     end
 
@@ -237,15 +249,43 @@ module icov_detector #(
     // index.
     assign candidate_index = base_q + 6'(candidate_lane_q);
 
+    // A candidate is ranked one cycle ahead of its insertion, against the
+    // list that the ranked candidate before it leaves, so the insertion and
+    // the lane select take their rank from a register.
     always_comb begin
         for (int r = 0; r < 4; r++) begin
-            above[r] = !list_valid_q[r] || candidate_energy_q > list_energy_q[r];
+            beats_list[r] = !list_valid_q[r] || candidate_energy_q > list_energy_q[r];
+        end
+        beats_ranked = candidate_energy_q > ranked_energy_q;
+
+        if (ranked_valid_q && ranked_above_q[0]) begin
+            above[0] = beats_ranked;
+        end else begin
+            above[0] = beats_list[0];
         end
 
-        if (candidate_valid_q && above[0]) begin
+        for (int r = 1; r < 4; r++) begin
+            if (!ranked_valid_q || !ranked_above_q[r]) begin
+                above[r] = beats_list[r];
+            end else if (ranked_above_q[r-1]) begin
+                above[r] = beats_list[r-1];
+            end else begin
+                above[r] = beats_ranked;
+            end
+        end
+    end
+
+    always_ff @(posedge gated_clk) begin
+        ranked_energy_q <= candidate_energy_q;
+        ranked_index_q  <= candidate_index;
+        ranked_above_q  <= above;
+    end
+
+    always_comb begin
+        if (ranked_valid_q && ranked_above_q[0]) begin
             next_valid[0]  = 1'b1;
-            next_energy[0] = candidate_energy_q;
-            next_index[0]  = candidate_index;
+            next_energy[0] = ranked_energy_q;
+            next_index[0]  = ranked_index_q;
         end else begin
             next_valid[0]  = list_valid_q[0];
             next_energy[0] = list_energy_q[0];
@@ -253,18 +293,18 @@ module icov_detector #(
         end
 
         for (int r = 1; r < 4; r++) begin
-            if (!candidate_valid_q || !above[r]) begin
+            if (!ranked_valid_q || !ranked_above_q[r]) begin
                 next_valid[r]  = list_valid_q[r];
                 next_energy[r] = list_energy_q[r];
                 next_index[r]  = list_index_q[r];
-            end else if (above[r-1]) begin
+            end else if (ranked_above_q[r-1]) begin
                 next_valid[r]  = list_valid_q[r-1];
                 next_energy[r] = list_energy_q[r-1];
                 next_index[r]  = list_index_q[r-1];
             end else begin
                 next_valid[r]  = 1'b1;
-                next_energy[r] = candidate_energy_q;
-                next_index[r]  = candidate_index;
+                next_energy[r] = ranked_energy_q;
+                next_index[r]  = ranked_index_q;
             end
         end
     end
@@ -325,9 +365,9 @@ module icov_detector #(
         return {lane_valid_next, lane_hyp_next};
     endfunction
 
-    // The lanes are worked out for every rank the candidate could take, in
-    // parallel with the energy compare, which then only selects one. Option
-    // 4 is the list without the candidate.
+    // The lanes are worked out for every rank the ranked candidate could
+    // take, and its registered rank selects one. Option 4 is the list
+    // without it.
     always_comb begin
         for (int p = 0; p < 5; p++) begin
             logic [3:0]      valid;
@@ -339,7 +379,7 @@ module icov_detector #(
                     index[r] = list_index_q[r];
                 end else if (r == p) begin
                     valid[r] = 1'b1;
-                    index[r] = candidate_index;
+                    index[r] = ranked_index_q;
                 end else begin
                     valid[r] = list_valid_q[r-1];
                     index[r] = list_index_q[r-1];
@@ -352,7 +392,7 @@ module icov_detector #(
     always_comb begin
         position = 3'd4;
         for (int r = 3; r >= 0; r--) begin
-            if (candidate_valid_q && above[r]) begin
+            if (ranked_valid_q && ranked_above_q[r]) begin
                 position = 3'(r);
             end
         end
@@ -367,22 +407,22 @@ module icov_detector #(
             lane_valid_q       <= 4'd0;
             update_q           <= 1'b0;
         end else begin
-            update_q <= finish && final_pass_q;
+            update_q <= publish_q && final_pass_q;
             if (subband_start) begin
                 candidates_valid_q <= 1'b0;
                 final_valid_q      <= 1'b0;
-            end else if (finish) begin
+            end else if (publish_q) begin
                 candidates_valid_q <= candidates_valid_q || candidates_pass_q;
                 final_valid_q      <= final_valid_q || final_pass_q;
             end
-            if (finish && (candidates_pass_q || final_pass_q)) begin
+            if (publish_q && (candidates_pass_q || final_pass_q)) begin
                 lane_valid_q <= assign_valid;
             end
         end
     end
 
     always_ff @(posedge gated_clk) begin
-        if (finish && (candidates_pass_q || final_pass_q)) begin
+        if (publish_q && (candidates_pass_q || final_pass_q)) begin
             lane_hyp_q <= assign_hyp;
         end
     end
@@ -411,8 +451,8 @@ module icov_detector #(
     // ------------------------------------------------------------------------
 
     // passes and subbands never overlap the previous pass's insertions
-    assert property (@(posedge gated_clk) disable iff (rst) !(energy_valid && busy_q));
-    assert property (@(posedge gated_clk) disable iff (rst) !(subband_start && busy_q));
+    assert property (@(posedge gated_clk) disable iff (rst) !(energy_valid && (busy_q || publish_q)));
+    assert property (@(posedge gated_clk) disable iff (rst) !(subband_start && (busy_q || publish_q)));
 
     // threshold product ready before the first pass ends
     assert property (@(posedge gated_clk) disable iff (rst) !(energy_valid && steps_q != 5'd0));
