@@ -201,6 +201,8 @@ module icov_chan_array
     logic        launch_busy_q;
     logic [1:0]  launch_lane_q;
     logic [1:0]  launch_antenna_q;
+    logic [15:0] launch_select_q;
+    logic [41:0] launch_sums;
     logic        fetch_urgent;
     logic        launch_allowed;
     logic [3:0]  pick;
@@ -258,8 +260,21 @@ module icov_chan_array
         if (!launch_busy_q) begin
             launch_lane_q    <= pick_lane;
             launch_antenna_q <= 2'd0;
+            launch_select_q  <= 16'd1 << {pick_lane, 2'd0};
         end else if (launch) begin
             launch_antenna_q <= launch_antenna_q + 2'd1;
+            launch_select_q  <= 16'd1 << {launch_lane_q, launch_antenna_q + 2'd1};
+        end
+    end
+
+    // The sums to scale are selected by a one-hot copy of the lane and
+    // antenna, which keeps the fan-out of each select bit at its own sums.
+    always_comb begin
+        launch_sums = '0;
+        for (int k = 0; k < 4; k++) begin
+            for (int a = 0; a < 4; a++) begin
+                launch_sums = launch_sums | ({42{launch_select_q[4*k+a]}} & hold_sums[k][42*a +: 42]);
+            end
         end
     end
 
@@ -312,8 +327,8 @@ module icov_chan_array
         end else begin
             scale_valid_q <= launch;
         end
-        scale_real_q <= scale_rows(hold_sums[launch_lane_q][42*launch_antenna_q +: 21]);
-        scale_imag_q <= scale_rows(hold_sums[launch_lane_q][42*launch_antenna_q+21 +: 21]);
+        scale_real_q <= scale_rows(launch_sums[20:0]);
+        scale_imag_q <= scale_rows(launch_sums[41:21]);
         scale_addr_q <= {hold_prb[launch_lane_q], launch_lane_q, launch_antenna_q};
         scale_lane_q <= launch_lane_q;
         scale_hyp_q  <= hold_hyp[launch_lane_q];
