@@ -483,9 +483,16 @@ last correlation RE.
    4      last RE at the correlator lane inputs
    6      coherent sums of the last PRB resolved from carry-save form
    15     energies of the last pass complete (8 squares, one a cycle)
-   24     final list valid with 8 eligible lanes (one cycle a lane, plus one)
-   25     pass A's first group-1 RE read
+   24     final list ready with 8 eligible lanes (one cycle a lane, plus
+          one to rank the last)
+   25     final list valid, pass A's first group-1 RE read
    ====== ==========================================================
+
+The detector ranks each candidate against its list one cycle before it
+inserts it, so that the list and lane selects take the rank from a register.
+The list is ready in the cycle of its last insertion and valid from the next.
+The sequencer issues pass A's first group-1 RE as soon as the list is ready,
+since that RE reaches the channel lanes 4 cycles after its read.
 
 At 11 lanes the last batch of a group has 10 hypotheses, so a subband in
 which 9 or 10 of them are eligible waits 1 or 2 cycles before pass A's

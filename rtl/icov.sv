@@ -278,6 +278,7 @@ module icov #(
     // ------------------------------------------------------------------------
 
     logic         final_valid;
+    logic         final_ready;
     logic         subband_start;
     logic [40:0]  subband_energy;
     logic [8:0]   subband_crb;
@@ -301,7 +302,7 @@ module icov #(
         .buffer_crb          (buffer_crb),
         .buffer_slot         (buffer_slot),
         .buffer_settings     (buffer_settings),
-        .final_valid         (final_valid),
+        .final_ready         (final_ready),
         .read_addr           (read_addr),
         .read_select         (read_select),
         .read_slot           (read_slot),
@@ -396,6 +397,7 @@ module icov #(
         .energy           (energy),
         .candidates_valid (candidates_valid),
         .final_valid      (final_valid),
+        .final_ready      (final_ready),
         .lane_valid       (lane_valid),
         .lane_hyp         (lane_hyp),
         .detected_update  (detected_update),

@@ -23,6 +23,7 @@ module icov_detector #(
 
     output logic              candidates_valid,
     output logic              final_valid,
+    output logic              final_ready,
     output logic [3:0]        lane_valid,
     output logic [23:0]       lane_hyp,
 
@@ -431,6 +432,10 @@ module icov_detector #(
     assign final_valid      = final_valid_q;
     assign lane_valid       = lane_valid_q;
     assign lane_hyp         = lane_hyp_q;
+
+    // The sequencer may read pass A's group-1 REs from the last insertion on,
+    // because they reach the channel lanes 4 cycles after their read.
+    assign final_ready = final_valid_q || (publish_q && final_pass_q);
 
     // ------------------------------------------------------------------------
     // Detected list

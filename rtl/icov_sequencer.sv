@@ -20,7 +20,7 @@ module icov_sequencer
     input  logic [17:0]  buffer_crb,
     input  logic [9:0]   buffer_slot,
     input  logic [59:0]  buffer_settings,
-    input  logic         final_valid,
+    input  logic         final_ready,
 
     output logic [7:0]   read_addr,
     output logic         read_select,
@@ -87,7 +87,7 @@ module icov_sequencer
 
     // pass A's first group-1 block needs the final list
     assign wait_final = cursor_pass_q == PASS_A && cursor_block_q == 4'd2 && !cursor_symbol_q
-                        && cursor_pair_q == 3'd0 && !final_valid;
+                        && cursor_pair_q == 3'd0 && !final_ready;
 
     assign issue       = cursor_valid_q && !wait_final;
     assign subband_end = issue && pass_end && cursor_pass_q == PASS_B;
