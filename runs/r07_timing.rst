@@ -143,3 +143,85 @@ estimates. The unit synthesis of ``scripts/synth_unit.sh`` gives different
 slacks for the same RTL after a change of cell names alone (+294 ps against
 +346 ps for the synthesizer), so unit figures below about 50 ps of
 difference were not taken as results.
+
+7. Next round, not placed
+=========================
+
+The two failing selects were taken out of the cycle of their compare and
+of their fan-out in the RTL of commits d937bdb, 103be7c and f6fc376. The
+detector ranks each candidate against its list one cycle before it inserts
+it. Four 48-bit compares against the list and one against the candidate
+ahead of it end in a 4-bit rank register (``ranked_above_q``), and the list
+insertion and the lane select of the published list take their select from
+that register. The final list is therefore valid one cycle later. The
+sequencer now waits on the detector's ``final_ready``, which is high from
+the last insertion, so the waits of the block specification, section 8, are
+unchanged. The channel array selects the sums to scale with a one-hot
+register of lane and antenna (``launch_select_q``), loaded together with
+``launch_lane_q``, in place of a decode of the two binary registers behind
+a high fan-out.
+
+The bench (``signoff run --only lock,design,bench``) passed 15 of 15 items
+after each of the three commits, at 960 cycles a subband and 33,860 cycles a
+carrier. The detector was also simulated against that of commit 58bb0c4 with
+random energies, ties, thresholds of 0 and stall cycles, over 3,000 subbands.
+Every publish of lanes, flags and list came exactly one active cycle later,
+and ``final_ready`` equalled the old ``final_valid`` on every cycle. The same
+comparison failed on three broken copies of the new detector. That
+comparison is not part of the project's tests, and the mutant and coverage
+runs of ``make test`` were not made.
+
+Both netlists were synthesized with ``make synth`` and timed with ``make
+slack-synth``. Commit 58bb0c4, with the units merged since commit 77bff6b,
+came out at +99.5 ps against +118.2 ps. Its worst classes were the
+correlator lanes' energy sums (+99.5 ps), the channel lanes' accumulators
+(+112.1 ps), the synthesizer (+112.5 ps), the channel array's
+``launch_lane_q`` to ``scale_imag_q`` (+114.7 ps) and the detector's
+``candidate_energy_q`` to ``lane_hyp`` (+125.7 ps). The worst slack into each endpoint of the two selects is
+given in the following table, at SS with the functional constraints and no
+wires.
+
+.. table::
+
+   ============================== ============ ============
+   Endpoint                       58bb0c4 (ps) f6fc376 (ps)
+   ============================== ============ ============
+   ``u_detector.lane_hyp``        +125.7       +202.7
+   ``u_detector.lane_valid``      +129.1       +204.8
+   ``u_detector.list_energy_q``   +216.9       +625.6
+   ``u_detector.list_index_q``    +229.8       +616.0
+   ``u_detector.ranked_above_q``  \-           +199.7
+   ``u_chan.scale_real_q``        +135.0       +222.8
+   ``u_chan.scale_imag_q``        +114.7       +220.9
+   ============================== ============ ============
+
+The whole netlist is given in the following table.
+
+.. table::
+
+   ============================== ============ ============
+   Figure                         58bb0c4      f6fc376
+   ============================== ============ ============
+   WNS, group ``clk`` (ps)        +99.5        +151.0
+   Group ``broadcast`` (ps)       +695.0       +695.0
+   Group ``stall`` (ps)           +315.2       +309.0
+   Standard cells                 155,226      156,543
+   Flops                          21,974       22,047
+   ============================== ============ ============
+
+The worst classes of commit f6fc376 are now the correlator lanes' energy
+sums (+151.0 ps), the channel lanes' accumulators (+152.5 ps), the channel
+array's energy sums (+153.9 ps), the synthesizer (+165.4 ps) and the
+detector's eligibility compare and pick (``limit_q`` to
+``candidate_energy_q``, +167.4 ps). The netlist of commits d937bdb and
+103be7c alone, without ``final_ready``, came out at +106.4 ps with the same
+select endpoints within 21 ps of those above, so most of the rise in WNS
+between the two is the flat ABC run's spread (section 5) and not the
+change.
+
+The new netlist was not placed. In run R07 placement cost the detector's
+lane select 208 ps and the channel array's lane select 190 ps. If the new
+selects lost as much, the detector's would end near -5 ps and the channel
+array's near +30 ps. Both now start at a register and no longer drive the
+compare's buffer tree, so a smaller loss is expected but not measured. The
+eligibility compare and pick, which did not fail in R07, may come next.

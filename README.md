@@ -40,7 +40,10 @@ bench gives the same cycle counts on the RTL of R07.
 - Placed setup slack at SS is -61 ps (R07), against the trial target of
   -47 ps. ABC maps the flat netlist towards its slowest cone, so the deepest
   cone sets the depth of every adder (run record R07). The detector's rank
-  select and the channel array's lane select still fail.
+  select and the channel array's lane select failed there. Both now take
+  their select from a register, which gains 76 to 106 ps on their endpoints
+  after synthesis, but that RTL is not placed yet (run record R07, section
+  7).
 - At 11 lanes a subband whose last correlation batch has 9 or 10 eligible
   sequences waits 1 or 2 cycles for the detector, so that case takes 961 or
   962 cycles (block specification, section 8). The workload meets 960.
