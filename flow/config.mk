@@ -46,10 +46,10 @@ export ADDER_MAP_FILE     =
 # ----------------------------------------------------------------------------
 
 # Outline from scripts/size_floorplan.tcl: the L at 52% utilization
-# (H = 205.200 um, W = 1.6 H, notch 0.4 W x 0.45 H, core margin 2.16 um)
-export DIE_AREA     = 0 0 328.320 205.200
-export CORE_AREA    = 2.160 2.160 326.160 203.040
-export ICOV_NOTCH   = 196.992 112.320 328.320 205.200
+# (H = 207.360 um, W = 1.6 H, notch 0.4 W x 0.45 H, core margin 2.16 um)
+export DIE_AREA     = 0 0 331.776 207.360
+export CORE_AREA    = 2.160 2.160 329.616 205.200
+export ICOV_NOTCH   = 199.152 114.480 331.776 207.360
 export ICOV_MARGIN  = 2.16
 
 # Pins are placed by script, and FOOTPRINT_TCL keeps the flow's own pin
