@@ -446,11 +446,12 @@ The outline is an L: a box of width W = 1.6 H and height H less its
 north-east corner (0.4 W wide, 0.45 H tall), where the channel estimator's
 SRAM bank sits. The L's area is 1.312 H^2. The box is sized for 52% starting
 utilization, counting standard cells (scan flops at their SDFHx1 area) and
-macros over the L's area at the floorplan. The synthesized netlist of 155,858
-cells has 22,846 um2 of standard cells with 21,863 flops counted as scan flops,
-and the macros take 6,131 um2, so the L is about 55,200 um2 and the box
-328.32 x 205.20 um (H = 205.20 um). The notch has no rows, a hard
-placement blockage, routing obstructions on every layer and no power grid.
+macros over the L's area at the floorplan. The synthesized netlist of the
+frozen RTL (156,549 cells) has 23,006 um2 of standard cells with 22,043 flops
+counted as scan flops, and the macros take 6,131 um2, so the L is about
+56,500 um2 and the box 331.776 x 207.360 um (H = 207.360 um), the step of the
+outline grid nearest 52% (51.6%). The notch has no rows, a hard placement
+blockage, routing obstructions on every layer and no power grid.
 
 The floorplan follows the data flow. The sample buffers stand in the west arm
 against the notch's west edge, pins facing west, next to their read
