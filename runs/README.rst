@@ -7,10 +7,11 @@ Queenfish-ICE runs
 ==================
 
 Each run that decided something has a record in this folder. The runs are
-listed in the following table. Slack is setup slack at SS with parasitics
-estimated from placement and ideal clocks, hold is not timed before the clock
-tree, and no run has reached routing, so there is no overflow or DRC count
-from the router yet.
+listed in the following table. Slack is setup slack at SS, with parasitics
+estimated from placement and ideal clocks for a placed run, and from the
+global route with the clock tree for run R06. Hold is timed only after the
+tree. No run has finished detailed routing, so there is no DRC count from
+the router yet.
 
 .. table::
 
@@ -27,6 +28,14 @@ from the router yet.
                                                                        at placement
    R05   b57bb59       global placement,  -201       -69.1      \-     \-                \-     \-
                        stopped
+   R06   0b944be       global route,      -249       -73.7      -79    0 at global route \-     \-
+         (R04)         detailed route                             at FF
+                       stopped
    R07   77bff6b       detailed placement -61        -2.0       \-     1.01 congestion   \-     28,924
                                                                        at placement
+   R08   54c00f0       detailed placement -73        -2.8       -83    1.01 congestion   \-     28,391
+                       (CI), clock tree   (-147 after                     at placement
+                                          the tree)
+   R09   b8f8ac5       detailed placement -21        -0.13      \-     1.01 congestion   \-     28,582
+         (frozen)                                                      at placement
    ===== ============= ================== ========== ========== ====== ================= ====== ==================

@@ -8,53 +8,76 @@ correlator lanes, estimates their channels, and sends a 4 x 4 Hermitian
 covariance per PRB on a second stream. It is one flat ASAP7 macro with six
 SRAM macros, at 943 ps (1.06 GHz) at SS.
 
-![Placed layout, flops coloured by unit: correlator blue, channel green, synthesizer magenta, ingress and Gold orange](runs/r04_placed.png)
+![Placed layout of run R09, flops coloured by unit: correlator blue, channel green, synthesizer magenta, ingress and Gold orange](runs/r09_placed.png)
 
 ## Targets and results
 
-Status: **not signed off.** The trial netlist is placed; routing, GDS and the
-whole sign-off run are open. Figures below come from the runs named in each row: the layout
-figures from run R07 on the RTL of commit 77bff6b and from run R04 on that of
-commit 0b944be, the bench figures from `make test` on the RTL of R04. The
-bench gives the same cycle counts on the RTL of R07.
+Status: **not signed off.** The RTL is frozen and placed; the clock tree and
+global routing have been run, detailed routing, GDS and the whole sign-off
+run are open. Each figure names the run that gave it. Runs R09 and R08 are
+placements of the frozen RTL (commit b8f8ac5) and of the RTL just before it
+(commit 54c00f0), run R06 carries the RTL of commit 0b944be (run R04)
+through the clock tree and global routing. The bench figures come from
+`signoff run --only lock,design,bench,coverage,mutants` on commit b8f8ac5.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS | 943 ps | WNS -61 ps placed, TNS -2.0 ns, ideal clocks | R07 |
+| Core clock at SS, placed | 943 ps, trial target -47 ps | WNS -21 ps placed, TNS -0.13 ns, ideal clocks | R09 |
+| Core clock at SS, with the clock tree | 943 ps | -249 ps at global route, 1,503 failing endpoints (RTL of R04) | R06 |
+| Hold at SS and FF | non-negative | -72 ps and -79 ps at global route, no repair there (RTL of R04) | R06 |
+| Clock skew over flops and SRAMs at SS | (none given) | 151 ps after the tree, 144 ps at global route in R06 | R08 |
 | Subband throughput (`bench_subband_cycles`) | at most 960 cycles | 960 | bench `workload` |
 | Carrier of 273 PRBs (`bench_carrier_cycles`) | at most 35,333 cycles | 33,860 | bench `workload` |
-| Bench on RTL | every run bit-exact | 11 of 11 pass (commit 14c4dd7) | `make test` |
-| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30 and 17 of 20 (commit 14c4dd7). The five survivors are argued equivalent in the testbench description, section 6 | `make test` |
-| Coverage | 90% of lines and branches | 100% and 100% | `signoff run --only coverage` |
+| Bench on RTL | every run bit-exact | 11 of 11 runs, 15 of 15 items | bench |
+| Mutants | 85% of 30, and 70% of 20 in control | 28 of 30 and 17 of 20; the five survivors are argued equivalent in the testbench description, section 6 | mutants |
+| Coverage | 90% of lines and branches | 100% (1,606 lines) and 100% (483 branches) | coverage |
 | Random gaps on input valid and output ready | over 30% each, bit-exact | 60% and 77%, 63% and 58% | bench `gaps` |
-| Size | about 50,000 placed cells | 155,280 synthesized, 151,386 placed, at 11 lanes | R01, R07 |
-| Starting utilization of the L | 52% | 51.1% of a 328.32 x 205.20 um L | R07 |
-| Path groups `broadcast` and `stall` at SS | non-negative | +580 ps and +131 ps placed, ideal clocks | R07 |
-| SLVT share | at most 32% of cells | 6.45% of 151,386 placed logic cells | R07 |
-| Hold at FF, IR drop, power, DRC, LVS | see the locked limits | not yet run | |
+| Size | about 50,000 placed cells | 156,549 synthesized, 151,733 placed, at 11 lanes | R09 |
+| Starting utilization of the L | 52% | 51.6% of a 331.776 x 207.360 um L by `make size`, 50.3% at the floorplan | R09 |
+| Path groups `broadcast` and `stall` at SS | non-negative | +544 ps and +146 ps placed, ideal clocks; +423 ps and -52 ps at global route in R06 | R09, R06 |
+| SLVT share | at most 32% of cells | 6.05% of 151,733 placed logic cells | R09 |
+| IR drop, power, DRC, LVS, antennas | see the locked limits | not run: no routed layout yet | |
+
+## RTL freeze
+
+The RTL is frozen at commit b8f8ac5, with `LANES` = 11. Its synthesis has
+156,549 cells (23,006 um2 of standard cells with 22,043 flops at their scan
+area, and 6,131 um2 of macros), its placement 151,733 logic cells (run R09), and
+52% starting utilization gives the outline box 331.776 x 207.360 um (51.6%
+at the outline grid's nearest step). From here an RTL change needs a reason
+from a report, a review or a failing test (run record R09).
 
 ## Open items
 
 - The design is about three times the plan's 50,000 cells (run record R01);
   11 lanes is the count nearest the target and is the planned size.
-- Placed setup slack at SS is -61 ps (R07), against the trial target of
-  -47 ps. ABC maps the flat netlist towards its slowest cone, so the deepest
-  cone sets the depth of every adder (run record R07). The detector's rank
-  select and the channel array's lane select failed there. Both now take
-  their select from a register, which gains 76 to 106 ps on their endpoints
-  after synthesis, but that RTL is not placed yet (run record R07, section
-  7).
+- Placed setup slack at SS is -21 ps (R09) with ideal clocks, which meets
+  the trial target of -47 ps; the synthesizer's multiplier operands are the
+  worst class. With the clock tree, setup fell to -147 ps after repair on the
+  RTL just before the freeze (R08).
+- The clock tree leaves 151 ps of skew at SS and puts each clock gate 100 to
+  300 ps ahead of the flops that launch its enable (run records R06, R08).
+  The next tree needs the gates beside their flops and balanced gated
+  branches.
+- Hold: repair after the tree leaves misses on the ring SRAM's write data
+  and on scan inputs, and the flow's repair at global route did not converge
+  (R06), so it is switched off. The ECO stage on the routed database is not
+  written yet.
+- Detailed routing has not finished on any run: at 14 threads it needed
+  37 GB within its first pass (R06) and was stopped. There is no GDS, and
+  `make signoff` has not run to its end. `signoff/pending` lists every open
+  item of the whole sign-off run with its figure.
 - At 11 lanes a subband whose last correlation batch has 9 or 10 eligible
   sequences waits 1 or 2 cycles for the detector, so that case takes 961 or
   962 cycles (block specification, section 8). The workload meets 960.
-- There is no routing yet, and no whole sign-off run has been made.
-  `signoff/pending` lists every open item.
 - The scan shift simulation passed on the clock-tree database of run R06 (16
   chains, 15 of 1,452 flops and one of 77), and the four-state reset
-  simulation on the synthesized netlist of R04. Both are zero-delay
-  (gate-level checks, sections 2 and 3).
-- `make ci` takes about 65 minutes on this machine (most of it synthesis and
-  placement of 156,000 cells), against the 20 minutes aimed at.
+  simulation on the synthesized netlist of R04 and the clock-tree netlist of
+  R06. Both are zero-delay (gate-level checks, sections 2 and 3), and
+  neither has run on a final netlist.
+- The flow runs ABC with its speed script despite `SYNTH_ARGS = -noabc`, and
+  ABC relaxes every cone towards the slowest one (run record R07).
+- `make ci` took 57 minutes from a fresh clone (R08), against the 20 aimed at.
 
 ## Use
 
@@ -64,8 +87,11 @@ Python 3 with pytest.
 
 | Command | What it does |
 |---|---|
-| `make test` | Model tests, vector check, and `signoff run --only lock,design,bench,mutants` |
+| `make test` | Model tests, vector check, and `signoff run --only lock,design,bench,coverage,mutants` |
 | `make synth floorplan place` | The flow to a placed database under `build/icov/` |
+| `make cts route finish` | Scan chains and clock tree, routing, and the final database with its GDS |
+| `make signoff` | The whole `signoff run`, then every own check on the final database; fails at the end on any miss |
+| `make clock-report`, `make path-groups` | Insertion delay and skew by sink group, and the slack of `broadcast` and `stall`, at SS and FF |
 | `make size` | Recomputes the outline from the synthesized area |
 | `make check-port-reset` | Fails on any path from a reset pin to a handshake output without a clock edge |
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets |
@@ -90,7 +116,7 @@ The test command is `make test`.
 | `tests/cases/` | Generated bench vectors |
 | `constraints/` | SDC by mode |
 | `flow/` | ORFS configuration and hooks |
-| `scripts/` | Sizing and floorplan checks |
+| `scripts/` | Sizing, floorplan, timing and gate-level checks |
 | `signoff/` | Sign-off configuration, locked limits and open items |
 | `doc/` | Specification, interface specification, review record, testbench description and gate-level checks |
 | `runs/` | Runs table and run records |
