@@ -35,7 +35,8 @@ table, with the bench run or layout run that covers each.
          or loses a register access                       from the register-port reset; a core reset   ``reg_reset``
                                                           only pauses it
    R5    Ports accept transfers for three        high     DFFASRHQNx1 synchronizers gate the three     Bench runs ``core_reset`` and
-         cycles after their reset asserts                 handshake outputs directly                   ``reg_reset``; four-state reset run
+         cycles after their reset asserts                 handshake outputs directly; replaced by the  ``reg_reset``; four-state reset run
+                                                          fix of R14
    R6    The channel SRAM port cannot carry      high     PRB-major channel passes, only final-list    Bench run ``detect`` (all four in
          pass A in a group-major order                    lanes written, prefetch in free slots        group 0 and all in group 1) and
                                                                                                        ``workload``; assertion in the
