@@ -38,4 +38,5 @@ the router yet.
                                           the tree)
    R09   b8f8ac5       detailed placement -21        -0.13      \-     1.01 congestion   \-     28,582
          (frozen)                                                      at placement
+                       global route       -116       -7.7       -79    0 at global route \-     \-
    ===== ============= ================== ========== ========== ====== ================= ====== ==================

@@ -73,9 +73,55 @@ coverage is 100% of 1,606 lines and 483 branches, and 28 of 30 and 17 of 20
 mutants are caught. From here an RTL change needs a reason from a report, a
 review or a failing test.
 
-5. Not checked
+5. Clock tree
+=============
+
+After the freeze the tree was built on this placement with the hooks of
+the same commit (20 minutes at 8 threads). The project's clock report gives
+the insertion delay at SS from the placement estimate, before repair, in the
+following table.
+
+.. table::
+
+   ============= ======= ========== ========== ==========
+   Sinks         Count   Min (ps)   Mean (ps)  Max (ps)
+   ============= ======= ========== ========== ==========
+   Ungated flops 3,173   526        551        592
+   Gated flops   18,790  471        537        613
+   SRAMs         6       532        569        606
+   Clock gates   145     257        442        528
+   ============= ======= ========== ========== ==========
+
+The skew over flops and SRAMs is 143 ps. With the tree, 334 endpoints
+failed setup at SS (-287 ps worst) and 10,832 failed hold before repair.
+Repair inserted 78 setup buffers and 12,634 hold buffers and ended at
+-63 ps setup and -85 ps hold (the flow's figures over both corners), with
+hold still missed within its 15 ps margin (RSZ-0064).
+
+Global routing (22 minutes at 8 threads, without the flow's repair) ended
+with no overflow and 1,124,988 um of wire, M2 used to 54%, M3 to 35%, M4 to
+36% and M5 to M7 to 7% or less. The project's scripts give the timing with
+the global route's parasitics in the following table (mode ``func``, scan
+enable held at 0), against run R06.
+
+.. table::
+
+   ===== ======== =============== =============== ============ ============ ==========
+   Run   Corner   Setup WNS (ps)  Setup TNS (ns)  Hold WNS     Hold TNS     Skew (ps)
+   ===== ======== =============== =============== ============ ============ ==========
+   R06   SS       -249            -73.7           -72 ps       -17.5 ns     144
+   R09   SS       -116            -7.7            -79 ps       -14.5 ns     143
+   R09   FF       0               0               -62 ps       -31.1 ns     \-
+   ===== ======== =============== =============== ============ ============ ==========
+
+At SS 360 endpoints fail setup and 828 fail hold, at FF 2,196 fail hold.
+Path group ``broadcast`` has +338 ps of setup slack at SS and ``stall``
+-10 ps, at a correlator lane's clock gate enable; both groups miss hold on
+scan inputs at SS (``broadcast`` -41 ps). The setup misses are set by the
+tree's skew between gated branches, as in run R06.
+
+6. Not checked
 ==============
 
-Hold, the shift mode and the fast corner were not timed at placement. The
-clock tree and global routing of this placement were started after the
-freeze; detailed routing, the GDS and the whole sign-off run were not made.
+Hold, the shift mode and the fast corner were not timed at placement.
+Detailed routing, the GDS and the whole sign-off run were not made.

@@ -12,20 +12,21 @@ SRAM macros, at 943 ps (1.06 GHz) at SS.
 
 ## Targets and results
 
-Status: **not signed off.** The RTL is frozen and placed; the clock tree and
-global routing have been run, detailed routing, GDS and the whole sign-off
-run are open. Each figure names the run that gave it. Runs R09 and R08 are
+Status: **not signed off.** The RTL is frozen and placed, and its clock
+tree and global routing have been run. Detailed routing, GDS and the whole
+sign-off run are open. Each figure names the run that gave it. Runs R09 and R08 are
 placements of the frozen RTL (commit b8f8ac5) and of the RTL just before it
-(commit 54c00f0), run R06 carries the RTL of commit 0b944be (run R04)
-through the clock tree and global routing. The bench figures come from
+(commit 54c00f0), and R09 also carries the frozen RTL through the clock
+tree and global routing. Run R06 did the same for the RTL of commit 0b944be
+(run R04) and stopped in detailed routing. The bench figures come from
 `signoff run --only lock,design,bench,coverage,mutants` on commit b8f8ac5.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, placed | 943 ps, trial target -47 ps | WNS -21 ps placed, TNS -0.13 ns, ideal clocks | R09 |
-| Core clock at SS, with the clock tree | 943 ps | -249 ps at global route, 1,503 failing endpoints (RTL of R04) | R06 |
-| Hold at SS and FF | non-negative | -72 ps and -79 ps at global route, no repair there (RTL of R04) | R06 |
-| Clock skew over flops and SRAMs at SS | (none given) | 151 ps after the tree, 144 ps at global route in R06 | R08 |
+| Core clock at SS, with the clock tree | 943 ps | -116 ps at global route, TNS -7.7 ns, 360 failing endpoints | R09 |
+| Hold at SS and FF | non-negative | -79 ps and -62 ps at global route, no repair there | R09 |
+| Clock skew over flops and SRAMs at SS | (none given) | 143 ps at global route | R09 |
 | Subband throughput (`bench_subband_cycles`) | at most 960 cycles | 960 | bench `workload` |
 | Carrier of 273 PRBs (`bench_carrier_cycles`) | at most 35,333 cycles | 33,860 | bench `workload` |
 | Bench on RTL | every run bit-exact | 11 of 11 runs, 15 of 15 items | bench |
@@ -34,7 +35,7 @@ through the clock tree and global routing. The bench figures come from
 | Random gaps on input valid and output ready | over 30% each, bit-exact | 60% and 77%, 63% and 58% | bench `gaps` |
 | Size | about 50,000 placed cells | 156,549 synthesized, 151,733 placed, at 11 lanes | R09 |
 | Starting utilization of the L | 52% | 51.6% of a 331.776 x 207.360 um L by `make size`, 50.3% at the floorplan | R09 |
-| Path groups `broadcast` and `stall` at SS | non-negative | +544 ps and +146 ps placed, ideal clocks; +423 ps and -52 ps at global route in R06 | R09, R06 |
+| Path groups `broadcast` and `stall` at SS | non-negative | +544 ps and +146 ps placed, ideal clocks; +338 ps and -10 ps at global route | R09 |
 | SLVT share | at most 32% of cells | 6.05% of 151,733 placed logic cells | R09 |
 | IR drop, power, DRC, LVS, antennas | see the locked limits | not run: no routed layout yet | |
 
@@ -53,10 +54,11 @@ from a report, a review or a failing test (run record R09).
   11 lanes is the count nearest the target and is the planned size.
 - Placed setup slack at SS is -21 ps (R09) with ideal clocks, which meets
   the trial target of -47 ps; the synthesizer's multiplier operands are the
-  worst class. With the clock tree, setup fell to -147 ps after repair on the
-  RTL just before the freeze (R08).
-- The clock tree leaves 151 ps of skew at SS and puts each clock gate 100 to
-  300 ps ahead of the flops that launch its enable (run records R06, R08).
+  worst class. With the clock tree and global routing, setup is -116 ps
+  (R09): the tree's skew between gated branches sets the misses.
+- The clock tree leaves 143 ps of skew at SS and puts each clock gate 100 to
+  300 ps ahead of the flops that launch its enable (run records R06, R08,
+  R09).
   The next tree needs the gates beside their flops and balanced gated
   branches.
 - Hold: repair after the tree leaves misses on the ring SRAM's write data
