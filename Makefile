@@ -74,6 +74,9 @@ $(STAMPS)/route.sha: FORCE
 $(STAMPS)/finish.sha: FORCE
 	$(call write_stamp,$(call config_section,Reports); cat flow/layer_rc.tcl)
 
+$(STAMPS)/eco.sha: FORCE
+	$(call write_stamp,$(call config_section,Routed ECO); cat flow/eco.tcl)
+
 .PHONY: FORCE
 FORCE:
 
@@ -81,7 +84,7 @@ FORCE:
 # Stages
 # ----------------------------------------------------------------------------
 
-.PHONY: synth floorplan place cts route finish size check-port-reset check-floorplan vt-share slack-synth slack-placed picture clean-flow
+.PHONY: synth floorplan place cts route finish eco size check-port-reset check-floorplan vt-share slack-synth slack-placed picture clean-flow
 
 synth: $(BUILD_DIR)/synth.odb
 
@@ -94,6 +97,8 @@ cts: $(BUILD_DIR)/cts.odb
 route: $(BUILD_DIR)/routed.odb
 
 finish: $(BUILD_DIR)/final.odb
+
+eco: $(BUILD_DIR)/eco.odb
 
 $(BUILD_DIR)/synth.odb: $(STAMPS)/synth.sha
 	$(ORFS) clean_synth
@@ -126,6 +131,24 @@ $(BUILD_DIR)/final.odb: $(BUILD_DIR)/routed.odb $(STAMPS)/finish.sha
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 	cp $(RESULTS)/6_final.odb $@
+
+# The ECO starts from the finished block and its extraction, in a flow
+# variant of its own, and is finished and streamed there again. The flow's
+# run target hides the tool's exit code, so the result file is checked.
+ECO_VARIANT = $(FLOW_VARIANT)_eco
+ECO_RESULTS = $(WORK)/results/asap7/icov/$(ECO_VARIANT)
+
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/final.odb $(STAMPS)/eco.sha
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) clean_route clean_finish
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/6_final.odb  $(ECO_RESULTS)/5_eco_start.odb
+	cp $(RESULTS)/6_final.sdc  $(ECO_RESULTS)/5_eco_start.sdc
+	cp $(RESULTS)/6_final.spef $(ECO_RESULTS)/5_eco_start.spef
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco run
+	test -f $(ECO_RESULTS)/5_route.odb
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-finish
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-gds
+	cp $(ECO_RESULTS)/6_final.odb $@
 
 # ----------------------------------------------------------------------------
 # Outline and checks
@@ -241,19 +264,23 @@ reset-check-fault:
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# signoff's own extraction of the final layout, one SPEF for each corner
+# The block after its routed ECO, and signoff's own extraction of it, one
+# SPEF for each corner
+FINAL_VARIANT ?= $(ECO_VARIANT)
+FINAL_ODB     ?= $(BUILD_DIR)/eco.odb
+FINAL_RESULTS  = $(WORK)/results/asap7/icov/$(FINAL_VARIANT)
 SIGNOFF_DIR = build/signoff/icov
 SPEF_DIR    = $(SIGNOFF_DIR)/parasitics
 
 .PHONY: signoff clock-report path-groups
 
-clock-report: $(BUILD_DIR)/final.odb
+clock-report: $(FINAL_ODB)
 	for corner in slow fast; do \
 		ICOV_ODB=$< ICOV_CORNER=$$corner ICOV_SPEF=$(SPEF_DIR)/$$corner.spef \
 		openroad -no_init -no_splash -exit scripts/clock_report.tcl || exit 1; \
 	done
 
-path-groups: $(BUILD_DIR)/final.odb
+path-groups: $(FINAL_ODB)
 	for corner in slow fast; do \
 		ICOV_ODB=$< ICOV_CORNER=$$corner ICOV_SPEF=$(SPEF_DIR)/$$corner.spef \
 		openroad -no_init -no_splash -exit scripts/path_groups.tcl || exit 1; \
@@ -262,13 +289,13 @@ path-groups: $(BUILD_DIR)/final.odb
 # Every check runs, and the target fails at the end if any of them failed.
 SIGNOFF_OWN = check-floorplan clock-report path-groups scan-shift reset-check
 
-signoff: $(BUILD_DIR)/final.odb
+signoff: $(FINAL_ODB)
 	@failed=""; \
-	signoff run signoff/icov.toml --out $(SIGNOFF_DIR) || failed="$$failed signoff"; \
-	$(MAKE) --no-print-directory vt-share VT_ODB=$(BUILD_DIR)/final.odb || failed="$$failed vt-share"; \
+	signoff run signoff/icov.toml -D variant=$(FINAL_VARIANT) --out $(SIGNOFF_DIR) || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory vt-share VT_ODB=$(FINAL_ODB) || failed="$$failed vt-share"; \
 	for check in $(SIGNOFF_OWN); do \
-		$(MAKE) --no-print-directory $$check SCAN_ODB=$(BUILD_DIR)/final.odb \
-			RESET_NETLIST=$(RESULTS)/6_final.v || failed="$$failed $$check"; \
+		$(MAKE) --no-print-directory $$check SCAN_ODB=$(FINAL_ODB) \
+			RESET_NETLIST=$(FINAL_RESULTS)/6_final.v || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every check passed"

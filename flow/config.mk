@@ -120,3 +120,12 @@ export MAX_ROUTING_LAYER     = M7
 # M8 and M9 carry only the grid and have no resistance in the platform,
 # which stops the flow's own drop analysis (PSM-0021).
 export PRE_FINAL_REPORT_TCL = $(ICOV_FLOW)/layer_rc.tcl
+
+# ----------------------------------------------------------------------------
+# Routed ECO
+# ----------------------------------------------------------------------------
+
+# eco.tcl repairs setup and hold on the finished block with the flow's own
+# extraction and routes the touched nets again. Hold gets a smaller margin
+# than at the tree, because its parasitics are extracted.
+export ECO_HOLD_MARGIN = 5

@@ -6,14 +6,16 @@ include = "signoff/icov.limits.toml"
 design  = "design.json"
 patience = 4
 
-# The flow's results folder; a kept run is judged with -D results=FOLDER
+# The flow's results, and the variant judged: the block after its routed
+# ECO, or base (-D variant=base) for the block as the flow finished it
 [vars]
-results = "build/icov/results/asap7/icov/base"
+flow    = "build/icov/results/asap7/icov"
+variant = "base_eco"
 
 [files]
-synth = "$results/1_2_yosys.v"
-odb   = "$results/6_final.odb"
-gds   = "$results/6_final.gds"
+synth = "$flow/base/1_2_yosys.v"
+odb   = "$flow/$variant/6_final.odb"
+gds   = "$flow/$variant/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

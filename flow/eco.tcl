@@ -1,0 +1,117 @@
+# ============================================================================
+# eco.tcl   Timing ECO on the routed block
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_eco_start.odb 5_eco_start.sdc
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Extracted parasitics
+# ----------------------------------------------------------------------------
+
+# The flow's own extraction of the routed block, read at both corners. Nets
+# that the repair adds or splits are left without parasitics until routed.
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_start.spef
+}
+
+puts "eco: before repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_tns -min
+
+# ----------------------------------------------------------------------------
+# Cells before the repair
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 200 -skip_last_gasp -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10 -verbose
+
+# ----------------------------------------------------------------------------
+# Legalize new and resized cells only
+# ----------------------------------------------------------------------------
+
+# Cells that the repair left alone are locked, so that only new and resized
+# cells move and the untouched wiring stays valid.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+        continue
+    }
+    lassign [dict get $before $name] master location
+    if {[[$inst getMaster] getName] eq $master && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Wires of touched nets
+# ----------------------------------------------------------------------------
+
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+        lassign [dict get $before $name] master location
+        if {[[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location} {
+            continue
+        }
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+set destroyed 0
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+set added [expr {[llength [$block getInsts]] - [dict size $before]}]
+puts "eco: $added cells added, [dict size $touched] nets touched, $destroyed wires removed"
+
+global_route -end_incremental
+
+# ----------------------------------------------------------------------------
+# Routing, fill and supplies
+# ----------------------------------------------------------------------------
+
+detailed_route \
+    -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/maze.log \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+    -verbose 1
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
