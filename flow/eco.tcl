@@ -5,13 +5,28 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco_start.odb 5_eco_start.sdc
 set_propagated_clock [all_clocks]
+remove_fillers
+
+# ----------------------------------------------------------------------------
+# Cells before the repair
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+global_route -start_incremental
 
 # ----------------------------------------------------------------------------
 # Extracted parasitics
 # ----------------------------------------------------------------------------
 
-# The flow's own extraction of the routed block, read at both corners. Nets
-# that the repair adds or splits are left without parasitics until routed.
+# Placement estimates come first, so that the repair estimates the nets it
+# adds or splits from placement. The global routes read from the database
+# miss pins on some nets (RSZ-0074). The flow's extraction of the routed
+# block then replaces the estimates at both corners.
+estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_start.spef
 }
@@ -23,23 +38,15 @@ report_tns
 report_tns -min
 
 # ----------------------------------------------------------------------------
-# Cells before the repair
-# ----------------------------------------------------------------------------
-
-set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-remove_fillers
-global_route -start_incremental
-
-# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 200 -skip_last_gasp -verbose
+# Setup is repaired by sizing only. Moves that rebuffer or clone build their
+# nets from the global routes, which the database holds incompletely after
+# detailed routing (RSZ-0074).
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 200 \
+    -sequence "sizeup,vt_swap" -skip_pin_swap -skip_gate_cloning \
+    -skip_buffering -skip_buffer_removal -skip_last_gasp -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10 -verbose
 
 # ----------------------------------------------------------------------------
@@ -60,9 +67,15 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-detailed_placement
+set legalized [expr {![catch {detailed_placement} message]}]
 foreach inst $locked {
     $inst setPlacementStatus PLACED
+}
+
+# Where new cells find no free site near their place, every cell may move.
+if {!$legalized} {
+    puts "eco: legalization with locked cells failed ($message), every cell may move"
+    detailed_placement
 }
 check_placement -verbose
 
