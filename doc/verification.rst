@@ -167,8 +167,12 @@ behind it stop.
 ``tb/reset_tb.sv`` runs ``clk`` at 943 ps and ``reg_clk`` at 4.0 ns with
 ``scan_en`` at 0 and the stream and register inputs idle. Every flop and SRAM
 output starts at X, since neither the models nor the testbench set them.
-``rst_n`` is held low for 8 ``clk`` cycles and ``reg_rst_n`` for 4
-``reg_clk`` cycles from time 0, and the run lasts 400 ``clk`` cycles.
+Both resets start at X and fall 0.1 ns in, ahead of the first clock edge, so
+that the synchronizers' asynchronous reset sees an edge as at power-on.
+``rst_n`` is then held low for 8 ``clk`` cycles and ``reg_rst_n`` for 4
+``reg_clk`` cycles, and the run lasts 400 ``clk`` cycles. The register
+reads start 7 ``reg_clk`` edges after the release of ``reg_rst_n``, when the
+interface specification (section 5) has the register logic out of reset.
 
 The judged outputs are those that the interface specification defines
 outside a transfer: ``s_axis_tready``, ``m_axis_tvalid`` and ``reg_ack``.
@@ -177,7 +181,9 @@ while ``m_axis_tvalid`` is high, ``reg_rdata`` only while ``reg_ack`` is high,
 and ``scan_out`` only in mode ``shift``, so these are reported but not judged.
 The check passes when all of the following hold:
 
-- the three judged outputs are never X at any falling edge of their clock
+- the three judged outputs are never X at a falling edge of their clock
+  from the second edge on, since the interface specification (section 5)
+  defines the port outputs from the second edge of their clock in reset
 - ``s_axis_tready`` and ``m_axis_tvalid`` are low in reset, and ``reg_ack``
   is low at the end of ``reg_rst_n``
 - ``s_axis_tready`` is high within 6 ``clk`` cycles of the release
@@ -200,7 +206,19 @@ The results are given in the following table, on one thread each.
    ================================ ========= ========= ============================
    R04 ``1_2_yosys.v`` (synthesis)  155,858   53 s      15 passed, 0 failed
    R06 ``4_1_cts.odb`` netlist      173,095   67 s      15 passed, 0 failed
+   R10 ``1_2_yosys.v`` (frozen RTL) 156,549   22 s      15 passed, 0 failed
    ================================ ========= ========= ============================
+
+The R04 and R06 rows come from the testbench before the reset changes of
+design review row R14, which held both resets low from time 0 and judged
+every sample. On the frozen RTL's netlist that testbench failed with 9
+passed and 6 failed. The outputs were X at the first two samples, because
+a reset that is 0 from time 0 gives no edge, so the synchronizers only
+reset on the first clock edge. The ID read then started in the first
+``reg_clk`` cycle after the release, was not acknowledged within 8 cycles,
+and the late acknowledge was taken for the STATUS read. Both are faults of
+the testbench against the interface specification, which the changes of
+section 3.1 remove.
 
 On the synthesized netlist ``s_axis_tready`` rose 5 ``clk`` cycles after the
 release, and the ID read was acknowledged after 7 ``reg_clk`` cycles. At the
@@ -215,11 +233,13 @@ since the last flop of those chains has no reset.
 ``make reset-check-fault`` ties the reset input of the gate that forms D of
 the egress valid flop (``u_egress.word_valid_q``) to 0 in a copy, which
 removes that flop's reset. The reset input is found as the pin whose net
-comes from QN of ``u_control.reset_pipe_q[1]`` through buffers and an odd
-number of inverters. In both netlists that gate is an AOI21 with the reset
-on pin B. ``m_axis_tvalid`` was then X from ``clk`` cycle 13 on (389 of 401
-samples), STATUS read BUSY as X and SUBBANDS read X, and the check failed
-with 11 passed and 4 failed, in 74 s on R04 and 86 s on R06.
+comes from QN of ``u_control.rst`` through buffers and an odd number of
+inverters. Before the changes of design review row R14 the egress was reset
+from ``u_control.reset_pipe_q[1]``, and that was the script's default. In
+the R04, R06 and R10 netlists the gate is an AOI21 with the reset on pin B.
+``m_axis_tvalid`` was then X from ``clk`` cycle 13 on (389 of 401 samples on
+R04, 388 of 400 on R10), and the check failed with 11 passed and 4 failed on
+R04, R06 and R10.
 
 4. Limits
 =========

@@ -17,7 +17,7 @@ def main():
     parser.add_argument("output")
     parser.add_argument("--models", nargs="+", required=True)
     parser.add_argument("--flop", default="u_egress.word_valid_q")
-    parser.add_argument("--reset-flop", default="u_control.reset_pipe_q[1]")
+    parser.add_argument("--reset-flop", default="u_control.rst")
     args = parser.parse_args()
 
     try:

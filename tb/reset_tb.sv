@@ -11,6 +11,8 @@ module reset_tb;
 
   localparam int CLK_RESET_CYCLES     = 8;
   localparam int REG_CLK_RESET_CYCLES = 4;
+  localparam int DEFINED_EDGE         = 2;
+  localparam int REG_OUT_OF_RESET     = 7;
   localparam int OPEN_CYCLES          = 6;
   localparam int ACK_CYCLES           = 8;
   localparam int RUN_CYCLES           = 400;
@@ -26,8 +28,8 @@ module reset_tb;
 
   logic          clk = 1'b0;
   logic          reg_clk = 1'b0;
-  logic          rst_n = 1'b0;
-  logic          reg_rst_n = 1'b0;
+  logic          rst_n;
+  logic          reg_rst_n;
   logic          reg_req = 1'b0;
   logic          reg_write = 1'b0;
   logic [7:0]    reg_addr = '0;
@@ -91,9 +93,10 @@ module reset_tb;
 
   // Icarus reports a concatenation of nets as unknown when no bit is, so
   // each output is tested on its own.
+  // Port outputs are defined from the second edge of their clock in reset.
   always @(negedge clk) begin
     clk_cycles++;
-    if ($isunknown(s_axis_tready) || $isunknown(m_axis_tvalid)) begin
+    if (clk_cycles >= DEFINED_EDGE && ($isunknown(s_axis_tready) || $isunknown(m_axis_tvalid))) begin
       if (unknown_core == 0)
         $display("first unknown at clk cycle %0d: s_axis_tready %b m_axis_tvalid %b",
                  clk_cycles, s_axis_tready, m_axis_tvalid);
@@ -105,7 +108,7 @@ module reset_tb;
 
   always @(negedge reg_clk) begin
     reg_clk_cycles++;
-    if ($isunknown(reg_ack)) begin
+    if (reg_clk_cycles >= DEFINED_EDGE && $isunknown(reg_ack)) begin
       if (unknown_register == 0)
         $display("first unknown at reg_clk cycle %0d: reg_ack %b", reg_clk_cycles, reg_ack);
       unknown_register++;
@@ -152,7 +155,12 @@ module reset_tb;
     int   release_cycle;
     logic stayed_closed;
 
-    // Every flop and SRAM output starts at X, as in the models.
+    // Every flop and SRAM output starts at X, as in the models. Both resets
+    // are asserted ahead of the first clock edge by a change, so that the
+    // synchronizers' asynchronous reset acts as at power-on.
+    #0.1;
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
     repeat (CLK_RESET_CYCLES) @(negedge clk);
     stayed_closed = s_axis_tready === 1'b0 && m_axis_tvalid === 1'b0;
     rst_n = 1'b1;
@@ -170,6 +178,8 @@ module reset_tb;
     result("reg_ack low in reset", reg_ack === 1'b0, "");
     reg_rst_n = 1'b1;
 
+    // The 8-cycle acknowledge holds once the register logic is out of reset.
+    repeat (REG_OUT_OF_RESET) @(negedge reg_clk);
     read_register(ADDR_ID, 32'h49434F56, "ID");
     read_register(ADDR_STATUS, 32'h00000000, "STATUS");
     read_register(ADDR_THRESHOLD, 32'h00000400, "THRESHOLD");
