@@ -84,7 +84,7 @@ FORCE:
 # Stages
 # ----------------------------------------------------------------------------
 
-.PHONY: synth floorplan place cts route finish eco size check-port-reset check-floorplan vt-share slack-synth slack-placed picture clean-flow
+.PHONY: synth floorplan place cts route finish eco size check-port-reset check-floorplan vt-share slack-synth slack-placed picture picture-final clean-flow
 
 synth: $(BUILD_DIR)/synth.odb
 
@@ -212,6 +212,10 @@ picture: $(BUILD_DIR)/placed.odb
 	ICOV_ODB=$< ICOV_RECTS=$(BUILD_DIR)/picture.txt \
 	openroad -no_init -no_splash -exit scripts/picture_dump.tcl
 	ICOV_RECTS=$(BUILD_DIR)/picture.txt ICOV_PNG=$(BUILD_DIR)/placed.png $(PYTHON_EXE) scripts/picture_draw.py
+
+# Metal layers of the streamed block after its ECO
+picture-final: $(FINAL_ODB)
+	ICOV_GDS=$(FINAL_RESULTS)/6_final.gds ICOV_PNG=$(BUILD_DIR)/final.png $(PYTHON_EXE) scripts/gds_picture.py
 
 VT_ODB ?= $(BUILD_DIR)/placed.odb
 
