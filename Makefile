@@ -290,6 +290,27 @@ path-groups: $(FINAL_ODB)
 		openroad -no_init -no_splash -exit scripts/path_groups.tcl || exit 1; \
 	done
 
+# Views for chip integration. The timing views are written from the
+# constraints without their driving cells, because a view would otherwise
+# count the clock port's driver into every arc.
+HANDOFF_DIR = $(BUILD_DIR)/handoff
+
+.PHONY: handoff
+
+handoff: $(FINAL_ODB)
+	mkdir -p $(HANDOFF_DIR)
+	grep -v "^set_driving_cell" constraints/func.sdc > $(BUILD_DIR)/handoff_views.sdc
+	for corner in slow fast; do \
+		test -f $(SPEF_DIR)/$$corner.spef || { echo "missing $(SPEF_DIR)/$$corner.spef"; exit 1; }; \
+		ICOV_ODB=$< ICOV_CORNER=$$corner ICOV_SPEF=$(SPEF_DIR)/$$corner.spef \
+		ICOV_SDC_FILE=$(BUILD_DIR)/handoff_views.sdc ICOV_HANDOFF=$(HANDOFF_DIR) \
+		openroad -no_init -no_splash -exit scripts/handoff_views.tcl || exit 1; \
+		cp $(SPEF_DIR)/$$corner.spef $(HANDOFF_DIR)/icov_$$corner.spef; \
+	done
+	cp $(FINAL_RESULTS)/6_final.gds $(HANDOFF_DIR)/icov.gds
+	cp $(FINAL_RESULTS)/6_final.v $(HANDOFF_DIR)/icov.v
+	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF_DIR)/
+
 # Every check runs, and the target fails at the end if any of them failed.
 SIGNOFF_OWN = check-floorplan clock-report path-groups scan-shift reset-check
 

@@ -5,7 +5,8 @@
 # Environment: ICOV_ODB (database after the tree), ICOV_CORNER (slow or fast),
 # ICOV_SPEF (optional parasitics of that corner; else the global route's
 # estimate with ICOV_GLOBAL_ROUTE=1, else the placement estimate),
-# ICOV_MODE (func or shift, func if unset).
+# ICOV_MODE (func or shift, func if unset), ICOV_SDC_FILE (optional, in
+# place of the mode's constraints).
 # The sourcing script sets check_name for its failure lines.
 
 proc fail {message} {
@@ -53,6 +54,9 @@ if {[info exists ::env(ICOV_MODE)]} {
     set mode $::env(ICOV_MODE)
 }
 set sdc [file join [file dirname [info script]] .. constraints $mode.sdc]
+if {[info exists ::env(ICOV_SDC_FILE)]} {
+    set sdc $::env(ICOV_SDC_FILE)
+}
 if {![file readable $sdc]} {
     fail "no constraints for mode $mode"
 }
