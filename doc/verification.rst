@@ -120,12 +120,19 @@ gate enable pass the clock (section 2.3).
    ============================= ========= ======= ============ ======== ==========
    Run                           Netlist   Cells   Simulation   Total    Result
    ============================= ========= ======= ============ ======== ==========
+   R10 ``4_1_cts.odb``           cone      35,661  197 s        224 s    16 passed
    R06 ``4_1_cts.odb``           cone      35,494  379 s        426 s    16 passed
    R06 ``4_1_cts.odb``           whole     173,095 2,028 s      2,103 s  16 passed
    R06, first models             whole     173,095 2,452 s      2,526 s  16 passed
    R04 placed, first models      cone      22,717  541 s        \-       16 passed
    R04 placed, first models      whole     156,084 2,090 s      \-       16 passed
    ============================= ========= ======= ============ ======== ==========
+
+Run R10 is the frozen RTL (commit b8f8ac5) after its clock tree and repair,
+169,234 cells. Its 16 chains hold 22,037 scan flops, 1,463 or 1,464 on each
+``clk`` chain and 80 on the ``reg_clk`` chain, so its pattern was 2,936 bits
+a chain, shifted in 4,402 cycles. Every chain passed with no wrong bit and
+no X, and both faults of section 2.3 failed the check as expected.
 
 The R04 rows are the placed database of run R04, stitched by the flow's own
 stitch script outside the flow. Its chains are those of R06 without the
