@@ -102,10 +102,10 @@ export SETUP_SLACK_MARGIN      = -1000
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(ICOV_FLOW)/grt_pre.tcl
 
-# Twenty passes bound detailed routing to about two hours at 8 threads. The
-# router's later passes clear tens of markers each at this size; what is left
-# goes to the routed ECO.
-export DETAILED_ROUTE_END_ITERATION  = 20
+# Each pass of the router takes about 40 minutes and 47 GB at this size,
+# with 37,242 markers left after the first (run R10), so detailed routing
+# stops after two passes and its markers stay listed.
+export DETAILED_ROUTE_END_ITERATION  = 2
 export MAX_REPAIR_ANTENNAS_ITER_DRT  = 3
 export SKIP_REPORT_METRICS  = 1
 
