@@ -102,9 +102,9 @@ export SETUP_SLACK_MARGIN      = -1000
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(ICOV_FLOW)/grt_pre.tcl
 
-# Each pass of the router takes about 40 minutes and 47 GB at this size,
-# with 37,242 markers left after the first (run R10), so detailed routing
-# stops after two passes and its markers stay listed.
+# The router's first two passes take 40 and 31 minutes and 47 GB at this
+# size, and leave 37,242 and 3,671 markers (run R10). Routing stops after
+# the pass numbered 2, the third, and its markers stay listed.
 export DETAILED_ROUTE_END_ITERATION  = 2
 export MAX_REPAIR_ANTENNAS_ITER_DRT  = 3
 export SKIP_REPORT_METRICS  = 1
