@@ -78,10 +78,10 @@ export POST_DETAIL_PLACE_TCL = $(ICOV_FLOW)/supply_connect.tcl
 # Scan chains and clock tree
 # ----------------------------------------------------------------------------
 
-# cts_pre.tcl stitches the 16 chains on the placed design, takes the SRAM
-# clock pins off the tree builder's net and sets M5 wire RC for the tree;
-# cts_post.tcl hangs the SRAMs on register-tree leaves, reads the SDC again
-# with ::clock_tree_built set, and repairs setup and then hold at both corners.
+# cts_pre.tcl takes the SRAM clock pins off the tree builder's net and sets
+# M5 wire RC for the tree; cts_post.tcl hangs the SRAMs on register-tree
+# leaves, stitches the 16 chains by clock leaf, reads the SDC again with
+# ::clock_tree_built set, and repairs setup and then hold at both corners.
 export PRE_CTS_TCL            = $(ICOV_FLOW)/cts_pre.tcl
 export POST_CTS_TCL           = $(ICOV_FLOW)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

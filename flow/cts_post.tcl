@@ -1,5 +1,5 @@
 # ============================================================================
-# cts_post.tcl   After the clock tree: SRAM clocks, constraints, repair
+# cts_post.tcl   After the clock tree: SRAM clocks, chains, constraints, repair
 # ============================================================================
 
 set block [ord::get_db_block]
@@ -91,6 +91,12 @@ foreach entry $::icov_sram_clock_pins {
     puts "cts_post: $name clk on net [$chosen getName],\
         [format %.1f [expr {$distance / 1000.0}]] um from its nearest flop"
 }
+
+# ----------------------------------------------------------------------------
+# Scan chains, stitched by clock leaf
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # ----------------------------------------------------------------------------
 # Constraints with the tree built

@@ -1,14 +1,8 @@
 # ============================================================================
-# cts_pre.tcl   Ahead of the clock tree: chains, SRAM clock pins, wire RC
+# cts_pre.tcl   Ahead of the clock tree: SRAM clock pins, wire RC
 # ============================================================================
 
 set block [ord::get_db_block]
-
-# ----------------------------------------------------------------------------
-# Scan chains, stitched on the placed design
-# ----------------------------------------------------------------------------
-
-source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins

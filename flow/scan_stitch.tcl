@@ -1,18 +1,22 @@
 # ============================================================================
-# scan_stitch.tcl   Stitch the scan flops into 16 chains by location
+# scan_stitch.tcl   Stitch the scan flops into 16 chains by clock leaf
 # ============================================================================
 
-# Run on the placed design, ahead of the clock tree. Every SDFHx1 that
+# Run on the placed design once the clock tree is built. Every SDFHx1 that
 # scan_swap.tcl made is put on a chain except the synchronizer flops
 # (instances under a *_sync module), so no chain starts, passes or ends on a
 # synchronizer stage. The reset synchronizers are DFFASRHQNx1 and were never
 # swapped. Chains 0 to 14 hold the clk flops and chain 15 the reg_clk flops,
 # so no chain mixes the two clocks and none needs a lockup latch.
 #
-# Order: the core is cut into horizontal bands one flop row pair high; the
-# bands are walked in a serpentine, west to east and back, and the walk is
-# cut into 15 chains of nearly equal length. SDFHx1 has only QN, so every
-# flop inverts the shifted bit; scan_out[c] is the last flop's QN.
+# Order: the flops on one clock leaf net follow each other, each time to the
+# nearest flop left on that leaf. The leaves are walked by their centres in
+# a serpentine of 10 um bands, west to east and back, and the walk is cut
+# into 15 chains of nearly equal length. A shift hop between two leaves
+# sees the skew and the derated uncommon clock path of both branches, a hop
+# within a leaf sees neither, so location alone cost thousands of hold
+# buffers on SI. SDFHx1 has only QN, so every flop inverts the shifted bit;
+# scan_out[c] is the last flop's QN.
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
@@ -27,7 +31,7 @@ set reg_chain    15
 
 proc icov_clock_port {iterm} {
     set net [$iterm getNet]
-    for {set depth 0} {$depth < 16} {incr depth} {
+    for {set depth 0} {$depth < 32} {incr depth} {
         if {$net eq "NULL"} {
             return ""
         }
@@ -87,26 +91,70 @@ if {[llength $clk_flops] == 0 || [llength $reg_flops] == 0} {
 }
 
 # ----------------------------------------------------------------------------
-# Serpentine order
+# Order by clock leaf
 # ----------------------------------------------------------------------------
 
-proc icov_serpentine {insts band} {
-    set keyed {}
+proc icov_nearest_walk {insts x y} {
+    set left {}
     foreach inst $insts {
-        lassign [$inst getLocation] x y
-        set row [expr {$y / $band}]
-        set key [expr {($row % 2) ? -$x : $x}]
-        lappend keyed [list $row $key $inst]
+        lassign [$inst getLocation] ix iy
+        lappend left [list $ix $iy $inst]
     }
+    set walk {}
+    while {[llength $left] > 0} {
+        set best 0
+        set best_distance -1
+        set index 0
+        foreach item $left {
+            lassign $item ix iy
+            set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+            if {$best_distance < 0 || $distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+            incr index
+        }
+        lassign [lindex $left $best] x y inst
+        lappend walk $inst
+        set left [lreplace $left $best $best]
+    }
+    return $walk
+}
+
+proc icov_leaf_order {insts band} {
+    set leaves [dict create]
+    foreach inst $insts {
+        dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+
+    set keyed {}
+    dict for {net members} $leaves {
+        set sum_x 0
+        set sum_y 0
+        foreach inst $members {
+            lassign [$inst getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set count [llength $members]
+        set row [expr {($sum_y / $count) / $band}]
+        set centre_x [expr {$sum_x / $count}]
+        set key [expr {($row % 2) ? -$centre_x : $centre_x}]
+        lappend keyed [list $row $key $members]
+    }
+
     set ordered {}
+    set x 0
+    set y 0
     foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-        lappend ordered [lindex $item 2]
+        set walk [icov_nearest_walk [lindex $item 2] $x $y]
+        lappend ordered {*}$walk
+        lassign [[lindex $walk end] getLocation] x y
     }
     return $ordered
 }
 
-set row_height [[lindex [$block getRows] 0] getSite]
-set band [expr {4 * [$row_height getHeight]}]
+set band [expr {10 * [$block getDbUnitsPerMicron]}]
 
 # scan_swap.tcl kept repair off the SI tie; stitching now takes it apart.
 set scan_tie [$block findNet scan_tie]
@@ -115,8 +163,8 @@ if {$scan_tie eq "NULL"} {
 }
 $scan_tie setDoNotTouch 0
 
-set clk_order [icov_serpentine $clk_flops $band]
-set reg_order [icov_serpentine $reg_flops $band]
+set clk_order [icov_leaf_order $clk_flops $band]
+set reg_order [icov_leaf_order $reg_flops $band]
 
 # ----------------------------------------------------------------------------
 # Stitch
