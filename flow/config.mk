@@ -78,16 +78,25 @@ export POST_DETAIL_PLACE_TCL = $(ICOV_FLOW)/supply_connect.tcl
 # Scan chains and clock tree
 # ----------------------------------------------------------------------------
 
-# cts_pre.tcl takes the SRAM clock pins off the tree builder's net and sets
-# M5 wire RC for the tree; cts_post.tcl hangs the SRAMs on register-tree
-# leaves, stitches the 16 chains by clock leaf, reads the SDC again with
-# ::clock_tree_built set, and repairs setup and then hold at both corners.
+# cts_pre.tcl copies each clock gate down to its flop clusters, takes the
+# SRAM clock pins off the tree builder's net and sets M5 wire RC for the
+# tree; cts_post.tcl hangs the SRAMs on register-tree leaves, stitches the
+# 16 chains by clock leaf, reads the SDC again with ::clock_tree_built set,
+# and repairs setup and then hold at both corners.
 export PRE_CTS_TCL            = $(ICOV_FLOW)/cts_pre.tcl
 export POST_CTS_TCL           = $(ICOV_FLOW)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export HOLD_SLACK_MARGIN      = 15
 export TNS_END_PERCENT        = 10
+
+# The tree is built for clk and reg_clk only, so the net of a gate copy
+# stays one leaf net with no tree below the copy. The copies are the macro
+# tree's sinks, clustered like register sinks. CTS_ARGS replaces the flow's
+# own arguments, CTS_BUF_LIST among them.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -buf_list BUFx12_ASAP7_75t_L -clk_nets {clk reg_clk} \
+                  -macro_clustering_size 10 -macro_clustering_max_diameter 50
 
 # ----------------------------------------------------------------------------
 # Routing

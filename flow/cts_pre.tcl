@@ -1,8 +1,14 @@
 # ============================================================================
-# cts_pre.tcl   Ahead of the clock tree: SRAM clock pins, wire RC
+# cts_pre.tcl   Ahead of the clock tree: gate copies, SRAM pins, wire RC
 # ============================================================================
 
 set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Clock gate copies
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] gate_clone.tcl]
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins
