@@ -73,10 +73,12 @@ foreach gate $gates {
         continue
     }
 
-    # The gate itself keeps the first cluster; each other cluster gets a copy
-    # on the same clock, enable and test enable.
+    # The gate itself keeps the first cluster, and each other cluster gets a
+    # copy on the same clock, enable and test enable. The tree builder does
+    # not touch these nets, so they are marked as clock nets here for routing.
     set clusters [icov_clusters $items $cluster_size $cluster_span]
     $gate swapMaster $gate_master
+    $gated_net setSigType CLOCK
     set number 0
     foreach cluster $clusters {
         if {$number == 0} {
@@ -88,6 +90,7 @@ foreach gate $gates {
                 [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
             }
             set net [odb::dbNet_create $block "[$gated_net getName]_local_$number"]
+            $net setSigType CLOCK
             [$copy findITerm GCLK] connect $net
             foreach item $cluster {
                 set iterm [lindex $item 2]
