@@ -189,7 +189,25 @@ proc icov_port_net {name} {
     return $bterm
 }
 
-proc icov_stitch {chain flops} {
+# A long hop and the chain's end get a BUFx2 beside the driving flop. SDFHx1
+# has only QN, so the wire and the port otherwise load the functional output:
+# on the R10 tree, ending a chain on u_synth.acc_real_sum_q[10] took its QN
+# from 95 to 215 ps.
+proc icov_hop_driver {flop net} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+    set name "[$flop getName]_scan_hop"
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block $name]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    lassign [$flop getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $output
+}
+
+proc icov_stitch {chain flops hop_limit} {
     set block [ord::get_db_block]
 
     # scan_in[c] to the first flop's SI
@@ -200,21 +218,34 @@ proc icov_stitch {chain flops} {
         $in_bterm connect $in_net
     }
     set previous $in_net
+    set previous_flop ""
+    set hops 0
     foreach flop $flops {
         set si [$flop findITerm SI]
         $si disconnect
+        if {$previous_flop ne ""} {
+            lassign [$previous_flop getLocation] x1 y1
+            lassign [$flop getLocation] x2 y2
+            if {abs($x1 - $x2) + abs($y1 - $y2) > $hop_limit} {
+                set previous [icov_hop_driver $previous_flop $previous]
+                incr hops
+            }
+        }
         $si connect $previous
         set previous [icov_output_net $flop]
+        set previous_flop $flop
     }
 
-    # The last QN to scan_out[c], whose tie is then removed if it is unused
+    # The last QN to scan_out[c] through a buffer, which keeps the port's load
+    # off the flop. The old tie of the port is removed if it is unused.
     set out_bterm [icov_port_net "scan_out\[$chain\]"]
     set old_net [$out_bterm getNet]
     $out_bterm disconnect
-    $out_bterm connect $previous
+    $out_bterm connect [icov_hop_driver [lindex $flops end] $previous]
     if {$old_net ne "NULL"} {
         icov_remove_if_undriven_load $old_net
     }
+    return $hops
 }
 
 # A tie net left without loads goes, with its tie cell
@@ -242,19 +273,22 @@ proc icov_remove_if_undriven_load {net} {
     odb::dbNet_destroy $net
 }
 
+set hop_limit [expr {10 * [$block getDbUnitsPerMicron]}]
 set total [llength $clk_order]
 set lengths {}
+set hops 0
 for {set c 0} {$c < $clock_chains} {incr c} {
     set first [expr {($c * $total) / $clock_chains}]
     set last  [expr {(($c + 1) * $total) / $clock_chains - 1}]
     set flops [lrange $clk_order $first $last]
-    icov_stitch $c $flops
+    incr hops [icov_stitch $c $flops $hop_limit]
     lappend lengths [llength $flops]
 }
-icov_stitch $reg_chain $reg_order
+incr hops [icov_stitch $reg_chain $reg_order $hop_limit]
 lappend lengths [llength $reg_order]
 
 puts "Scan stitch: chain lengths $lengths"
+puts "Scan stitch: $hops hops over 10 um driven by a buffer"
 
 # The SI tie now feeds only the synchronizer flops, whose SI stays low.
 icov_remove_if_undriven_load $scan_tie
