@@ -87,6 +87,13 @@ on that leaf, and the leaves are walked by their centres in a serpentine of
 between leaves fall from 13,216 to about 2,240, one for each leaf, and the
 scan wire computed from the cell locations grows from about 49 to 67 mm.
 
+SDFHx1 has only QN, so the next SI and its wire load the functional output.
+The first version of the new chains ended a chain on
+``u_synth.acc_real_sum_q[10]``, whose QN then drove ``scan_out`` and took
+215 ps instead of 95 ps, and set the worst setup path after repair
+(``u_synth.sum_real_q[49]``, -93 ps). Every ``scan_out`` and every hop over
+10 um (1,138 of them) is now driven by a BUFx2 beside the flop.
+
 3.2 Gate copies at the leaves
 -----------------------------
 
@@ -114,10 +121,9 @@ itself and found no delay buffer needed.
 4. Results
 ==========
 
-The clock report at SS, before repair, is given in the following table.
-The gate copies column is from a trial of the same hooks that stopped
-before repair. The final run differs from it only in the signal type of the
-copy nets.
+The clock report at SS, before repair, is given in the following table
+for the R10 tree and for ``make cts`` with the gate copies, which gave the
+same tree at commits a9cb871 and 5ae991c.
 
 .. table::
 
@@ -133,35 +139,37 @@ copy nets.
 
 The timing figures are the flow's, over both corners, in the following
 table. The chain trial re-stitched the unrepaired R10 tree and ran the
-flow's two repair commands on it in a session of its own. The last column is
-``make cts`` with both fixes (13 minutes at 4 threads, while the main run
-was routing).
+flow's two repair commands on it in a session of its own. The last two
+columns are ``make cts`` at commits a9cb871 and 5ae991c, the first while the
+main run was routing.
 
 .. table::
 
-   ================================== ========== ============ ==============
-   Figure                             R10 tree   Chains only  Gate copies
-                                                              and chains
-   ================================== ========== ============ ==============
-   Setup WNS before repair (ps)       -287       -151         -225
-   Setup TNS before repair (ns)       -24.9      -12.9        -33.6
-   Setup endpoints                    334        327          753
-   Hold WNS before repair (ps)        -117       -97          -65
-   Hold TNS within margin (ns)        -112.4     -47.5        -20.2
-   Hold endpoints                     10,832     3,769        2,765
-   Setup buffers                      78         32           34
-   Setup WNS after setup repair (ps)  -29        -112         -93
-   Hold buffers                       12,634     9,233        5,237
-   Setup WNS after repair (ps)        -63        -112         -93
-   Hold WNS after repair (ps)         -85        +15          +14.9
-   ================================== ========== ============ ==============
+   ================================== ========= ======= =========== =================
+   Figure                             R10 tree  Chains  Copies and  Copies, chains
+                                                only    chains      and scan buffers
+   ================================== ========= ======= =========== =================
+   Setup WNS before repair (ps)       -287      -151    -225        -145
+   Setup TNS before repair (ns)       -24.9     -12.9   -33.6       -19.9
+   Setup endpoints                    334       327     753         603
+   Hold WNS before repair (ps)        -117      -97     -65         -65
+   Hold TNS within margin (ns)        -112.4    -47.5   -20.2       -20.3
+   Hold endpoints                     10,832    3,769   2,765       2,818
+   Setup buffers                      78        32      34          2
+   Setup WNS after setup repair (ps)  -29       -112    -93         +0.4
+   Hold buffers                       12,634    9,233   5,237       5,314
+   Setup WNS after repair (ps)        -63       -112    -93         -25
+   Hold WNS after repair (ps)         -85       +15     +14.9       +14.7
+   Run time (min)                     12 at 8   \-      13 at 4     9 at 4
+   ================================== ========= ======= =========== =================
 
 .. code-block:: text
 
-   [INFO RSZ-0046] Found 2765 endpoints with hold violations.
-   [INFO RSZ-0032] Inserted 5237 hold buffers.
-   worst slack max -92.82
-   worst slack min 14.85
+   Scan stitch: 1138 hops over 10 um driven by a buffer
+   [INFO RSZ-0046] Found 2818 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 5314 hold buffers.
+   worst slack max -24.79
+   worst slack min 14.70
 
 With the chains by leaf, hold closes within its margin, and 1,606 SI
 endpoints are left at FF on the R10 tree against 1,666 on D and 502 on SRAM
@@ -169,29 +177,30 @@ pins. With the gate copies as well, the hold buffers fall to 41% of R10's,
 and the worst hold endpoints before repair are SRAM write data pins
 (``u_hyp_buf_1``, -65 ps).
 
-Setup after repair is worse than R10's in both runs with the new chains,
-at ``u_synth.sum_real_q[49]`` and ``[51]`` (-93 ps with the copies), where
-the setup repair stopped. R10's setup repair had reached
--29 ps before the hold buffers took it to -63 ps. The cause was not traced.
-Because SDFHx1 has only QN, the next flop's SI loads the functional output,
-so the order of a chain changes setup as well. The worst path of the R10
-tree gained 156 ps this way, from a lighter load on ``u_detector.limit_q``,
-and the chain order is the first suspect for ``u_synth.sum_real_q``.
+Setup after repair was worse than R10's in both runs with the first version
+of the new chains, set by the chain end on ``u_synth.acc_real_sum_q[10]``
+(section 3.1). With the scan buffers, setup repair reaches +0.4 ps with 2
+buffers, and the hold buffers leave -25 ps against R10's -63 ps. The worst
+setup endpoint before repair is now the enable of a gate copy
+(``u_corr.gen_lane[9].u_lane.u_snapshot_gate.u_icg_local_1``, -145 ps).
+The scan buffers add 1,154 cells to the 5,314 hold buffers, against 12,634
+hold buffers on the R10 tree.
 
 With the gate copies, the gate clock pins are clocked about 40 ps ahead of
 the flops on average (406 against 448 ps), the mean insertion of the gated
 flops falls from 537 to 448 ps, and no delay buffer is left in the tree.
-Setup before repair has more failing endpoints (753 against 334) but a
-smaller worst miss, and after setup repair 22 endpoints are left against
-R10's 44.
+Setup before repair has more failing endpoints than on the R10 tree (603
+against 334) but a smaller worst miss, and the setup repair ends with no
+failing endpoint, against 44 on the R10 tree.
 
 5. Not checked
 ==============
 
 The machine's memory was taken by the main run's detailed routing for most
-of the afternoon, so the final run's own clock report and the split of its
-setup and hold endpoints by pin were not run. The cause of the setup loss at
-``u_synth.sum_real_q`` with the new chains was not traced. The chains were not traced or shifted
-with ``make scan-shift``, and the copies were not proved equivalent to the
-single gates. The fast corner's clock report, the shift mode and global
-routing were not run on either fix.
+of the afternoon, so the split of the final run's setup and hold endpoints
+by pin was not run, and each fix has one full run. The chains were not
+traced or shifted with ``make scan-shift``, and the gate copies were not
+proved equivalent to the single gates. The cluster sizes of the copies (20
+flops, 40 um) and of the macro tree (10, 50 um) were not varied. The fast
+corner's clock report, the shift mode and global routing were not run on
+either fix.
