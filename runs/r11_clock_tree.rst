@@ -193,14 +193,23 @@ Setup before repair has more failing endpoints than on the R10 tree (603
 against 334) but a smaller worst miss, and the setup repair ends with no
 failing endpoint, against 44 on the R10 tree.
 
+``make scan-shift`` passed on the final ``4_1_cts.odb`` (commit 5ae991c),
+with all 16 chains traced through the gate copies and shifted bit-exact in
+278 s.
+
+.. code-block:: text
+
+   SCAN CHAINS PASS: 16 chains, 22037 flops
+   16 passed, 0 failed
+   SCAN SHIFT PASS
+
 5. Not checked
 ==============
 
 The machine's memory was taken by the main run's detailed routing for most
 of the afternoon, so the split of the final run's setup and hold endpoints
-by pin was not run, and each fix has one full run. The chains were not
-traced or shifted with ``make scan-shift``, and the gate copies were not
-proved equivalent to the single gates. The cluster sizes of the copies (20
+by pin was not run, and each fix has one full run. The gate copies were
+not proved equivalent to the single gates. The cluster sizes of the copies (20
 flops, 40 um) and of the macro tree (10, 50 um) were not varied. The fast
 corner's clock report, the shift mode and global routing were not run on
 either fix.
