@@ -1,14 +1,14 @@
 # ============================================================================
-# cts_pre.tcl   Ahead of the clock tree: chains, SRAM clock pins, wire RC
+# cts_pre.tcl   Ahead of the clock tree: gate copies, SRAM pins, wire RC
 # ============================================================================
 
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
-# Scan chains, stitched on the placed design
+# Clock gate copies
 # ----------------------------------------------------------------------------
 
-source [file join [file dirname [info script]] scan_stitch.tcl]
+source [file join [file dirname [info script]] gate_clone.tcl]
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins
