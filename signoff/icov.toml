@@ -58,3 +58,66 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched into 16 chains in the layout"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axis_tuser[15]"]
+reason = "sample stream tuser[15] is reserved and ignored (interface specification, section 2)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["m_axis_tuser[15]"]
+reason = "covariance stream tuser[15] is 0 on every beat (interface specification, section 3)"
+
+# ----------------------------------------------------------------------------
+# Clock crossings
+# ----------------------------------------------------------------------------
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_control.u_rst_sync.u_stage_0", "u_control.u_rst_sync.u_stage_1"]
+reason = "rst_n is asynchronous and enters only its DFFASRHQN synchronizer, which asserts at once and releases on two clk edges"
+
+[[crossing]]
+scheme = "reset"
+from   = ["reg_rst_n"]
+to     = ["u_bridge.u_rst_sync.u_stage_0", "u_bridge.u_rst_sync.u_stage_1"]
+reason = "reg_rst_n is asynchronous and enters only its DFFASRHQN synchronizer, which asserts at once and releases on two reg_clk edges"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bridge.front_reset"]
+reason = "the front end's registered reset resets the core half of the handshake through a two-flop synchronizer into clk"
+
+# Register port handshake
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bridge.request_q", "u_bridge.core_ack_q"]
+reason = "four-phase request and acknowledge, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bridge.access_write", "u_bridge.access_addr", "u_bridge.access_wdata"]
+to     = ["u_regfile.threshold", "u_regfile.cell_enable", "u_regfile.dmrs_symbols",
+          "u_regfile.cov_shift", "u_regfile.nid", "u_regfile.frame_error_q",
+          "u_bridge.core_rdata_q"]
+reason = "write, address and write data load only while the handshake is idle and hold until the acknowledge returns; the core reads them only under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bridge.core_rdata_q"]
+to     = ["u_bridge.reg_rdata"]
+reason = "read data loads with the core's acknowledge and holds until the next request; the front end takes it only on the synchronized acknowledge"
+
+# Scan output in mode func
+[[crossing]]
+scheme = "other"
+from   = ["u_bridge.access_wdata"]
+to     = ["scan_out"]
+reason = "scan_out[15] is the last flop of chain 15, on reg_clk; the tester reads the scan outputs only in mode shift, so nothing captures it in mode func"
