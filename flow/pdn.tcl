@@ -24,6 +24,7 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 4.0
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 21.6 -offset 4.0 -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 21.6 -offset 4.0 -extend_to_boundary
 
@@ -31,9 +32,13 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Via stacks from M5 through M6 and M7 to M8. pdngen's default arrays break the
-# via spacing above M6: V6 and V7 need a cut pitch of 0.078 um and V8 0.114 um.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# M6 and M8 both run east-west, so M7 straps join them. Stacks from M5 to
+# M8 were dropped without a warning, because each M5 crossing under a 1.6 um
+# M8 strap also meets the other net's M6 (run R10). pdngen's default arrays
+# break the via spacing above M6: V6 and V7 need a cut pitch of 0.078 um and
+# V8 0.114 um.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ----------------------------------------------------------------------------
