@@ -465,9 +465,10 @@ the west arm's west half, the ring against the west edge with its pins facing
 east. The register front end, synchronizers and scan ports lie along the south
 edge.
 
-The power grid has M1 and M2 rails, M5 and M6 straps over the L, and M8 and M9
-straps as the block's pins. Signals and clocks use M1 to M7. The clock enters
-on the south edge.
+The power grid has M1 and M2 rails, M5 and M6 straps over the L, M7 straps
+every 21.6 um, and M8 and M9 straps as the block's pins. M6 and M8 both run
+east-west, so the M7 straps carry the via stacks between them. Signals and
+clocks use M1 to M7. The clock enters on the south edge.
 
 8. Sizes and margins
 ====================

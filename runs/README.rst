@@ -9,9 +9,11 @@ Queenfish-ICE runs
 Each run that decided something has a record in this folder. The runs are
 listed in the following table. Slack is setup slack at SS, with parasitics
 estimated from placement and ideal clocks for a placed run, and from the
-global route with the clock tree for run R06. Hold is timed only after the
-tree. No run has finished detailed routing, so there is no DRC count from
-the router yet.
+global route with the clock tree for runs R06 and R09. Run R10's slack is
+the sign-off command's, with its own extraction, and R11's is the flow's
+after repair at the tree, with placement estimates. Hold is timed only
+after the tree. The DRC column is the router's marker count after its last
+pass.
 
 .. table::
 
@@ -39,4 +41,10 @@ the router yet.
    R09   b8f8ac5       detailed placement -21        -0.13      \-     1.01 congestion   \-     28,582
          (frozen)                                                      at placement
                        global route       -116       -7.7       -79    0 at global route \-     \-
+   R10   b8f8ac5       detailed route     -33        -0.24      -70    0 at global route 2,350  \-
+         (frozen)      (3 passes), GDS,   (signoff)  (signoff)  at SS
+                       whole sign-off
+   R11   b8f8ac5       clock tree and     -25        \-         +14.7  \-                \-     \-
+         (frozen)      repair (R10's      (flow)                (flow)
+                       placement)
    ===== ============= ================== ========== ========== ====== ================= ====== ==================
