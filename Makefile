@@ -269,7 +269,7 @@ reset-check-fault:
 # ----------------------------------------------------------------------------
 
 # The block after its routed ECO, and signoff's own extraction of it, one
-# SPEF for each corner
+# SPEF for each corner (SS, TT and FF)
 FINAL_VARIANT ?= $(ECO_VARIANT)
 FINAL_ODB     ?= $(BUILD_DIR)/eco.odb
 FINAL_RESULTS  = $(WORK)/results/asap7/icov/$(FINAL_VARIANT)
@@ -279,14 +279,14 @@ SPEF_DIR    = $(SIGNOFF_DIR)/parasitics
 .PHONY: signoff clock-report path-groups
 
 clock-report: $(FINAL_ODB)
-	for corner in slow fast; do \
-		ICOV_ODB=$< ICOV_CORNER=$$corner ICOV_SPEF=$(SPEF_DIR)/$$corner.spef \
+	for pair in slow:SS fast:FF; do \
+		ICOV_ODB=$< ICOV_CORNER=$${pair%%:*} ICOV_SPEF=$(SPEF_DIR)/$${pair##*:}.spef \
 		openroad -no_init -no_splash -exit scripts/clock_report.tcl || exit 1; \
 	done
 
 path-groups: $(FINAL_ODB)
-	for corner in slow fast; do \
-		ICOV_ODB=$< ICOV_CORNER=$$corner ICOV_SPEF=$(SPEF_DIR)/$$corner.spef \
+	for pair in slow:SS fast:FF; do \
+		ICOV_ODB=$< ICOV_CORNER=$${pair%%:*} ICOV_SPEF=$(SPEF_DIR)/$${pair##*:}.spef \
 		openroad -no_init -no_splash -exit scripts/path_groups.tcl || exit 1; \
 	done
 
@@ -300,12 +300,13 @@ HANDOFF_DIR = $(BUILD_DIR)/handoff
 handoff: $(FINAL_ODB)
 	mkdir -p $(HANDOFF_DIR)
 	grep -v "^set_driving_cell" constraints/func.sdc > $(BUILD_DIR)/handoff_views.sdc
-	for corner in slow fast; do \
-		test -f $(SPEF_DIR)/$$corner.spef || { echo "missing $(SPEF_DIR)/$$corner.spef"; exit 1; }; \
-		ICOV_ODB=$< ICOV_CORNER=$$corner ICOV_SPEF=$(SPEF_DIR)/$$corner.spef \
+	for pair in slow:SS fast:FF; do \
+		corner=$${pair%%:*}; spef=$(SPEF_DIR)/$${pair##*:}.spef; \
+		test -f $$spef || { echo "missing $$spef"; exit 1; }; \
+		ICOV_ODB=$< ICOV_CORNER=$$corner ICOV_SPEF=$$spef \
 		ICOV_SDC_FILE=$(BUILD_DIR)/handoff_views.sdc ICOV_HANDOFF=$(HANDOFF_DIR) \
 		openroad -no_init -no_splash -exit scripts/handoff_views.tcl || exit 1; \
-		cp $(SPEF_DIR)/$$corner.spef $(HANDOFF_DIR)/icov_$$corner.spef; \
+		cp $$spef $(HANDOFF_DIR)/icov_$$corner.spef; \
 	done
 	cp $(FINAL_RESULTS)/6_final.gds $(HANDOFF_DIR)/icov.gds
 	cp $(FINAL_RESULTS)/6_final.v $(HANDOFF_DIR)/icov.v

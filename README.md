@@ -8,42 +8,51 @@ correlator lanes, estimates their channels, and sends a 4 x 4 Hermitian
 covariance per PRB on a second stream. It is one flat ASAP7 macro with six
 SRAM macros, at 943 ps (1.06 GHz) at SS.
 
-![Placed layout of run R09, flops coloured by unit: correlator blue, channel green, synthesizer magenta, ingress and Gold orange](runs/r09_placed.png)
+![Routed layout of run R10, metal layers M2 to M9 drawn from the GDS; the notch is the north-east corner](runs/r10_final.png)
 
 ## Targets and results
 
-Status: **not signed off.** The RTL is frozen and placed, and its clock
-tree and global routing have been run. Detailed routing, GDS and the whole
-sign-off run are open. Each figure names the run that gave it. Runs R09 and R08 are
-placements of the frozen RTL (commit b8f8ac5) and of the RTL just before it
-(commit 54c00f0), and R09 also carries the frozen RTL through the clock
-tree and global routing. Run R06 did the same for the RTL of commit 0b944be
-(run R04) and stopped in detailed routing. The bench figures come from
-`signoff run --only lock,design,bench,coverage,mutants` on commit b8f8ac5.
+Status: **not signed off.** The frozen RTL (commit b8f8ac5) has been
+routed and streamed at full size (run R10), and whole `signoff run`s in
+both modes were made on it. Every miss is listed in `signoff/pending` with
+its figure. The R10 database was built with the flow of commit 64739a8.
+The flow on main has since changed in three places that R10 did not run:
+the power grid (M7 straps), the clock tree of run R11 and the routed ECO
+stage. The bench figures come from the whole run on R10.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, placed | 943 ps, trial target -47 ps | WNS -21 ps placed, TNS -0.13 ns, ideal clocks | R09 |
-| Core clock at SS, with the clock tree | 943 ps | -116 ps at global route, TNS -7.7 ns, 360 failing endpoints | R09 |
-| Hold at SS and FF | non-negative | -79 ps and -62 ps at global route, no repair there | R09 |
-| Clock skew over flops and SRAMs at SS | (none given) | 143 ps at global route | R09 |
-| Subband throughput (`bench_subband_cycles`) | at most 960 cycles | 960 | bench `workload` |
-| Carrier of 273 PRBs (`bench_carrier_cycles`) | at most 35,333 cycles | 33,860 | bench `workload` |
-| Bench on RTL | every run bit-exact | 11 of 11 runs, 15 of 15 items | bench |
-| Mutants | 85% of 30, and 70% of 20 in control | 28 of 30 and 17 of 20; the five survivors are argued equivalent in the testbench description, section 6 | mutants |
-| Coverage | 90% of lines and branches | 100% (1,606 lines) and 100% (483 branches) | coverage |
-| Random gaps on input valid and output ready | over 30% each, bit-exact | 60% and 77%, 63% and 58% | bench `gaps` |
-| Size | about 50,000 placed cells | 156,549 synthesized, 151,733 placed, at 11 lanes | R09 |
-| Starting utilization of the L | 52% | 51.6% of a 331.776 x 207.360 um L by `make size`, 50.3% at the floorplan | R09 |
-| Path groups `broadcast` and `stall` at SS | non-negative | +544 ps and +146 ps placed, ideal clocks; +338 ps and -10 ps at global route | R09 |
-| SLVT share | at most 32% of cells | 6.05% of 151,733 placed logic cells | R09 |
-| IR drop, power, DRC, LVS, antennas | see the locked limits | not run: no routed layout yet | |
+| Core clock at SS, mode `func` | 943 ps | setup -32.8 ps, TNS -0.24 ns, 34 of 44,968 endpoints (sign-off, own extraction, 5% OCV) | R10 |
+| Hold at SS, TT and FF | non-negative | -69.6, -60.4 and -53.8 ps (703, 1,188 and 1,960 endpoints, most on scan inputs) | R10 |
+| Mode `shift` | non-negative | -2.58 ns from `scan_in[15]` and -2.22 ns to `scan_out[15]`; the rest meets setup | R10 |
+| Clock skew over flops and SRAMs at SS | (none given) | 136.8 ps routed (`make clock-report`); 81 ps with the R11 tree at the tree stage | R10, R11 |
+| Port register skew at SS | 47.2 ps | 53.8 ps, 13 of 555 port registers over | R10 |
+| Clock slew at TT | 60 ps | 69.6 ps at 29 of 22,047 clock pins | R10 |
+| Slew and capacitance | Liberty and SDC limits | 148 pins over 320 ps at SS (worst 610 ps), one pin 0.3 fF over | R10 |
+| Power at the workload | (none given) | 102.9 mW at TT, 27.1 mW of it the SRAMs' estimate | R10 |
+| Static IR drop | 3% of the supply | not computed: VDD was cut off from its M8 and M9 pins (fixed on main, not yet routed) | R10 |
+| Routing | no marker, open or short | 1,815 markers and 102 shorts after three router passes | R10 |
+| DRC | no class beyond a stock block's | 268 markers in 8 rules, on 143 of 714 windows | R10 |
+| LVS | clean | 56 shorts, and VDD open from its pins | R10 |
+| Equivalence, gate-level bench, antennas | pass | pass (the kit has no antenna rules) | R10 |
+| Subband throughput (`bench_subband_cycles`) | at most 960 cycles | 960 | R10 |
+| Carrier of 273 PRBs (`bench_carrier_cycles`) | at most 35,333 cycles | 33,860 | R10 |
+| Bench on RTL | every run bit-exact | 11 of 11 runs, 15 of 15 items | R10 |
+| Mutants | 85% of 30, and 70% of 20 in control | pass, five survivors argued equivalent in the testbench description, section 6 | R10 |
+| Coverage | 90% of lines and branches | 100% and 100% | R10 |
+| Size | about 50,000 placed cells | 156,543 synthesized, 169,200 in the routed block without fill | R10 |
+| Starting utilization of the L | 52% | 50.3% of a 331.776 x 207.360 um L at the floorplan | R10 |
+| Path groups `broadcast` and `stall` at SS | non-negative | PATH_GROUPS_RESULT | R10 |
+| SLVT share | at most 32% of cells | 6.53% of 169,200 cells | R10 |
+| Scan shift through 16 chains | every bit | passed on the routed block, 22,037 flops | R10 |
+| Four-state reset simulation | no control output X after reset | passed on the routed block's netlist | R10 |
 
 ## RTL freeze
 
 The RTL is frozen at commit b8f8ac5, with `LANES` = 11. Its synthesis has
 156,549 cells (23,006 um2 of standard cells with 22,043 flops at their scan
-area, and 6,131 um2 of macros), its placement 151,733 logic cells (run R09), and
+area, and 6,131 um2 of macros; the sign-off command counts 156,543), its
+placement 151,733 logic cells (runs R09 and R10), and
 52% starting utilization gives the outline box 331.776 x 207.360 um (51.6%
 at the outline grid's nearest step). From here an RTL change needs a reason
 from a report, a review or a failing test (run record R09).
@@ -52,31 +61,39 @@ from a report, a review or a failing test (run record R09).
 
 - The design is about three times the plan's 50,000 cells (run record R01);
   11 lanes is the count nearest the target and is the planned size.
-- Placed setup slack at SS is -21 ps (R09) with ideal clocks, which meets
-  the trial target of -47 ps; the synthesizer's multiplier operands are the
-  worst class. With the clock tree and global routing, setup is -116 ps
-  (R09): the tree's skew between gated branches sets the misses.
-- The clock tree leaves 143 ps of skew at SS and puts each clock gate 100 to
-  300 ps ahead of the flops that launch its enable (run records R06, R08,
-  R09).
-  The next tree needs the gates beside their flops and balanced gated
-  branches.
-- Hold: repair after the tree leaves misses on the ring SRAM's write data
-  and on scan inputs, and the flow's repair at global route did not converge
-  (R06), so it is switched off. The ECO stage on the routed database is not
-  written yet.
-- Detailed routing has not finished on any run: at 14 threads it needed
-  37 GB within its first pass (R06) and was stopped. There is no GDS, and
-  `make signoff` has not run to its end. `signoff/pending` lists every open
-  item of the whole sign-off run with its figure.
+- The power grid of R10 had no via stack between M6 and M8, because pdngen
+  dropped every M5-to-M8 stack without a warning where the other net's M6
+  strap lay under the M8 strap. VDD and VSS were cut off from their M8 and
+  M9 pins, which failed the grid and LVS checks and left IR drop
+  uncomputed. M7 straps now join M6 to M8, and `check_power_grid` passes
+  on the placed design, but the block has not been routed with them.
+- Hold misses 1,960 endpoints at FF after routing (R10), most on scan
+  inputs between flops under different clock gates. The tree of run R11
+  (gate copies beside their flop clusters, chains stitched by clock leaf
+  after the tree) cut the hold buffers at the tree from 12,634 to 5,314 and
+  the skew from 143 to 81 ps, but it was judged at the tree only. The
+  routed ECO stage (`make eco`) repairs setup by sizing and hold by
+  buffers on the finished block. It ran on the flow's own small example,
+  not on this block.
+- Detailed routing needs about 40 minutes and 47 GB a pass at 12 threads,
+  so the flow stops after three passes, which left 1,815 markers and 102
+  shorts (R10). Most lie on M2 (end-of-line rules).
+- Mode `shift` misses setup by 2.6 ns at `scan_in[15]` and 2.2 ns at
+  `scan_out[15]`, the `reg_clk` chain's ports, and `scan_out[15]` is read
+  from a `reg_clk` flop while `func.sdc` times it on `clk` (listed as a
+  crossing with its reason, not verified by the command).
+- The sign-off check `rtl` leaves 1,306 registers unproved against the RTL,
+  with 842 registers of the netlist that it cannot pair. Equivalence with
+  the synthesized netlist and the gate-level bench pass on the same
+  netlist. The cause is not yet found.
+- `make finish` stops in the flow's own drop analysis while the grid is
+  cut off (PSM-0069). For R10 the GDS was streamed by the flow's `do-gds`
+  step by hand after that stop.
 - At 11 lanes a subband whose last correlation batch has 9 or 10 eligible
   sequences waits 1 or 2 cycles for the detector, so that case takes 961 or
   962 cycles (block specification, section 8). The workload meets 960.
-- The scan shift simulation passed on the clock-tree database of run R06 (16
-  chains, 15 of 1,452 flops and one of 77), and the four-state reset
-  simulation on the synthesized netlist of R04 and the clock-tree netlist of
-  R06. Both are zero-delay (gate-level checks, sections 2 and 3), and
-  neither has run on a final netlist.
+- Scan shift and the four-state reset simulation are zero-delay (gate-level
+  checks, sections 2 and 3).
 - The flow runs ABC with its speed script despite `SYNTH_ARGS = -noabc`, and
   ABC relaxes every cone towards the slowest one (run record R07).
 - `make ci` took 57 minutes from a fresh clone (R08), against the 20 aimed at.
@@ -84,15 +101,20 @@ from a report, a review or a failing test (run record R09).
 ## Use
 
 The project needs the machine's `signoff` command (its sign-off), Verilator,
-Yosys with read_slang, OpenROAD, OpenSTA (`sta`) and OpenROAD-flow-scripts in `$FLOW_HOME`, and
-Python 3 with pytest.
+Icarus Verilog, Yosys with read_slang, OpenROAD, OpenSTA (`sta`),
+OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout's Python module in
+`$PYTHON_EXE`, and Python 3 with pytest. Detailed routing of the block
+needs about 48 GB, so a machine of 47 GB needs a swap file.
 
 | Command | What it does |
 |---|---|
 | `make test` | Model tests, vector check, and `signoff run --only lock,design,bench,coverage,mutants` |
 | `make synth floorplan place` | The flow to a placed database under `build/icov/` |
 | `make cts route finish` | Scan chains and clock tree, routing, and the final database with its GDS |
-| `make signoff` | The whole `signoff run`, then every own check on the final database; fails at the end on any miss |
+| `make eco` | Setup and hold repair on the finished block, routed again and streamed as flow variant `base_eco` |
+| `make signoff` | The whole `signoff run` on the block after its ECO, then every own check; fails at the end on any miss |
+| `make handoff` | GDS, abstract LEF, a Liberty timing view and SPEF for SS and FF, netlist and SDC under `build/icov/handoff/` |
+| `make picture-final` | The layout picture of the streamed block |
 | `make clock-report`, `make path-groups` | Insertion delay and skew by sink group, and the slack of `broadcast` and `stall`, at SS and FF |
 | `make size` | Recomputes the outline from the synthesized area |
 | `make check-port-reset` | Fails on any path from a reset pin to a handshake output without a clock edge |
