@@ -152,8 +152,11 @@ project's checks gave the following.
    SLVT share                6.53% of 169,200 cells
    Clock report at SS        skew 136.8 ps over flops and SRAMs, insertion
                              418.5 to 555.3 ps, clock gates 215.9 to 483.1 ps
+   Clock report at FF        skew 99.9 ps, insertion 250.1 to 349.9 ps
    Path groups at SS         broadcast setup +356.6 ps, hold -24.5 ps (scan
                              input); stall setup +26.5 ps, hold +84.8 ps
+   Path groups at FF         broadcast setup +481.2 ps, hold -24.5 ps (scan
+                             input); stall setup +402.9 ps, hold +39.5 ps
    ========================= ====================================================
 
 7. Not run
