@@ -15,6 +15,10 @@ after repair at the tree, with placement estimates. Hold is timed only
 after the tree. The DRC column is the router's marker count after its last
 pass.
 
+``signoff.csv`` in this folder is generated: ``signoff run --record``
+wrote it from the whole run on R10, and the command's check ``record``
+holds later runs to it.
+
 .. table::
 
    ===== ============= ================== ========== ========== ====== ================= ====== ==================

@@ -42,7 +42,7 @@ stage. The bench figures come from the whole run on R10.
 | Coverage | 90% of lines and branches | 100% and 100% | R10 |
 | Size | about 50,000 placed cells | 156,543 synthesized, 169,200 in the routed block without fill | R10 |
 | Starting utilization of the L | 52% | 50.3% of a 331.776 x 207.360 um L at the floorplan | R10 |
-| Path groups `broadcast` and `stall` at SS | non-negative | setup +356.6 ps (broadcast) and +26.5 ps (stall); hold -24.5 ps for broadcast on scan inputs at SS and FF, +39.5 ps for stall at FF | R10 |
+| Path groups `broadcast` and `stall` at SS and FF | non-negative | setup +356.6 ps (broadcast) and +26.5 ps (stall); hold -24.5 ps for broadcast on scan inputs at SS and FF, +39.5 ps for stall at FF | R10 |
 | SLVT share | at most 32% of cells | 6.53% of 169,200 cells | R10 |
 | Scan shift through 16 chains | every bit | passed on the routed block, 22,037 flops | R10 |
 | Four-state reset simulation | no control output X after reset | passed on the routed block's netlist | R10 |
