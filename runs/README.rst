@@ -10,8 +10,9 @@ Each run that decided something has a record in this folder. The runs are
 listed in the following table. Slack is setup slack at SS, with parasitics
 estimated from placement and ideal clocks for a placed run, and from the
 global route with the clock tree for runs R06 and R09. Run R10's slack is
-the sign-off command's, with its own extraction, and R11's is the flow's
-after repair at the tree, with placement estimates. Hold is timed only
+the sign-off command's, with its own extraction, R11's is the flow's
+after repair at the tree, with placement estimates, and R12's comes from
+the global route. Hold is timed only
 after the tree. The DRC column is the router's marker count after its last
 pass.
 
@@ -51,4 +52,7 @@ holds later runs to it.
    R11   b8f8ac5       clock tree and     -25        \-         +14.7  \-                \-     \-
          (frozen)      repair (R10's      (flow)                (flow)
                        placement)
+   R12   b8f8ac5       global route       -41        -5.0       -7.6   0 at global route \-     \-
+         (frozen)      (grid fix and                            at FF
+                       R11 tree)
    ===== ============= ================== ========== ========== ====== ================= ====== ==================
