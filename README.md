@@ -18,14 +18,15 @@ both modes were made on it. Every miss is listed in `signoff/pending` with
 its figure. The R10 database was built with the flow of commit 64739a8.
 The flow on main has since changed in three places that R10 did not run:
 the power grid (M7 straps), the clock tree of run R11 and the routed ECO
-stage. The bench figures come from the whole run on R10.
+stage. Run R12 carried the first two to global routing only. The bench
+figures come from the whole run on R10.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, mode `func` | 943 ps | setup -32.8 ps, TNS -0.24 ns, 34 of 44,968 endpoints (sign-off, own extraction, 5% OCV) | R10 |
-| Hold at SS, TT and FF | non-negative | -69.6, -60.4 and -53.8 ps (703, 1,188 and 1,960 endpoints, most on scan inputs) | R10 |
+| Core clock at SS, mode `func` | 943 ps | setup -32.8 ps, TNS -0.24 ns, 34 of 44,968 endpoints (sign-off, own extraction, 5% OCV); -41.4 ps at global route with the R11 tree | R10, R12 |
+| Hold at SS, TT and FF | non-negative | -69.6, -60.4 and -53.8 ps (703, 1,188 and 1,960 endpoints, most on scan inputs); -5.9 ps at SS and -7.6 ps at FF at global route with the R11 tree | R10, R12 |
 | Mode `shift` | non-negative | -2.58 ns from `scan_in[15]` and -2.22 ns to `scan_out[15]`; the rest meets setup | R10 |
-| Clock skew over flops and SRAMs at SS | (none given) | 136.8 ps routed (`make clock-report`); 81 ps with the R11 tree at the tree stage | R10, R11 |
+| Clock skew over flops and SRAMs at SS | (none given) | 136.8 ps routed (`make clock-report`); 65.7 ps at global route with the R11 tree | R10, R12 |
 | Port register skew at SS | 47.2 ps | 53.8 ps, 13 of 555 port registers over | R10 |
 | Clock slew at TT | 60 ps | 69.6 ps at 29 of 22,047 clock pins | R10 |
 | Slew and capacitance | Liberty and SDC limits | 148 pins over 320 ps at SS (worst 610 ps), one pin 0.3 fF over | R10 |
@@ -66,13 +67,15 @@ from a report, a review or a failing test (run record R09).
   strap lay under the M8 strap. VDD and VSS were cut off from their M8 and
   M9 pins, which failed the grid and LVS checks and left IR drop
   uncomputed. M7 straps now join M6 to M8, and `check_power_grid` passes
-  on the placed design, but the block has not been routed with them.
+  on the placed design (R12), but the block has not been routed in detail
+  with them.
 - Hold misses 1,960 endpoints at FF after routing (R10), most on scan
   inputs between flops under different clock gates. The tree of run R11
   (gate copies beside their flop clusters, chains stitched by clock leaf
-  after the tree) cut the hold buffers at the tree from 12,634 to 5,314 and
-  the skew from 143 to 81 ps, but it was judged at the tree only. The
-  routed ECO stage (`make eco`) repairs setup by sizing and hold by
+  after the tree) cut the hold buffers at the tree from 12,634 to 5,228,
+  and at global route (R12) it leaves 9 hold endpoints at FF (-7.6 ps)
+  against 2,196 in R09, with 65.7 ps of skew at SS. It has not been routed
+  in detail. The routed ECO stage (`make eco`) repairs setup by sizing and hold by
   buffers on the finished block. It ran on the flow's own small example,
   not on this block.
 - Detailed routing needs about 40 minutes and 47 GB a pass at 12 threads,
