@@ -120,6 +120,8 @@ gate enable pass the clock (section 2.3).
    ============================= ========= ======= ============ ======== ==========
    Run                           Netlist   Cells   Simulation   Total    Result
    ============================= ========= ======= ============ ======== ==========
+   R12 ``4_1_cts.odb``           cone      27,662  \-           267 s    16 passed
+   R10 ``6_final.odb``           cone      35,661  \-           269 s    16 passed
    R10 ``4_1_cts.odb``           cone      35,661  197 s        224 s    16 passed
    R06 ``4_1_cts.odb``           cone      35,494  379 s        426 s    16 passed
    R06 ``4_1_cts.odb``           whole     173,095 2,028 s      2,103 s  16 passed
@@ -132,7 +134,10 @@ Run R10 is the frozen RTL (commit b8f8ac5) after its clock tree and repair,
 169,234 cells. Its 16 chains hold 22,037 scan flops, 1,463 or 1,464 on each
 ``clk`` chain and 80 on the ``reg_clk`` chain, so its pattern was 2,936 bits
 a chain, shifted in 4,402 cycles. Every chain passed with no wrong bit and
-no X, and both faults of section 2.3 failed the check as expected.
+no X, and both faults of section 2.3 failed the check as expected. The
+routed block of R10 gave the same. Run R12 stitches the chains after the
+tree by clock leaf, with buffers on long hops (the tree of run R11), and
+passed with the same chain lengths.
 
 The R04 rows are the placed database of run R04, stitched by the flow's own
 stitch script outside the flow. Its chains are those of R06 without the
@@ -214,6 +219,7 @@ The results are given in the following table, on one thread each.
    R04 ``1_2_yosys.v`` (synthesis)  155,858   53 s      15 passed, 0 failed
    R06 ``4_1_cts.odb`` netlist      173,095   67 s      15 passed, 0 failed
    R10 ``1_2_yosys.v`` (frozen RTL) 156,549   22 s      15 passed, 0 failed
+   R10 ``6_final.v`` (routed)       169,200   43 s      15 passed, 0 failed
    ================================ ========= ========= ============================
 
 The R04 and R06 rows come from the testbench before the reset changes of
