@@ -136,6 +136,14 @@ crossing by its scheme and the tuser bits, and ``--only crossings,structure``
 passed both checks on the same database but for the old pending rows.
 ``signoff/pending`` now holds the open items with these figures.
 
+A second whole run on the same database, with those entries and the new
+pending list (``signoff run signoff/icov.toml -D variant=base``, 46
+minutes), gave SIGNOFF OPEN: 20 checks passed, structure and crossings
+among them, and rtl, grid, routing, ir, drc, lvs, slack, clocks and
+electrical are open with the figures above. Antenna, frozen, rebuilt,
+levels and faults do not apply, and record passed against the figures of
+the first run.
+
 6. The project's own checks
 ===========================
 

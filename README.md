@@ -14,8 +14,9 @@ SRAM macros, at 943 ps (1.06 GHz) at SS.
 
 Status: **not signed off.** The frozen RTL (commit b8f8ac5) has been
 routed and streamed at full size (run R10), and whole `signoff run`s in
-both modes were made on it. Every miss is listed in `signoff/pending` with
-its figure. The R10 database was built with the flow of commit 64739a8.
+both modes were made on it. The last gave SIGNOFF OPEN: 20 checks pass,
+and rtl, grid, routing, ir, drc, lvs, slack, clocks and electrical are
+open, each listed in `signoff/pending` with its figure. The R10 database was built with the flow of commit 64739a8.
 The flow on main has since changed in three places that R10 did not run:
 the power grid (M7 straps), the clock tree of run R11 and the routed ECO
 stage. Run R12 carried the first two to global routing only. The bench
