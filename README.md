@@ -32,7 +32,7 @@ figures come from the whole run on R10.
 | Clock slew at TT | 60 ps | 69.6 ps at 29 of 22,047 clock pins | R10 |
 | Slew and capacitance | Liberty and SDC limits | 148 pins over 320 ps at SS (worst 610 ps), one pin 0.3 fF over | R10 |
 | Power at the workload | (none given) | 102.9 mW at TT, 27.1 mW of it the SRAMs' estimate | R10 |
-| Static IR drop | 3% of the supply | not computed: VDD was cut off from its M8 and M9 pins (fixed on main, not yet routed) | R10 |
+| Static IR drop | 3% of the supply | not computed: VDD was cut off from its M8 and M9 pins (fixed on main, not yet routed). The grid is fed at its M9 pin straps, the sign-off command's default for a block, because chip integration joins the block's grid there from above | R10 |
 | Routing | no marker, open or short | 1,815 markers and 102 shorts after three router passes | R10 |
 | DRC | no class beyond a stock block's | 268 markers in 8 rules, on 143 of 714 windows | R10 |
 | LVS | clean | 56 shorts, and VDD open from its pins | R10 |
