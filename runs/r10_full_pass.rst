@@ -128,10 +128,11 @@ the following table.
    crossings   3,246 crossings without a ``[[crossing]]`` entry
    =========== ===================================================================
 
-The drop analysis feeds each supply at its M9 pin straps, the command's
-default for a block and no ``[power]`` sources are given, because the chip
-joins the block's grid there from above. VSS was analysed over its 39 M9
-pin shapes, and VDD was not, being cut off.
+The drop analysis feeds each supply at its M9 pin straps. No ``[power]``
+sources are given, so the command takes its default for a block, which is
+the design's own feed, because the chip joins the block's grid there from
+above. VSS was analysed over its 39 M9 pin shapes, and VDD was not, since it
+was cut off.
 
 The gate-level bench passed on the synthesized and the final netlist, the
 final netlist was proved equal to the synthesized one, and power at the
