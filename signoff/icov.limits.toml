@@ -109,3 +109,11 @@ max    = 960
 [[goal]]
 figure = "bench_carrier_cycles"      # 273-PRB carrier in one 30 kHz symbol
 max    = 35333
+
+# ----------------------------------------------------------------------------
+# Outline, from the frozen RTL at 52% starting utilization
+# ----------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"              # bounding box of the L, 331.776 x 207.360 um
+max    = 68800
