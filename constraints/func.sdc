@@ -90,12 +90,18 @@ set_input_delay  {*}$register_clock -max 1800 $register_inputs
 set_output_delay {*}$register_clock -min 0    $register_outputs
 set_output_delay {*}$register_clock -max 1800 $register_outputs
 
-# Scan (clk), 30% of the period
-set scan_inputs [get_ports {scan_en scan_in[*]}]
-set_input_delay  {*}$core_clock -min 0   $scan_inputs
-set_input_delay  {*}$core_clock -max 283 $scan_inputs
-set_output_delay {*}$core_clock -min 0   [get_ports {scan_out[*]}]
-set_output_delay {*}$core_clock -max 283 [get_ports {scan_out[*]}]
+# Scan. Chains 0 to 14 are on clk, chain 15 on reg_clk: each scan port is
+# timed against the clock of its own chain, 30% of that clock's period.
+set scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay  {*}$core_clock -min 0    $scan_inputs
+set_input_delay  {*}$core_clock -max 283  $scan_inputs
+set_output_delay {*}$core_clock -min 0    $scan_outputs
+set_output_delay {*}$core_clock -max 283  $scan_outputs
+set_input_delay  {*}$register_clock -min 0    [get_ports {scan_in[15]}]
+set_input_delay  {*}$register_clock -max 1200 [get_ports {scan_in[15]}]
+set_output_delay {*}$register_clock -min 0    [get_ports {scan_out[15]}]
+set_output_delay {*}$register_clock -max 1200 [get_ports {scan_out[15]}]
 
 # ----------------------------------------------------------------------------
 # Resets

@@ -72,6 +72,13 @@ export MACRO_ROWS_HALO_Y = 2
 # on an unplaced netlist; placement rebuffers each net as a tree.
 export REMOVE_ABC_BUFFERS    = 1
 export PLACE_DENSITY         = 0.60
+
+# Slew and capacitance are repaired to 10% inside Liberty's limits, since
+# every later stage lengthens wires (run R10: 148 pins over 320 ps at SS
+# after routing, one flop output 0.3 fF over its limit).
+export SLEW_MARGIN = 10
+export CAP_MARGIN  = 10
+
 export POST_DETAIL_PLACE_TCL = $(ICOV_FLOW)/supply_connect.tcl
 
 # ----------------------------------------------------------------------------
@@ -102,19 +109,13 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 # Routing
 # ----------------------------------------------------------------------------
 
-# Setup and hold are repaired after the tree only. The flow's repair at
-# global route worked one hold endpoint at a time and had not converged after
-# an hour in run R06 (stuck at -34 ps on the ring SRAM's write data), so it is
-# skipped. What the routed parasitics leave needs an ECO on the routed
-# database, which is not written yet.
-export SETUP_SLACK_MARGIN      = -1000
-export SKIP_INCREMENTAL_REPAIR = 1
+# The flow repairs slew, setup and hold again on the global route's
+# parasitics. Run R06 had switched this off after an hour stuck on the ring
+# SRAM's write data, but with the tree of run R12 only 2 endpoints missed
+# hold there (-5.9 ps at SS), against 2,196 in run R09.
 export PRE_GLOBAL_ROUTE_TCL = $(ICOV_FLOW)/grt_pre.tcl
 
-# The router's first two passes take 40 and 31 minutes and 47 GB at this
-# size, and leave 37,242 and 3,671 markers (run R10). Routing stops after
-# the pass numbered 2, the third, and its markers stay listed.
-export DETAILED_ROUTE_END_ITERATION  = 2
+# The router runs until its markers are gone or have stopped falling.
 export MAX_REPAIR_ANTENNAS_ITER_DRT  = 3
 export SKIP_REPORT_METRICS  = 1
 

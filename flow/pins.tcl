@@ -24,14 +24,33 @@ proc ports {args} {
 
 # Places pins at a fixed pitch along one edge, from start upwards or eastwards.
 # The notch's inner edges are notch_west (pins facing east into the notch) and
-# notch_south (pins facing north into it).
+# notch_south (pins facing north into it). Each pin's centre lies on a routing
+# track of its layer, and the pitch is a whole number of tracks: a pin between
+# two tracks is reached only by a jog, which the router leaves as a spacing or
+# rect-only marker (run R10: 223 markers on the covariance pins).
+proc track_grid {layer axis} {
+    set block [ord::get_db_block]
+    set grid  [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+    if {$axis eq "x"} {
+        lassign [$grid getGridPatternX 0] origin count step
+    } else {
+        lassign [$grid getGridPatternY 0] origin count step
+    }
+    return [list $origin $step]
+}
+
 proc place_edge {names edge layer start pitch} {
     lassign $::env(ICOV_NOTCH) notch_x notch_y
     set dbu    [[ord::get_db_block] getDbUnitsPerMicron]
     set width  [expr {[[[ord::get_db_tech] findLayer $layer] getWidth] / double($dbu)}]
     set length 0.4
-    set offset $start
+    set axis   [expr {$edge in {west notch_west} ? "y" : "x"}]
+    lassign [track_grid $layer $axis] origin step
+    set tracks [expr {max(1, round($pitch * $dbu / $step))}]
+    set first  [expr {$origin + round(($start * $dbu - $origin) / double($step)) * $step}]
+    set index 0
     foreach name $names {
+        set offset [expr {($first + $index * $tracks * $step) / double($dbu)}]
         switch $edge {
             west        { set x [expr {$length / 2}];            set y $offset; set size [list $length $width] }
             south       { set x $offset; set y [expr {$length / 2}];            set size [list $width $length] }
@@ -39,7 +58,7 @@ proc place_edge {names edge layer start pitch} {
             notch_south { set x $offset; set y [expr {$notch_y - $length / 2}]; set size [list $width $length] }
         }
         place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size
-        set offset [expr {$offset + $pitch}]
+        incr index
     }
 }
 

@@ -207,6 +207,28 @@ proc icov_hop_driver {flop net} {
     return $output
 }
 
+# Each scan input meets a BUFx2 beside its pin, inside the core, before any
+# flop: signoff's port check wants a buffer between every switching port and
+# its logic, and the flow's buffer_ports ran before the chains existed (run
+# R10: 22 ports, scan_in among them, met logic with no buffer). Detailed
+# placement legalizes it.
+proc icov_port_buffer {bterm net} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+    set name   "[regsub -all {[\[\]]} [$bterm getName] _]port_buffer"
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block $name]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    set pin  [$bterm getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $output
+}
+
 proc icov_stitch {chain flops hop_limit} {
     set block [ord::get_db_block]
 
@@ -217,7 +239,7 @@ proc icov_stitch {chain flops hop_limit} {
         set in_net [odb::dbNet_create $block "scan_in\[$chain\]"]
         $in_bterm connect $in_net
     }
-    set previous $in_net
+    set previous [icov_port_buffer $in_bterm $in_net]
     set previous_flop ""
     set hops 0
     foreach flop $flops {

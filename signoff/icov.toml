@@ -114,10 +114,3 @@ scheme = "qualified"
 from   = ["u_bridge.core_rdata_q"]
 to     = ["u_bridge.reg_rdata"]
 reason = "read data loads with the core's acknowledge and holds until the next request; the front end takes it only on the synchronized acknowledge"
-
-# Scan output in mode func
-[[crossing]]
-scheme = "other"
-from   = ["u_bridge.access_wdata"]
-to     = ["scan_out"]
-reason = "scan_out[15] is the last flop of chain 15, on reg_clk; the tester reads the scan outputs only in mode shift, so nothing captures it in mode func"
