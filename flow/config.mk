@@ -100,10 +100,12 @@ export TNS_END_PERCENT        = 10
 # The tree is built for clk and reg_clk only, so the net of a gate copy
 # stays one leaf net with no tree below the copy. The copies are the macro
 # tree's sinks, clustered like register sinks. CTS_ARGS replaces the flow's
-# own arguments, CTS_BUF_LIST among them.
+# own arguments, CTS_BUF_LIST among them. The copies' clusters are kept to
+# 6 within 20 um: at 10 within 50 um a leaf buffer's far copies saw 78 ps of
+# clock slew at TT on run R12's global route, against 60 ps allowed.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
                   -buf_list BUFx12_ASAP7_75t_L -clk_nets {clk reg_clk} \
-                  -macro_clustering_size 10 -macro_clustering_max_diameter 50
+                  -macro_clustering_size 6 -macro_clustering_max_diameter 20
 
 # ----------------------------------------------------------------------------
 # Routing
