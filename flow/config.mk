@@ -117,7 +117,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 # hold there (-5.9 ps at SS), against 2,196 in run R09.
 export PRE_GLOBAL_ROUTE_TCL = $(ICOV_FLOW)/grt_pre.tcl
 
-# The router runs until its markers are gone or have stopped falling.
+# The router runs until its markers are gone, or for 30 passes. A pass over
+# the whole block needs about 47 GB at this size, at 8 or 12 threads alike
+# and with glibc's mmap threshold fixed (run R13's trial), so the build
+# needs a swap file on a 48 GB machine.
+export DETAILED_ROUTE_END_ITERATION = 30
 export MAX_REPAIR_ANTENNAS_ITER_DRT  = 3
 export SKIP_REPORT_METRICS  = 1
 
