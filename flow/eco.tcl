@@ -116,11 +116,29 @@ global_route -end_incremental
 # Routing, fill and supplies
 # ----------------------------------------------------------------------------
 
-detailed_route \
-    -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/maze.log \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
-    -verbose 1
+# The router can stop with DRT-1231 on a pin of a net that the ECO never
+# touched. That net's wires are removed as well and routing starts again.
+set attempts 0
+while {[catch {
+    detailed_route \
+        -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
+        -output_maze $::env(RESULTS_DIR)/maze.log \
+        -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+        -verbose 1
+} message]} {
+    incr attempts
+    if {$attempts > 5 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+        error $message
+    }
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
+        error $message
+    }
+    puts "eco: $pin_name has no access point, wires of [[$iterm getNet] getName] removed"
+    global_route -start_incremental
+    odb::dbWire_destroy [[$iterm getNet] getWire]
+    global_route -end_incremental
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect
