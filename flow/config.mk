@@ -34,9 +34,10 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Synthesis
 # ----------------------------------------------------------------------------
 
-export SYNTH_HDL_FRONTEND = slang
-export SYNTH_ARGS         = -noabc
-export ADDER_MAP_FILE     =
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_ARGS             = -noabc
+export ADDER_MAP_FILE         =
+export SYNTH_CANONICALIZE_TCL = $(ICOV_FLOW)/synth_canonicalize.tcl
 
 # DONT_USE_CELLS is given on make's command line by the root Makefile,
 # because the platform overwrites it here. It adds DFFHQx4, which has no scan twin.
