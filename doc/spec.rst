@@ -470,6 +470,12 @@ every 21.6 um, and M8 and M9 straps as the block's pins. M6 and M8 both run
 east-west, so the M7 straps carry the via stacks between them. Signals and
 clocks use M1 to M7. The clock enters on the south edge.
 
+The grid is fed along its M9 pin straps, because the chip's grid joins the
+block there from above, so the block's own static drop is judged from the
+straps down, at the workload's power with 1.5 mW added for each SRAM. Note
+that this holds every M9 strap at its supply over its whole length. A feed
+at a few points of each strap, such as bumps, would read a higher drop.
+
 8. Sizes and margins
 ====================
 
