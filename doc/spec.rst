@@ -467,8 +467,11 @@ edge.
 
 The power grid has M1 and M2 rails, M5 and M6 straps over the L, M7 straps
 every 21.6 um, and M8 and M9 straps as the block's pins. M6 and M8 both run
-east-west, so the M7 straps carry the via stacks between them. Signals and
-clocks use M1 to M7. The clock enters on the south edge.
+east-west, so the M7 straps carry the via stacks between them. Each pair of
+M7 straps (0.544 um wide, 0.544 um apart) blocks about 22 of the 337 M7
+tracks in every 21.6 um, with the wide-metal spacing of 0.072 um counted, so
+the straps take 6.5% of M7's signal tracks. Signals and clocks use M1 to M7.
+The clock enters on the south edge.
 
 The grid is fed along its M9 pin straps, because the chip's grid joins the
 block there from above, so the block's own static drop is judged from the
