@@ -59,9 +59,22 @@ proc load {path} {
     }
     return [[$db getChip] getBlock]
 }
+set stage [expr {[info exists ::env(ICOV_PLACED_STAGE)] ? $::env(ICOV_PLACED_STAGE) : "detailed"}]
+if {$stage ni {detailed global}} {
+    report 0 inputs "ICOV_PLACED_STAGE is $stage, not detailed or global"
+    finish
+}
+
 set floorplan [load $::env(ICOV_FLOORPLAN_ODB)]
-set placed    [load $::env(ICOV_PLACED_ODB)]
-set dbu       [$placed getDbUnitsPerMicron]
+if {$stage eq "detailed"} {
+    set placed [load $::env(ICOV_PLACED_ODB)]
+} elseif {[catch {read_db $::env(ICOV_PLACED_ODB)} message] || [ord::get_db_block] eq "NULL"} {
+    report 0 inputs "cannot read $::env(ICOV_PLACED_ODB) $message"
+    finish
+} else {
+    set placed [ord::get_db_block]
+}
+set dbu [$placed getDbUnitsPerMicron]
 
 proc um {value} {
     global dbu
@@ -132,12 +145,28 @@ foreach row [$placed getRows] {
 }
 report [expr {$rows == 0}] notch_rows "$rows rows reach into the notch"
 
-set cells {}
-foreach inst [$placed getInsts] {
-    if {[$inst isPlaced] && [overlap [box [$inst getBBox]] $core_notch] > 0} {
-        lappend cells [$inst getName]
+proc notch_instances {} {
+    global placed core_notch
+    set cells {}
+    foreach inst [$placed getInsts] {
+        if {[$inst isPlaced] && [overlap [box [$inst getBBox]] $core_notch] > 0} {
+            lappend cells [$inst getName]
+        }
     }
+    return $cells
 }
+
+# Global placement leaves cells off the rows, and port buffers sit on their
+# pins at the notch's edges. Such a database is legalized in memory, as the
+# flow's detailed placement would do next, and the notch is judged on rows.
+if {$stage eq "global"} {
+    set before [llength [notch_instances]]
+    set ok [expr {![catch {detailed_placement; check_placement} message]}]
+    report $ok legalization \
+        [expr {$ok ? "$before instances in the notch before legalizing, every cell placed on a row" : "detailed_placement failed: $message"}]
+}
+
+set cells [notch_instances]
 report [expr {![llength $cells]}] notch_cells "[llength $cells] instances in the notch [lrange $cells 0 4]"
 
 set hard 0
