@@ -27,7 +27,9 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 WORK     = $(abspath $(BUILD_DIR))
 RESULTS  = $(WORK)/results/asap7/icov/$(FLOW_VARIANT)
 
-ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
+# ORFS runs the steps of a stage as several goals of one make, which a
+# parent make -j would start side by side, so it is held to one job.
+ORFS = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(WORK) \
 	FLOW_VARIANT=$(FLOW_VARIANT) \
@@ -167,15 +169,20 @@ check-port-reset: $(BUILD_DIR)/synth.odb
 	ICOV_LIBS="$(SLOW_LIBS)" ICOV_NETLIST=$(BUILD_DIR)/synth.v \
 	sta -no_init -no_splash -exit scripts/port_reset_paths.tcl
 
-check-floorplan: $(BUILD_DIR)/floorplan.odb $(BUILD_DIR)/placed.odb
-	ICOV_FLOORPLAN_ODB=$(BUILD_DIR)/floorplan.odb ICOV_PLACED_ODB=$(BUILD_DIR)/placed.odb \
-	ICOV_CONFIG=flow/config.mk \
+# The placed database judged, and the stage it was left at: detailed, or
+# global for CI's own placement
+PLACED_ODB   ?= $(BUILD_DIR)/placed.odb
+PLACED_STAGE ?= detailed
+
+check-floorplan: $(BUILD_DIR)/floorplan.odb $(PLACED_ODB)
+	ICOV_FLOORPLAN_ODB=$(BUILD_DIR)/floorplan.odb ICOV_PLACED_ODB=$(PLACED_ODB) \
+	ICOV_PLACED_STAGE=$(PLACED_STAGE) ICOV_CONFIG=flow/config.mk \
 	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 clean-flow:
 	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/reports $(WORK)/objects \
 		$(BUILD_DIR)/synth.odb $(BUILD_DIR)/synth.v \
-		$(BUILD_DIR)/floorplan.odb $(BUILD_DIR)/placed.odb
+		$(BUILD_DIR)/floorplan.odb $(BUILD_DIR)/placed.odb $(BUILD_DIR)/global_placed.odb
 
 # ----------------------------------------------------------------------------
 # Tests
@@ -183,7 +190,11 @@ clean-flow:
 
 SIGNOFF_OUT = build/signoff-ci
 
-.PHONY: test model-test vectors-test bench-test early ci
+# Cores for signoff's own runs; empty gives it every core
+BENCH_CORES ?=
+EARLY_CORES ?=
+
+.PHONY: test model-test vectors-test bench-test early
 
 test: model-test vectors-test bench-test
 
@@ -197,12 +208,64 @@ vectors-test:
 	diff -r $(BUILD_DIR)/cases tests/cases
 
 bench-test:
-	signoff run signoff/icov.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+	signoff run signoff/icov.toml --only lock,design,bench,coverage,mutants \
+		$(if $(BENCH_CORES),-j $(BENCH_CORES)) --out $(SIGNOFF_OUT)/function
 
-early: $(BUILD_DIR)/placed.odb
-	signoff run signoff/icov.toml --early $(BUILD_DIR)/placed.odb --out $(SIGNOFF_OUT)/early
+early: $(PLACED_ODB)
+	signoff run signoff/icov.toml --early $(PLACED_ODB) \
+		$(if $(EARLY_CORES),-j $(EARLY_CORES)) --out $(SIGNOFF_OUT)/early
 
-ci: test place check-port-reset check-floorplan vt-share early
+# ----------------------------------------------------------------------------
+# CI
+# ----------------------------------------------------------------------------
+
+# CI's flow stops at global placement (the flow's 3_3_place_gp), in a flow
+# variant of its own, so that the full build's placement files are left
+# alone. The buffers that timing-driven placement keeps get their supply
+# pins there, by the same hook that the full flow runs after detailed
+# placement.
+GP_VARIANT = $(FLOW_VARIANT)_gp
+GP_RESULTS = $(WORK)/results/asap7/icov/$(GP_VARIANT)
+GP_STEPS   = 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp
+
+$(STAMPS)/place_gp.sha: FORCE
+	$(call write_stamp,$(call config_section,Placement); cat flow/supply_connect.tcl)
+
+.PHONY: global-place ci ci-test ci-checks
+
+global-place: $(BUILD_DIR)/global_placed.odb
+
+$(BUILD_DIR)/global_placed.odb: $(BUILD_DIR)/floorplan.odb $(STAMPS)/place_gp.sha
+	$(ORFS) FLOW_VARIANT=$(GP_VARIANT) clean_place
+	mkdir -p $(GP_RESULTS)
+	cp $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(GP_RESULTS)/
+	for step in $(GP_STEPS); do \
+		$(ORFS) FLOW_VARIANT=$(GP_VARIANT) POST_GLOBAL_PLACE_TCL=$(CURDIR)/flow/supply_connect.tcl do-$$step || exit 1; \
+	done
+	cp $(GP_RESULTS)/3_3_place_gp.odb $@
+
+# CI runs in two phases, each with thread counts that add up to CI_CORES.
+# First the tests run beside the flow to global placement, with half the
+# cores each. Then the early run takes all but one core, while the other
+# checks of the placed design run one after another on the last.
+CI_CORES       ?= 15
+CI_TEST_CORES  := $(shell echo $$(( $(CI_CORES) / 2 )))
+CI_FLOW_CORES  := $(shell echo $$(( $(CI_CORES) - $(CI_CORES) / 2 )))
+CI_EARLY_CORES := $(shell echo $$(( $(CI_CORES) - 1 )))
+
+CI_SETTINGS = NUM_CORES=$(CI_FLOW_CORES) BENCH_CORES=$(CI_TEST_CORES) EARLY_CORES=$(CI_EARLY_CORES) \
+              PLACED_ODB=$(BUILD_DIR)/global_placed.odb PLACED_STAGE=global
+
+ci:
+	@echo "CI on $(CI_CORES) cores: tests $(CI_TEST_CORES) and flow $(CI_FLOW_CORES), then early run $(CI_EARLY_CORES) and checks 1"
+	$(MAKE) -j 2 --output-sync=target ci-test global-place $(CI_SETTINGS)
+	$(MAKE) -j 2 --output-sync=target early ci-checks $(CI_SETTINGS)
+
+ci-test:
+	$(MAKE) -j1 test
+
+ci-checks:
+	$(MAKE) -j1 check-port-reset check-floorplan vt-share
 
 # ----------------------------------------------------------------------------
 # Layout picture
@@ -217,7 +280,7 @@ picture: $(BUILD_DIR)/placed.odb
 picture-final: $(FINAL_ODB)
 	ICOV_GDS=$(FINAL_RESULTS)/6_final.gds ICOV_PNG=$(BUILD_DIR)/final.png $(PYTHON_EXE) scripts/gds_picture.py
 
-VT_ODB ?= $(BUILD_DIR)/placed.odb
+VT_ODB ?= $(PLACED_ODB)
 
 vt-share: $(VT_ODB)
 	ICOV_ODB=$< openroad -no_init -no_splash -exit scripts/vt_share.tcl
