@@ -36,13 +36,14 @@ holds later runs to it.
    R05   b57bb59       global placement,  -201       -69.1      \-     \-                \-     \-
                        stopped
    R06   0b944be       global route,      -249       -73.7      -79    0 at global route \-     \-
-         (R04)         detailed route                             at FF
+         (R04)         detailed route                           at FF
                        stopped
    R07   77bff6b       detailed placement -61        -2.0       \-     1.01 congestion   \-     28,924
                                                                        at placement
    R08   54c00f0       detailed placement -73        -2.8       -83    1.01 congestion   \-     28,391
-                       (CI), clock tree   (-147 after                     at placement
-                                          the tree)
+                       (CI), clock tree   (-147                           at placement
+                                          after the
+                                          tree)
    R09   b8f8ac5       detailed placement -21        -0.13      \-     1.01 congestion   \-     28,582
          (frozen)                                                      at placement
                        global route       -116       -7.7       -79    0 at global route \-     \-
@@ -55,4 +56,7 @@ holds later runs to it.
    R12   b8f8ac5       global route       -41        -5.0       -7.6   0 at global route \-     \-
          (frozen)      (grid fix and                            at FF
                        R11 tree)
+   R14   b8f8ac5       global placement   \-         \-         \-     \-                \-     \-
+         (frozen)      (CI, 28.6 min at
+                       4 threads)
    ===== ============= ================== ========== ========== ====== ================= ====== ==================

@@ -100,7 +100,11 @@ from a report, a review or a failing test (run record R09).
   checks, sections 2 and 3).
 - The flow runs ABC with its speed script despite `SYNTH_ARGS = -noabc`, and
   ABC relaxes every cone towards the slowest one (run record R07).
-- `make ci` took 57 minutes from a fresh clone (R08), against the 20 aimed at.
+- `make ci` stops at global placement and runs the tests beside the flow.
+  From a fresh clone it took 28.6 minutes with 4 threads, beside run R13 on
+  the same machine (run record R14), against the 20 aimed at. Synthesis
+  (9.0 minutes) and global placement (13.6) on 2 threads set that time. It
+  has not been timed on CI's own 15 cores.
 
 ## Use
 
@@ -114,6 +118,7 @@ needs about 48 GB, so a machine of 47 GB needs a swap file.
 |---|---|
 | `make test` | Model tests, vector check, and `signoff run --only lock,design,bench,coverage,mutants` |
 | `make synth floorplan place` | The flow to a placed database under `build/icov/` |
+| `make global-place` | The flow to global placement as CI runs it, in flow variant `base_gp`, to `build/icov/global_placed.odb` |
 | `make cts route finish` | Scan chains and clock tree, routing, and the final database with its GDS |
 | `make eco` | Setup and hold repair on the finished block, routed again and streamed as flow variant `base_eco` |
 | `make signoff` | The whole `signoff run` on the block after its ECO, then every own check; fails at the end on any miss |
@@ -122,15 +127,15 @@ needs about 48 GB, so a machine of 47 GB needs a swap file.
 | `make clock-report`, `make path-groups` | Insertion delay and skew by sink group, and the slack of `broadcast` and `stall`, at SS and FF |
 | `make size` | Recomputes the outline from the synthesized area |
 | `make check-port-reset` | Fails on any path from a reset pin to a handshake output without a clock edge |
-| `make check-floorplan` | Holds the placed design to the floorplan and scan targets |
+| `make check-floorplan` | Holds the placed design (`PLACED_ODB`) to the floorplan and scan targets; with `PLACED_STAGE=global` it legalizes a globally placed one in memory first |
 | `make vt-share` | SLVT share of the placed cells |
 | `make slack-synth`, `make slack-placed` | Worst setup slack at SS by unit, after synthesis or placement |
 | `make picture` | The layout picture of the placed database |
-| `make early` | `signoff run --early` on the placed database |
+| `make early` | `signoff run --early` on the placed database (`PLACED_ODB`) |
 | `make scan-shift` | Traces the 16 chains of `SCAN_ODB` and shifts a random pattern through them |
 | `make reset-check` | Four-state reset simulation of `RESET_NETLIST` |
 | `make scan-shift-faults reset-check-fault` | The same checks on broken copies, which must fail |
-| `make ci` | What `.ci/run` runs: the test and the flow through placement |
+| `make ci` | What `.ci/run` runs: the test beside the flow to global placement, then the early run beside the reset-path, floorplan and SLVT checks, with threads split from `CI_CORES` (15) |
 
 The test command is `make test`.
 
