@@ -144,5 +144,27 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+# ----------------------------------------------------------------------------
+# Net names
+# ----------------------------------------------------------------------------
+
+# The tree stage's scan hop, scan port and enable buffers drive nets named
+# after themselves. Verilog gives nets and instances one namespace, so
+# sign-off's netlist read stops on the first of them. Such nets are renamed.
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] eq "NULL"} {
+        continue
+    }
+    set new_name "${name}_net"
+    while {[$block findNet $new_name] ne "NULL"} {
+        append new_name _
+    }
+    $net rename $new_name
+    incr renamed
+}
+puts "eco: $renamed nets named like an instance renamed"
+
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
