@@ -86,7 +86,7 @@ FORCE:
 # Stages
 # ----------------------------------------------------------------------------
 
-.PHONY: synth floorplan place cts route finish eco size check-port-reset check-floorplan vt-share slack-synth slack-placed picture picture-final clean-flow
+.PHONY: synth floorplan place cts route finish eco size check-port-reset check-floorplan check-names check-names-fault vt-share slack-synth slack-placed picture picture-final clean-flow
 
 synth: $(BUILD_DIR)/synth.odb
 
@@ -178,6 +178,18 @@ check-floorplan: $(BUILD_DIR)/floorplan.odb $(PLACED_ODB)
 	ICOV_FLOORPLAN_ODB=$(BUILD_DIR)/floorplan.odb ICOV_PLACED_ODB=$(PLACED_ODB) \
 	ICOV_PLACED_STAGE=$(PLACED_STAGE) ICOV_CONFIG=flow/config.mk \
 	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# No net may take an instance's name, since Verilog gives both one namespace
+NAMES_ODB ?= $(FINAL_ODB)
+
+check-names:
+	ICOV_ODB=$(NAMES_ODB) openroad -no_init -no_splash -exit scripts/name_clash.tcl
+
+check-names-fault:
+	@mkdir -p $(BUILD_DIR)
+	! ICOV_ODB=$(NAMES_ODB) ICOV_FAULT=1 openroad -no_init -no_splash -exit scripts/name_clash.tcl > $(BUILD_DIR)/name-clash-fault.log 2>&1
+	grep -E "^error: [1-9][0-9]* nets share an instance's name" $(BUILD_DIR)/name-clash-fault.log
+	@echo "NAME CLASH CAUGHT"
 
 clean-flow:
 	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/reports $(WORK)/objects \
