@@ -86,10 +86,14 @@ from a report, a review or a failing test (run record R09).
   `scan_out[15]`, the `reg_clk` chain's ports, and `scan_out[15]` is read
   from a `reg_clk` flop while `func.sdc` times it on `clk` (listed as a
   crossing with its reason, not verified by the command).
-- The sign-off check `rtl` leaves 1,306 registers unproved against the RTL,
-  with 842 registers of the netlist that it cannot pair. Equivalence with
-  the synthesized netlist and the gate-level bench pass on the same
-  netlist. The cause is not yet found.
+- The sign-off check `rtl` left 1,306 registers unproved against the RTL
+  on R10. Synthesis had widened the words of 37 register arrays, so their
+  flops took the names of other entries (`magnitude_q[0][16]` for the
+  RTL's `magnitude_q[1][0]`) and the check paired them wrongly.
+  `flow/synth_canonicalize.tcl` now maps the arrays to flops entry by
+  entry, and `rtl` passes on a netlist synthesized with it and taken
+  through the clock tree (run record "Register names and the rtl check").
+  The routed block still carries the old names.
 - `make finish` stops in the flow's own drop analysis while the grid is
   cut off (PSM-0069). For R10 the GDS was streamed by the flow's `do-gds`
   step by hand after that stop.
@@ -128,6 +132,7 @@ needs about 48 GB, so a machine of 47 GB needs a swap file.
 | `make size` | Recomputes the outline from the synthesized area |
 | `make check-port-reset` | Fails on any path from a reset pin to a handshake output without a clock edge |
 | `make check-floorplan` | Holds the placed design (`PLACED_ODB`) to the floorplan and scan targets; with `PLACED_STAGE=global` it legalizes a globally placed one in memory first |
+| `make check-names` | Fails on a net of `NAMES_ODB` (the final database by default) that shares an instance's name; `check-names-fault` plants one, which must fail |
 | `make vt-share` | SLVT share of the placed cells |
 | `make slack-synth`, `make slack-placed` | Worst setup slack at SS by unit, after synthesis or placement |
 | `make picture` | The layout picture of the placed database |
