@@ -67,8 +67,11 @@ The long-hop and scan-port buffers of ``scan_stitch.tcl`` and the enable
 buffers of ``gate_clone.tcl`` drove nets with their own names (1,572 nets).
 A database keeps nets and instances apart, but Verilog has one namespace
 for both. These buffers came in after R10, and R12's global route database
-holds 1,508 such nets. The nets now end in ``_net``, and ``make
-check-names`` fails on any net named like an instance.
+holds 1,508 such nets. In the trial build the buffers' nets were given
+names ending in ``_net``. On main the routed ECO renames every net named
+like an instance in the same way before it writes the block, so that run
+R13, whose tree was already built, is covered too, and ``make check-names``
+fails on any net named like an instance.
 
 4. Result
 =========
