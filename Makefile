@@ -283,14 +283,15 @@ ci-checks:
 # Layout picture
 # ----------------------------------------------------------------------------
 
-picture: $(BUILD_DIR)/placed.odb
-	ICOV_ODB=$< ICOV_RECTS=$(BUILD_DIR)/picture.txt \
-	openroad -no_init -no_splash -exit scripts/picture_dump.tcl
-	ICOV_RECTS=$(BUILD_DIR)/picture.txt ICOV_PNG=$(BUILD_DIR)/placed.png $(PYTHON_EXE) scripts/picture_draw.py
+# Standard cells coloured by unit, macros and pins, with a legend in the
+# notch; the power grid is left out. picture-final, the same of the final
+# block, stands with the sign-off targets, after FINAL_ODB.
+NOTCH = $(shell sed -n 's/^export ICOV_NOTCH *= *//p' flow/config.mk)
 
-# Metal layers of the streamed block after its ECO
-picture-final: $(FINAL_ODB)
-	ICOV_GDS=$(FINAL_RESULTS)/6_final.gds ICOV_PNG=$(BUILD_DIR)/final.png $(PYTHON_EXE) scripts/gds_picture.py
+picture: $(BUILD_DIR)/placed.odb
+	ICOV_ODB=$< ICOV_RECTS=$(BUILD_DIR)/picture.txt ICOV_NOTCH="$(NOTCH)" \
+	openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/picture_dump.tcl
+	ICOV_RECTS=$(BUILD_DIR)/picture.txt ICOV_PNG=$(BUILD_DIR)/placed.png $(PYTHON_EXE) scripts/picture_draw.py
 
 VT_ODB ?= $(PLACED_ODB)
 
@@ -364,6 +365,11 @@ path-groups: $(FINAL_ODB)
 		ICOV_ODB=$< ICOV_CORNER=$${pair%%:*} ICOV_SPEF=$(SPEF_DIR)/$${pair##*:}.spef \
 		openroad -no_init -no_splash -exit scripts/path_groups.tcl || exit 1; \
 	done
+
+picture-final: $(FINAL_ODB)
+	ICOV_ODB=$< ICOV_RECTS=$(BUILD_DIR)/picture_final.txt ICOV_NOTCH="$(NOTCH)" \
+	openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/picture_dump.tcl
+	ICOV_RECTS=$(BUILD_DIR)/picture_final.txt ICOV_PNG=$(BUILD_DIR)/final.png $(PYTHON_EXE) scripts/picture_draw.py
 
 # Views for chip integration. The timing views are written from the
 # constraints without their driving cells, because a view would otherwise

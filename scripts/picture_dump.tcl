@@ -1,5 +1,5 @@
 # ============================================================================
-# picture_dump.tcl   Placed shapes by unit for the layout picture
+# picture_dump.tcl   Cell, macro and pin shapes for the layout picture
 # ============================================================================
 
 read_db $::env(ICOV_ODB)
@@ -10,21 +10,41 @@ proc shape {out kind rect} {
     puts $out "$kind [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]"
 }
 
-# Outline and macros
-shape $out die [$block getDieArea]
-foreach blockage [$block getBlockages] {
-    if {![$blockage isSoft]} {
-        shape $out notch [$blockage getBBox]
+# Outline, in database units, and the notch from the floorplan settings
+set die [$block getDieArea]
+shape $out die $die
+set dbu [$block getDbUnitsPerMicron]
+lassign $::env(ICOV_NOTCH) notch_x notch_y die_x die_y
+puts $out "notch [expr {round($notch_x * $dbu)}] [expr {round($notch_y * $dbu)}] [$die xMax] [$die yMax]"
+
+# Standard cells by their top-level unit. Synthesis keeps the unit in the
+# names of registers and clock gates only (u_corr.gen_lane[3]...), so every
+# other cell takes the unit of the nearest register that it feeds, found
+# backwards from the registers, or else the unit of its driver. Clock tree
+# cells stay apart, and filler, decap and tap cells are left out.
+proc unit_of {name} {
+    if {[regexp {^(u_[A-Za-z_]+?)(?:_[0-9]+)?\.} $name -> unit]} {
+        return $unit
     }
+    return ""
 }
 
-# Cells by unit
+proc signal_net {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+        return NULL
+    }
+    return $net
+}
+
+array set unit {}
+set queue {}
+set cells {}
 foreach inst [$block getInsts] {
+    set master [$inst getMaster]
     if {![$inst isPlaced]} {
         continue
     }
-    set master [$inst getMaster]
-    set name [$inst getName]
     if {[$master isBlock]} {
         shape $out macro [$inst getBBox]
         continue
@@ -32,17 +52,64 @@ foreach inst [$block getInsts] {
     if {[$master getType] ne "CORE"} {
         continue
     }
-    set kind other
-    if {[string match "u_corr.*" $name]} {
-        set kind correlator
-    } elseif {[string match "u_chan*" $name]} {
-        set kind channel
-    } elseif {[string match "u_synth.*" $name]} {
-        set kind synthesizer
-    } elseif {[regexp {^u_(ingress|gold)\.} $name]} {
-        set kind front
+    lappend cells $inst
+    set name [$inst getName]
+    if {[regexp {^clk(buf|load)} $name]} {
+        set unit($inst) clock
+    } elseif {[set found [unit_of $name]] ne ""} {
+        set unit($inst) $found
+        lappend queue $inst
     }
-    shape $out $kind [$inst getBBox]
+}
+
+for {set index 0} {$index < [llength $queue]} {incr index} {
+    set inst [lindex $queue $index]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [set net [signal_net $iterm]] eq "NULL"} {
+            continue
+        }
+        foreach driver [$net getITerms] {
+            if {![$driver isOutputSignal]} {
+                continue
+            }
+            set source [$driver getInst]
+            if {![info exists unit($source)] && [[$source getMaster] getType] eq "CORE"} {
+                set unit($source) $unit($inst)
+                lappend queue $source
+            }
+        }
+    }
+}
+
+for {set pass 0} {$pass < 8} {incr pass} {
+    set changed 0
+    foreach inst $cells {
+        if {[info exists unit($inst)]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [set net [signal_net $iterm]] eq "NULL"} {
+                continue
+            }
+            foreach driver [$net getITerms] {
+                if {[$driver isOutputSignal] && [info exists unit([$driver getInst])]} {
+                    set unit($inst) $unit([$driver getInst])
+                    set changed 1
+                    break
+                }
+            }
+            if {[info exists unit($inst)]} {
+                break
+            }
+        }
+    }
+    if {!$changed} {
+        break
+    }
+}
+
+foreach inst $cells {
+    shape $out [expr {[info exists unit($inst)] ? $unit($inst) : "other"}] [$inst getBBox]
 }
 
 # Signal pins

@@ -8,7 +8,7 @@ correlator lanes, estimates their channels, and sends a 4 x 4 Hermitian
 covariance per PRB on a second stream. It is one flat ASAP7 macro with six
 SRAM macros, at 943 ps (1.06 GHz) at SS.
 
-![Routed layout of run R10, metal layers M2 to M9 drawn from the GDS; the notch is the north-east corner](runs/r10_final.png)
+![Routed layout of run R10 from its database: standard cells coloured by unit, the six SRAM macros and the signal pins, with the legend in the north-east notch](runs/r10_final.png)
 
 ## Targets and results
 
@@ -127,7 +127,7 @@ needs about 48 GB, so a machine of 47 GB needs a swap file.
 | `make eco` | Setup and hold repair on the finished block, routed again and streamed as flow variant `base_eco` |
 | `make signoff` | The whole `signoff run` on the block after its ECO, then every own check; fails at the end on any miss |
 | `make handoff` | GDS, abstract LEF, a Liberty timing view and SPEF for SS and FF, netlist and SDC under `build/icov/handoff/` |
-| `make picture-final` | The layout picture of the streamed block |
+| `make picture-final` | The layout picture of the final block: cells coloured by unit, macros and pins |
 | `make clock-report`, `make path-groups` | Insertion delay and skew by sink group, and the slack of `broadcast` and `stall`, at SS and FF |
 | `make size` | Recomputes the outline from the synthesized area |
 | `make check-port-reset` | Fails on any path from a reset pin to a handshake output without a clock edge |
@@ -135,7 +135,7 @@ needs about 48 GB, so a machine of 47 GB needs a swap file.
 | `make check-names` | Fails on a net of `NAMES_ODB` (the final database by default) that shares an instance's name; `check-names-fault` plants one, which must fail |
 | `make vt-share` | SLVT share of the placed cells |
 | `make slack-synth`, `make slack-placed` | Worst setup slack at SS by unit, after synthesis or placement |
-| `make picture` | The layout picture of the placed database |
+| `make picture` | The same picture of the placed database |
 | `make early` | `signoff run --early` on the placed database (`PLACED_ODB`) |
 | `make scan-shift` | Traces the 16 chains of `SCAN_ODB` and shifts a random pattern through them |
 | `make reset-check` | Four-state reset simulation of `RESET_NETLIST` |
