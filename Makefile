@@ -59,7 +59,7 @@ config_section = awk -v title='$(1)' 'ruler && /^\# / { keep = ($$0 == "\# " tit
 # The outline lines are left out of the synthesis stamp, because make size
 # rewrites them from the synthesis result.
 $(STAMPS)/synth.sha: FORCE
-	$(call write_stamp,cat $(DESIGN_FILES) constraints/func.sdc flow/synth_canonicalize.tcl; $(call config_section,Sources and constraints); $(call config_section,Libraries and corners); $(call config_section,Synthesis))
+	$(call write_stamp,cat $(DESIGN_FILES) constraints/func.sdc; $(call config_section,Sources and constraints); $(call config_section,Libraries and corners); $(call config_section,Synthesis))
 
 $(STAMPS)/floorplan.sha: FORCE
 	$(call write_stamp,$(call config_section,Floorplan); cat flow/outline.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/channels.tcl)
@@ -373,25 +373,31 @@ picture-final: $(FINAL_ODB)
 
 # Views for chip integration. The timing views are written from the
 # constraints without their driving cells, because a view would otherwise
-# count the clock port's driver into every arc.
-HANDOFF_DIR = $(BUILD_DIR)/handoff
+# count the clock port's driver into every arc, and each corner in a session
+# of its own, so that no view carries another corner's delays.
+HANDOFF_DIR  = $(BUILD_DIR)/handoff
+KLAYOUT_TECH = $(FLOW_HOME)/platforms/asap7/KLayout
 
 .PHONY: handoff
 
 handoff: $(FINAL_ODB)
 	mkdir -p $(HANDOFF_DIR)
 	grep -v "^set_driving_cell" constraints/func.sdc > $(BUILD_DIR)/handoff_views.sdc
-	for pair in slow:SS fast:FF; do \
-		corner=$${pair%%:*}; spef=$(SPEF_DIR)/$${pair##*:}.spef; \
+	for pair in slow:SS typical:TT fast:FF; do \
+		corner=$${pair%%:*}; tag=$${pair##*:}; spef=$(SPEF_DIR)/$$tag.spef; \
 		test -f $$spef || { echo "missing $$spef"; exit 1; }; \
-		ICOV_ODB=$< ICOV_CORNER=$$corner ICOV_SPEF=$$spef \
+		ICOV_ODB=$< ICOV_CORNER=$$corner ICOV_SPEF=$$spef ICOV_NOTCH="$(NOTCH)" \
 		ICOV_SDC_FILE=$(BUILD_DIR)/handoff_views.sdc ICOV_HANDOFF=$(HANDOFF_DIR) \
-		openroad -no_init -no_splash -exit scripts/handoff_views.tcl || exit 1; \
-		cp $$spef $(HANDOFF_DIR)/icov_$$corner.spef; \
+		openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/handoff_views.tcl || exit 1; \
+		cp $$spef $(HANDOFF_DIR)/icov_$$tag.spef; \
 	done
-	cp $(FINAL_RESULTS)/6_final.gds $(HANDOFF_DIR)/icov.gds
+	for mode in func shift; do \
+		ICOV_ODB=$< ICOV_MODE=$$mode ICOV_SPEF_DIR=$(SPEF_DIR) ICOV_SDC_OUT=$(HANDOFF_DIR)/icov_$$mode.sdc \
+		openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/handoff_sdc.tcl || exit 1; \
+	done
+	ICOV_GDS=$(FINAL_RESULTS)/6_final.gds ICOV_HANDOFF_GDS=$(HANDOFF_DIR)/icov.gds ICOV_NOTCH="$(NOTCH)" \
+	ICOV_LAYER_TABLE=$(KLAYOUT_TECH)/asap7.lyp $(PYTHON_EXE) scripts/handoff_gds.py
 	cp $(FINAL_RESULTS)/6_final.v $(HANDOFF_DIR)/icov.v
-	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF_DIR)/
 
 # Every check runs, and the target fails at the end if any of them failed.
 SIGNOFF_OWN = check-floorplan clock-report path-groups scan-shift reset-check

@@ -17,14 +17,14 @@ file mkdir $out
 
 # One corner per session, so that the view carries only this corner's
 # delays.
-write_timing_model -library_name icov_$::env(ICOV_CORNER) -cell_name icov \
-    $out/icov_$::env(ICOV_CORNER).lib
+set corner_name [dict get {slow SS typical TT fast FF} $::env(ICOV_CORNER)]
+write_timing_model -library_name icov_$corner_name -cell_name icov $out/icov_$corner_name.lib
+puts "hand-off: $out/icov_$corner_name.lib ($parasitics)"
 
 # ----------------------------------------------------------------------------
 # Abstract, once
 # ----------------------------------------------------------------------------
 
 if {$::env(ICOV_CORNER) eq "slow"} {
-    write_abstract_lef $out/icov.lef
+    source [file join [file dirname [info script]] abstract_lef.tcl]
 }
-puts "hand-off: $::env(ICOV_CORNER) views written to $out"

@@ -2,11 +2,11 @@
 # sta_setup.tcl   Layout database, one corner and its parasitics
 # ============================================================================
 
-# Environment: ICOV_ODB (database after the tree), ICOV_CORNER (slow or fast),
-# ICOV_SPEF (optional parasitics of that corner; else the global route's
-# estimate with ICOV_GLOBAL_ROUTE=1, else the placement estimate),
-# ICOV_MODE (func or shift, func if unset), ICOV_SDC_FILE (optional, in
-# place of the mode's constraints).
+# Environment: ICOV_ODB (database after the tree), ICOV_CORNER (slow,
+# typical or fast), ICOV_SPEF (optional parasitics of that corner; else the
+# global route's estimate with ICOV_GLOBAL_ROUTE=1, else the placement
+# estimate), ICOV_MODE (func or shift, func if unset), ICOV_SDC_FILE
+# (optional, in place of the mode's constraints).
 # The sourcing script sets check_name for its failure lines.
 
 proc fail {message} {
@@ -24,8 +24,9 @@ if {![file readable $::env(ICOV_ODB)]} {
 }
 switch -- $::env(ICOV_CORNER) {
     slow    { set corner_tag SS }
+    typical { set corner_tag TT }
     fast    { set corner_tag FF }
-    default { fail "ICOV_CORNER must be slow or fast" }
+    default { fail "ICOV_CORNER must be slow, typical or fast" }
 }
 
 # ----------------------------------------------------------------------------
@@ -38,8 +39,10 @@ set libraries [glob -nocomplain $platform/lib/NLDM/*_${corner_tag}_nldm*.lib*]
 if {[llength $libraries] == 0} {
     fail "no $corner_tag Liberty under $platform/lib/NLDM"
 }
+# The platform's second SIMPLE RVT library at FF (dated 250407) is not the
+# flow's, and loading it beside the flow's one mixes two views of each cell.
 foreach library $libraries {
-    if {![string match "*FAKE*" $library] && ![string match "*_SRAM_*" $library]} {
+    if {![regexp {FAKE|_SRAM_|_250407} $library]} {
         read_liberty $library
     }
 }

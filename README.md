@@ -126,7 +126,7 @@ needs about 48 GB, so a machine of 47 GB needs a swap file.
 | `make cts route finish` | Scan chains and clock tree, routing, and the final database with its GDS |
 | `make eco` | Setup and hold repair on the finished block, routed again and streamed as flow variant `base_eco` |
 | `make signoff` | The whole `signoff run` on the block after its ECO, then every own check; fails at the end on any miss |
-| `make handoff` | GDS, abstract LEF, a Liberty timing view and SPEF for SS and FF, netlist and SDC under `build/icov/handoff/` |
+| `make handoff` | For the chip: GDS and LEF abstract of the L, a Liberty timing view and SPEF at SS, TT and FF, the netlist, and one SDC for each mode with its clock references resolved, under `build/icov/handoff/` |
 | `make picture-final` | The layout picture of the final block: cells coloured by unit, macros and pins |
 | `make clock-report`, `make path-groups` | Insertion delay and skew by sink group, and the slack of `broadcast` and `stall`, at SS and FF |
 | `make size` | Recomputes the outline from the synthesized area |
