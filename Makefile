@@ -375,10 +375,12 @@ picture-final: $(FINAL_ODB)
 # constraints without their driving cells, because a view would otherwise
 # count the clock port's driver into every arc, and each corner in a session
 # of its own, so that no view carries another corner's delays.
-HANDOFF_DIR  = $(BUILD_DIR)/handoff
-KLAYOUT_TECH = $(FLOW_HOME)/platforms/asap7/KLayout
+HANDOFF_DIR    = $(BUILD_DIR)/handoff
+LIBERTY_COPIES = $(BUILD_DIR)/handoff-liberty
+HANDOFF_LOGS   = $(BUILD_DIR)/handoff-logs
+KLAYOUT_TECH   = $(FLOW_HOME)/platforms/asap7/KLayout
 
-.PHONY: handoff
+.PHONY: handoff handoff-check handoff-check-faults
 
 handoff: $(FINAL_ODB)
 	mkdir -p $(HANDOFF_DIR)
@@ -393,11 +395,65 @@ handoff: $(FINAL_ODB)
 	done
 	for mode in func shift; do \
 		ICOV_ODB=$< ICOV_MODE=$$mode ICOV_SPEF_DIR=$(SPEF_DIR) ICOV_SDC_OUT=$(HANDOFF_DIR)/icov_$$mode.sdc \
-		openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/handoff_sdc.tcl || exit 1; \
+		ICOV_LIBERTY_COPIES=$(LIBERTY_COPIES) openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/handoff_sdc.tcl || exit 1; \
 	done
 	ICOV_GDS=$(FINAL_RESULTS)/6_final.gds ICOV_HANDOFF_GDS=$(HANDOFF_DIR)/icov.gds ICOV_NOTCH="$(NOTCH)" \
 	ICOV_LAYER_TABLE=$(KLAYOUT_TECH)/asap7.lyp $(PYTHON_EXE) scripts/handoff_gds.py
 	cp $(FINAL_RESULTS)/6_final.v $(HANDOFF_DIR)/icov.v
+
+# Each view read back: the abstract against the GDS, the timing views
+# against the netlist and SPEF at SS and FF, and the netlist with each
+# mode's constraints. Every check runs, and the target fails at the end if
+# any of them failed.
+handoff-check:
+	@mkdir -p $(HANDOFF_LOGS); failed=""; \
+	ICOV_LEF=$(HANDOFF_DIR)/icov.lef ICOV_GDS=$(HANDOFF_DIR)/icov.gds ICOV_NOTCH="$(NOTCH)" \
+	ICOV_LAYOUT_TECH=$(KLAYOUT_TECH)/asap7.lyt $(PYTHON_EXE) scripts/handoff_check_lef.py \
+		> $(HANDOFF_LOGS)/lef.log 2>&1 || failed="$$failed lef"; \
+	for corner in SS FF; do \
+		for view in model block; do \
+			ICOV_VIEW=$$view ICOV_CORNER_TAG=$$corner ICOV_HANDOFF=$(HANDOFF_DIR) \
+			ICOV_SLACKS=$(HANDOFF_LOGS)/$${view}_$$corner.tsv ICOV_LIBERTY_COPIES=$(LIBERTY_COPIES) \
+			sta -no_init -no_splash -threads $(NUM_CORES) -exit scripts/handoff_check_liberty.tcl \
+				> $(HANDOFF_LOGS)/$${view}_$$corner.log 2>&1 || failed="$$failed $$view-$$corner"; \
+		done; \
+		ICOV_CORNER_TAG=$$corner ICOV_BLOCK_SLACKS=$(HANDOFF_LOGS)/block_$$corner.tsv \
+		ICOV_MODEL_SLACKS=$(HANDOFF_LOGS)/model_$$corner.tsv python3 scripts/handoff_compare.py \
+			> $(HANDOFF_LOGS)/liberty_$$corner.log 2>&1 || failed="$$failed liberty-$$corner"; \
+	done; \
+	for mode in func shift; do \
+		ICOV_MODE=$$mode ICOV_HANDOFF=$(HANDOFF_DIR) ICOV_LIBERTY_COPIES=$(LIBERTY_COPIES) \
+		sta -no_init -no_splash -threads $(NUM_CORES) -exit scripts/handoff_check_sdc.tcl \
+			> $(HANDOFF_LOGS)/sdc_$$mode.log 2>&1 || failed="$$failed sdc-$$mode"; \
+	done; \
+	tail -n 12 $(HANDOFF_LOGS)/lef.log $(HANDOFF_LOGS)/liberty_*.log $(HANDOFF_LOGS)/sdc_*.log; \
+	if [ -n "$$failed" ]; then echo "make handoff-check: failed:$$failed"; exit 1; fi; \
+	echo "make handoff-check: every view read back"
+
+# Each fault must fail its check, for the reason given: the abstract with
+# its bounding box for an outline, a timing view with one setup arc turned
+# into a hold arc, and constraints naming a port that does not exist.
+FAULTS = $(HANDOFF_LOGS)/faults
+
+handoff-check-faults:
+	rm -rf $(FAULTS); mkdir -p $(FAULTS)/views
+	sed '/LAYER OVERLAP/,/;/ s/POLYGON .*/RECT 0 0 $(word 3,$(NOTCH)) $(word 4,$(NOTCH)) ;/' \
+		$(HANDOFF_DIR)/icov.lef > $(FAULTS)/icov.lef
+	! ICOV_LEF=$(FAULTS)/icov.lef ICOV_GDS=$(HANDOFF_DIR)/icov.gds ICOV_NOTCH="$(NOTCH)" \
+	ICOV_LAYOUT_TECH=$(KLAYOUT_TECH)/asap7.lyt $(PYTHON_EXE) scripts/handoff_check_lef.py > $(FAULTS)/lef.log 2>&1
+	grep -E "^error: the OVERLAP outline of the LEF is not the L" $(FAULTS)/lef.log
+	ln -s $(abspath $(HANDOFF_DIR))/icov.v $(abspath $(HANDOFF_DIR))/icov_SS.spef $(FAULTS)/views/
+	sed '0,/timing_type : setup_rising;/ s//timing_type : hold_rising;/' $(HANDOFF_DIR)/icov_SS.lib > $(FAULTS)/views/icov_SS.lib
+	ICOV_VIEW=model ICOV_CORNER_TAG=SS ICOV_HANDOFF=$(FAULTS)/views ICOV_SLACKS=$(FAULTS)/model_SS.tsv \
+	sta -no_init -no_splash -threads $(NUM_CORES) -exit scripts/handoff_check_liberty.tcl > $(FAULTS)/model_SS.log 2>&1
+	! ICOV_CORNER_TAG=SS ICOV_BLOCK_SLACKS=$(HANDOFF_LOGS)/block_SS.tsv ICOV_MODEL_SLACKS=$(FAULTS)/model_SS.tsv \
+	python3 scripts/handoff_compare.py > $(FAULTS)/liberty.log 2>&1
+	grep -E "^error: \S+ setup: block -?[0-9.]+, view none" $(FAULTS)/liberty.log
+	{ cat $(HANDOFF_DIR)/icov_func.sdc; echo "set_false_path -to [get_ports no_such_port]"; } > $(FAULTS)/views/icov_func.sdc
+	! ICOV_MODE=func ICOV_HANDOFF=$(FAULTS)/views ICOV_LIBERTY_COPIES=$(LIBERTY_COPIES) \
+	sta -no_init -no_splash -threads $(NUM_CORES) -exit scripts/handoff_check_sdc.tcl > $(FAULTS)/sdc.log 2>&1
+	grep -E "^error: matches nothing: get_ports no_such_port" $(FAULTS)/sdc.log
+	@echo "HANDOFF CHECK FAULTS CAUGHT"
 
 # Every check runs, and the target fails at the end if any of them failed.
 SIGNOFF_OWN = check-floorplan clock-report path-groups scan-shift reset-check

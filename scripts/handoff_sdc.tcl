@@ -9,7 +9,7 @@ proc fail {message} {
     exit 1
 }
 
-foreach name {ICOV_ODB ICOV_MODE ICOV_SPEF_DIR ICOV_SDC_OUT} {
+foreach name {ICOV_ODB ICOV_MODE ICOV_SPEF_DIR ICOV_SDC_OUT ICOV_LIBERTY_COPIES} {
     if {![info exists ::env($name)]} {
         fail "$name is not set"
     }
@@ -27,22 +27,13 @@ if {![file readable $source]} {
 # The port budgets count from the register nearest the mean clock arrival.
 # With all corners loaded, at_mean_arrival picks one register that is near
 # the mean at each of them, so one file serves every corner.
-set platform $::env(FLOW_HOME)/platforms/asap7
+source [file join [file dirname [info script]] corner_liberty.tcl]
 set corners {SS TT FF}
 read_db $::env(ICOV_ODB)
 define_corners {*}$corners
 foreach corner $corners {
-    set libraries [glob -nocomplain $platform/lib/NLDM/*_${corner}_nldm*.lib*]
-    if {[llength $libraries] == 0} {
-        fail "no $corner Liberty under $platform/lib/NLDM"
-    }
-    foreach library $libraries {
-        if {![regexp {FAKE|_SRAM_|_250407} $library]} {
-            read_liberty -corner $corner $library
-        }
-    }
-    foreach ram {fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeram7_64x256} {
-        read_liberty -corner $corner $platform/lib/NLDM/$ram.lib
+    if {[catch {read_corner_liberty $corner $::env(ICOV_LIBERTY_COPIES) $corner} message]} {
+        fail $message
     }
 }
 foreach corner $corners {
