@@ -16,6 +16,9 @@ the global route. Hold is timed only
 after the tree. The DRC column is the router's marker count after its last
 pass.
 
+The views for chip integration were first written and read back on R10's
+database, and have a record of their own (R10 hand-off views).
+
 ``signoff.csv`` in this folder is generated: ``signoff run --record``
 wrote it from the whole run on R10, and the command's check ``record``
 holds later runs to it.

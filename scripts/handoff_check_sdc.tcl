@@ -41,11 +41,13 @@ read_spef $handoff/icov_SS.spef
 # Constraints, with every query that matches nothing recorded
 # ----------------------------------------------------------------------------
 
+# The queries run with -quiet, because OpenSTA's own warning cannot find
+# the SDC line through the wrapper's frame and fails.
 set unmatched {}
 foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
     rename $query real_$query
     proc $query {args} [format {
-        set found [uplevel 1 [list real_%1$s {*}$args]]
+        set found [uplevel 1 [list real_%1$s -quiet {*}$args]]
         if {[llength $found] == 0} {
             lappend ::unmatched "%1$s $args"
         }

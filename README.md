@@ -109,6 +109,14 @@ from a report, a review or a failing test (run record R09).
   the same machine (run record R14), against the 20 aimed at. Synthesis
   (9.0 minutes) and global placement (13.6) on 2 threads set that time. It
   has not been timed on CI's own 15 cores.
+- The hand-off views of R10 read back with two faults (run record R10
+  hand-off views). R10's router left wires up to 0.059 um inside the notch,
+  in the 0.1 um strip that the floorplan's notch obstruction leaves free, and
+  seven wires closer than spacing to pins. The timing views' clock-to-output
+  leaves out the wire from the driver to the port, 18.3 ps early at SS and
+  24.1 ps at FF, and cannot carry an output's earliest change, so hold at the
+  chip on outputs needs the netlist and SPEF. `make handoff-check` fails on
+  both until they are fixed.
 
 ## Use
 
@@ -127,6 +135,8 @@ needs about 48 GB, so a machine of 47 GB needs a swap file.
 | `make eco` | Setup and hold repair on the finished block, routed again and streamed as flow variant `base_eco` |
 | `make signoff` | The whole `signoff run` on the block after its ECO, then every own check; fails at the end on any miss |
 | `make handoff` | For the chip: GDS and LEF abstract of the L, a Liberty timing view and SPEF at SS, TT and FF, the netlist, and one SDC for each mode with its clock references resolved, under `build/icov/handoff/` |
+| `make handoff-check` | Reads each view back: the LEF against the GDS, the timing views against the netlist and SPEF at SS and FF, and the netlist, SPEF and each SDC in OpenSTA |
+| `make handoff-check-faults` | The same checks on broken views, which must fail |
 | `make picture-final` | The layout picture of the final block: cells coloured by unit, macros and pins |
 | `make clock-report`, `make path-groups` | Insertion delay and skew by sink group, and the slack of `broadcast` and `stall`, at SS and FF |
 | `make size` | Recomputes the outline from the synthesized area |
@@ -156,5 +166,5 @@ The test command is `make test`.
 | `flow/` | ORFS configuration and hooks |
 | `scripts/` | Sizing, floorplan, timing and gate-level checks |
 | `signoff/` | Sign-off configuration, locked limits and open items |
-| `doc/` | Specification, interface specification, review record, testbench description and gate-level checks |
+| `doc/` | Specification, interface specification, integration notes, review record, testbench description and gate-level checks |
 | `runs/` | Runs table and run records |
