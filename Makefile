@@ -59,7 +59,7 @@ config_section = awk -v title='$(1)' 'ruler && /^\# / { keep = ($$0 == "\# " tit
 # The outline lines are left out of the synthesis stamp, because make size
 # rewrites them from the synthesis result.
 $(STAMPS)/synth.sha: FORCE
-	$(call write_stamp,cat $(DESIGN_FILES) constraints/func.sdc; $(call config_section,Sources and constraints); $(call config_section,Libraries and corners); $(call config_section,Synthesis))
+	$(call write_stamp,cat $(DESIGN_FILES) constraints/func.sdc flow/synth_canonicalize.tcl; $(call config_section,Sources and constraints); $(call config_section,Libraries and corners); $(call config_section,Synthesis))
 
 $(STAMPS)/floorplan.sha: FORCE
 	$(call write_stamp,$(call config_section,Floorplan); cat flow/outline.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/channels.tcl)
