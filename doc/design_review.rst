@@ -125,3 +125,52 @@ failed once on a copy of the RTL with a planted fault: ``a_written_first``
 when PRB 0 was fetched after two pass A blocks instead of three,
 ``a_port_read`` when a read went to the macro as a write, and
 ``a_pass_b_gapless`` when the sequencer left every other pass B slot idle.
+
+3. Findings on the routed block
+===============================
+
+A review of main at commit 0030b24, after the first routed run (R10), gave
+the findings in the following table. Their figures are R10's. Each fix was
+taken into run R13, ``make signoff`` from a clean checkout, unless the
+table says otherwise, and the run or check in the last column covers it.
+
+.. table::
+
+   ===== ======================================= ======== ============================================ ======================================
+   Ref   Failing case                            Severity Fix                                          Covered by
+   ===== ======================================= ======== ============================================ ======================================
+   L1    The router stopped after three passes   high     Pins on tracks, M2 and M3 kept freer at      Router log and sign-off ``routing``
+         with 1,815 markers and 102 shorts; a             global route, and up to 30 passes: R13's     in R13 (run record R13, section 4)
+         pass needed 47 GB                                router reached 0 markers at its 7th pass.
+                                                          The 47 GB stayed (no flow setting lowers
+                                                          it), and the README states the swap file
+   L2    Setup at SS -32.8 ps routed, with the   high     Repair after global route switched back on;  Sign-off ``slack`` in R13
+         flow's repair after global route                 the routed ECO (``make eco``) runs on the
+         switched off and the ECO never run               block in ``make signoff``
+   L3    Hold at SS, TT and FF -69.6, -60.4 and  high     The R11 tree with leaf-ordered chains,       Sign-off ``slack`` in R13
+         -53.8 ps, 1,960 endpoints at FF                  repair after global route, routed ECO
+   L4    Mode ``shift`` -2.58 ns at              high     Each scan port constrained against the       Sign-off ``slack`` and ``crossings``
+         ``scan_in[15]``: chain 15's ports timed          clock of its own chain in both SDCs; the     in R13
+         against ``clk``                                  crossing entry for ``scan_out[15]`` dropped
+   L5    Clock slew 69.6 ps at TT against 60,    medium   Gate copies clustered 6 to a leaf within     Sign-off ``clocks`` in R13; run
+         port register skew 53.8 ps against 47.2          20 um (R12's far copies read 78 ps at TT);   record R13, section 3
+                                                          the R11 tree's skew
+   L6    148 pins over the slew limit, one over  medium   Slew and capacitance margins of 10%, repair  Sign-off ``electrical`` in R13
+         its capacitance, 22 ports without a              after global route, a buffer beside each
+         buffer                                           scan input pin
+   L7    Grid cut off from M8 and M9, IR drop    high     M7 straps (earlier commit 4560e04); the      Sign-off ``grid``, ``ir``, ``drc``
+         not computed, 268 DRC markers in 8               deck's markers traced to the old via         and ``lvs`` in R13; run record R12
+         rules, LVS shorts                                stacks, off-track pins and router leftovers  grid rules
+   L8    Sign-off ``rtl``: 1,306 registers       high     Register arrays mapped to flops by entry     Sign-off ``rtl`` in R13; run record
+         unproved, 842 netlist registers                  before synthesis's memory passes; nets       "Register names and the rtl check"
+         unpaired                                         named like an instance renamed in the ECO
+   L9    Path groups ``broadcast`` and ``stall``  medium   Leaf-ordered chains and the routed ECO       ``make path-groups`` in R13
+         not shown non-negative at SS and FF
+         routed
+   L10   CI took 57 minutes against 20           medium   CI stops at global placement and runs its    Run record R14
+                                                          parts side by side with pinned threads
+   L11   ``make signoff`` never ran to its end   high     Run R13 from a clean checkout, no stage by   Run record R13
+                                                          hand; the ECO retries after DRT-1231
+   L12   The README picture showed mostly the    low      Picture drawn from the database: cells by    ``make picture-final``
+         M8 and M9 straps                                 unit, macros and pins, no grid
+   ===== ======================================= ======== ============================================ ======================================
