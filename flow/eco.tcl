@@ -118,19 +118,29 @@ global_route -end_incremental
 
 # The router can stop with DRT-1231 on a pin of a net that the ECO never
 # touched. That net's wires are removed as well and routing starts again.
+# The pin is named only in the log, so the router's output is teed.
 set attempts 0
-while {[catch {
-    detailed_route \
-        -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
-        -output_maze $::env(RESULTS_DIR)/maze.log \
-        -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
-        -verbose 1
-} message]} {
+while 1 {
+    utl::teeStringBegin
+    set failed [catch {
+        detailed_route \
+            -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
+            -output_maze $::env(RESULTS_DIR)/maze.log \
+            -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+            -verbose 1
+    } message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+        break
+    }
     incr attempts
-    if {$attempts > 5 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+    if {$attempts > 5 || ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
         error $message
     }
     set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+        set iterm [$block findITerm [string map {\\ ""} $pin_name]]
+    }
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
         error $message
     }
