@@ -67,6 +67,19 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+# New and resized cells keep two sites from their neighbours. Abutted, a
+# hold buffer took the last access point of a scan flop's SE pin in run R13
+# (DRT-1231 on u_synth.operand_y_q[24], twice).
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [[$inst getMaster] getName] ne [lindex [dict get $before $name] 0]} {
+        lappend changed $inst
+    }
+}
+foreach inst $changed {
+    dpl::set_padding_inst $inst 2 2
+}
 set legalized [expr {![catch {detailed_placement} message]}]
 foreach inst $locked {
     $inst setPlacementStatus PLACED
