@@ -44,10 +44,14 @@ report_tns -min
 # Setup is repaired by sizing only. Moves that rebuffer or clone build their
 # nets from the global routes, which the database holds incompletely after
 # detailed routing (RSZ-0074).
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 200 \
-    -sequence "sizeup,vt_swap" -skip_pin_swap -skip_gate_cloning \
-    -skip_buffering -skip_buffer_removal -skip_last_gasp -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10 -verbose
+# ECO_REPAIR = 0 leaves the block's cells as routed, for the fill and the
+# net names below.
+if {$::env(ECO_REPAIR)} {
+    repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 200 \
+        -sequence "sizeup,vt_swap" -skip_pin_swap -skip_gate_cloning \
+        -skip_buffering -skip_buffer_removal -skip_last_gasp -verbose
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10 -verbose
+}
 
 # ----------------------------------------------------------------------------
 # Legalize new and resized cells only
@@ -133,7 +137,7 @@ global_route -end_incremental
 # touched. That net's wires are removed as well and routing starts again.
 # The pin is named only in the log, so the router's output is teed.
 set attempts 0
-while 1 {
+while {$added > 0 || [dict size $touched] > 0} {
     utl::teeStringBegin
     set failed [catch {
         detailed_route \
