@@ -148,8 +148,8 @@ export PRE_FINAL_REPORT_TCL = $(ICOV_FLOW)/layer_rc.tcl
 export ECO_HOLD_MARGIN = 5
 
 # The repair is left off. In run R13 it added 2 hold buffers and resized 2
-# cells, and the router then stopped three times with DRT-1231 on
-# u_synth.operand_y_q[24]/SE, a pin that no edit touched, even with the new
-# cells kept two sites away and the pin's net unrouted. The stage still
+# cells, and the router then stopped with DRT-1231 on
+# u_synth.operand_y_q[24]/SE, a pin that no edit touched, in each of three
+# tries, the last with the new cells kept two sites away. The stage still
 # fills the block and renames the nets named like an instance.
 export ECO_REPAIR = 0
