@@ -33,6 +33,12 @@ cases of section 3 also exercise.
                                    clock after its reset falls
    Transfers before closing        Beats taken on those edges are scored, so
                                    they must be correct ones
+   Power-on start                  Beats seen on the first two ``clk`` edges of
+                                   the power-on reset are not scored, because
+                                   the port outputs are defined only from the
+                                   second edge and until then hold the random
+                                   start of the flops. Later resets are scored
+                                   as above
    =============================== ==============================================
 
 2. Runs
@@ -172,6 +178,9 @@ given in the following table.
                               is timed from output beats that never came        ``the final list``
    Threshold edge             Mutants 2 and 29 of the draw                      ``covariance beat mismatch on detect subband 16 beat 0``
    Floor after a pulse        Mutant 94 of the draw                             ``covariance beat mismatch on reset subband 0 beat 0``
+   Power-on start             RTL copy whose egress raises ``m_axis_tvalid``    ``extra covariance beat tuser 0000 tlast 0``
+                              for one beat from the tenth ``clk`` edge after
+                              the power-on release
    ========================== ================================================= ==============================================================
 
 6. Mutants
@@ -281,6 +290,8 @@ The following points are not covered by the bench.
 - A beat that the sample port takes between a reset's fall and the port's
   closing cannot be seen inside the block. The bench checks only that no
   framing error, count or covariance beat follows from it.
+- A beat on the first two ``clk`` edges of the power-on reset is not
+  checked at all, whatever its value.
 - Whether a first beat waits for the Gold generator is not visible at the
   ports. The bench records the cycles at which first beats are taken and
   checks the outputs.

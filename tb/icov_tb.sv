@@ -61,6 +61,11 @@ module icov_tb;
   // its reset falls. Transfers on the edges before are real ones.
   localparam int CLOSE_EDGES      = 4;
 
+  // At power-on the stream outputs are defined only from this clk edge of the
+  // reset. Beats seen up to it come from the flops' random start, so they are
+  // not scored.
+  localparam int DEFINED_EDGE     = 2;
+
   // Fraction of a period after an edge at which the directed resets fall
   localparam real RESET_PHASE     = 0.3;
 
@@ -420,6 +425,7 @@ module icov_tb;
   int           sink_low_cycles    = 0;
   bit           hold_pending       = 1'b0;
   logic [147:0] hold_beat          = '0;
+  int           power_on_edges     = 0;
 
   function automatic string tag_text(int tag);
     return $sformatf("%s subband %0d beat %0d", set_name(tag >> 16), (tag >> 8) & 8'hFF,
@@ -464,7 +470,8 @@ module icov_tb;
     hold_pending = rst_n && m_axis_tvalid && !m_axis_tready;
     hold_beat = beat;
 
-    if (m_axis_tvalid && m_axis_tready) begin
+    if (!port_checks && !rst_n && power_on_edges < DEFINED_EDGE) power_on_edges++;
+    else if (m_axis_tvalid && m_axis_tready) begin
       score(beat);
       if (sink_mode == SINK_BUDGET && sink_budget > 0) sink_budget--;
     end
