@@ -39,8 +39,10 @@ handoff-check`` reads back.
                              they read with the netlist alone
    ========================= ==================================================
 
-The views handed off come from the closing run (R13). Every figure below
-names its run. Run R10 is the routed block of the frozen RTL. Its grid was
+The views are to be handed off from the closing run. ``make handoff`` has
+so far been run and read back on R10's database only, and not on run R13,
+the first ``make signoff`` from a clean checkout. Every figure below names
+its run. Run R10 is the routed block of the frozen RTL. Its grid was
 cut off from its M8 and M9 pins (fixed on main since), so its supply pins
 show only the form of the abstract, not a working grid. The run record of
 the R10 hand-off views gives what the checks found on them.
@@ -162,16 +164,16 @@ abstract obstructs neither layer. M1 to M7 are obstructed over the whole L.
 4. Power and supply drop
 ========================
 
-Power at the workload was 102.9 mW at TT in run R10, 27.1 mW of it the
+Power at the workload was 95.9 mW at TT in run R13, 27.1 mW of it the
 SRAMs. Both are estimates (section 10). The SRAMs' share is not
 characterised. It takes for each macro the internal power of its typical
 Liberty view, plus 1.5 mW an instance that the sign-off limits add.
 
 The block's static drop is held to 3% of the supply on each rail, from its
-M9 straps to every cell, at the workload's power. The share of the chip's
-drop budget that the block takes will be the drop of the closing run (R13),
-and no figure exists yet. Run R10 gave none, because VDD was cut off from its
-pins. It analysed VSS alone, at 1.34%, which is not the block's share.
+M9 straps to every cell, at the workload's power. In run R13 the worst drop
+was 1.40% (9.8 mV), which is the share of the chip's drop budget that the
+block takes when its M9 straps are held at the supply. A chip that feeds
+the straps at a few points, such as bumps, adds the drop along the straps.
 
 5. Clocks
 =========

@@ -12,7 +12,7 @@ estimated from placement and ideal clocks for a placed run, and from the
 global route with the clock tree for runs R06 and R09. Run R10's slack is
 the sign-off command's, with its own extraction, R11's is the flow's
 after repair at the tree, with placement estimates, and R12's comes from
-the global route. Hold is timed only
+the global route. R13's figures are the sign-off command's. Hold is timed only
 after the tree. The DRC column is the router's marker count after its last
 pass.
 
@@ -59,6 +59,10 @@ holds later runs to it.
    R12   b8f8ac5       global route       -41        -5.0       -7.6   0 at global route \-     \-
          (frozen)      (grid fix and                            at FF
                        R11 tree)
+   R13   b8f8ac5       make signoff from  +7.6       0.00       -8.6   0 at global route 0      24,166
+         (frozen)      a clean checkout:  (signoff)  (signoff)  at FF
+                       GDS, ECO stage,
+                       whole sign-off
    R14   b8f8ac5       global placement   \-         \-         \-     \-                \-     \-
          (frozen)      (CI, 28.6 min at
                        4 threads)

@@ -230,3 +230,105 @@ renames 1,572 nets that the tree stage's buffers had named after
 themselves, which sign-off's netlist read would otherwise stop on. The
 block that sign-off judged is the routed block of section 4 with those two
 changes.
+
+6. Sign-off
+===========
+
+The whole ``signoff run`` of ``make signoff`` took 42 minutes and ended as
+follows.
+
+.. code-block:: text
+
+   SIGNOFF FAIL icov (not signed off): 24 passed; failed: gatesim, record; open: slack, clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Lock was not applicable only because the clone's parent folder holds no
+locked limits; ``signoff lock`` passes in the project. The classes that run
+R10 left open are compared in the following table.
+
+.. table::
+
+   ============== ================================== =====================================
+   Check          R10                                R13
+   ============== ================================== =====================================
+   rtl            1,306 registers unproved           pass
+   grid           VDD cut off from M8 and M9         pass
+   ir             not computed                       pass, 1.40% (9.8 mV)
+   routing        1,815 markers, 102 shorts          pass, 0 markers
+   drc            268 markers in 8 rules             pass, 0 (67,018 stock markers)
+   lvs            56 shorts, VDD open                pass
+   electrical     148 slew pins, 22 ports unbuffered pass
+   slack          setup -32.8 ps, hold -69.6 ps      setup +7.6 ps, hold -8.6 ps at FF
+                  SS, shift -2.58 ns                 (3 endpoints, one path), shift met
+   clocks         slew 69.6 ps, port skew 53.8 ps    slew 44.0 ps, port skew 69.4 ps
+   gatesim        pass                               fail on the synthesized netlist, seed 1
+   ============== ================================== =====================================
+
+Every hold miss starts at ``scan_in[4]`` and ends at the SI pin of
+``u_chan.gen_lane[1].u_lane.acc_q[79]``, the first flop of chain 4, through
+the port buffer that the tree stage now puts beside each scan input.
+
+.. code-block:: text
+
+   fail hold/func/FF: -0.008563 ns (at least 0), scan_in[4] to u_chan.gen_lane[1].u_lane.acc_q[79]$_DFF_P_/SI; 3 of 46530 endpoints miss, by 0.015 ns in all
+   fail port_skew/func/SS/clk: 0.069386 ns (at most 0.04715), u_ingress.count_q[2]$_SDFFE_PP0P_/CLK at 0.4321, mean 0.3627; 16 of 553 port registers over
+
+The gate-level bench failed in the 11 runs of seed 1 on the synthesized
+netlist, at the first clk edge of the power-on reset, and passed the 33
+other runs and all 44 on the final netlist.
+
+.. code-block:: text
+
+   BENCH FAIL extra covariance beat tuser 192a tlast 0 (test cold_start, 1.415 ns, cycle 1)
+
+The bench scored a beat while the outputs were still those of the random
+start, which the interface specification (section 5) leaves undefined
+until the second edge of the power-on reset. The bench was fixed to skip
+beats on those two edges only, and a copy of the RTL with one stray beat
+after the release still fails it. The ``record`` check compared the run
+with R10's figures, which R13 moved (hold from -69.6 to -8.6 ps, power from
+102.9 to 95.9 mW, wire from 845,665 to 874,676 um).
+
+7. Own checks
+=============
+
+``make signoff`` ran the own checks on the block after its ECO stage, with
+sign-off's extraction where they time it. All passed, as given in the
+following table.
+
+.. table::
+
+   =============================== ============================================
+   Check                           Result
+   =============================== ============================================
+   SLVT share                      6.16% of 163,312 cells (at most 32%)
+   Floorplan and scan              17 items, 50.4% of the L used
+   Clock report, SS                130.7 ps over flops and SRAMs (insertion
+                                   329.8 to 460.5 ps); reg_clk 1.4 ps
+   Clock report, FF                99.8 ps (insertion 198.4 to 298.2 ps)
+   Path groups, SS                 broadcast +529.9 ps setup, +39.2 ps hold;
+                                   stall +58.5 ps setup, +110.0 ps hold
+   Path groups, FF                 broadcast +716.7 ps setup, +14.3 ps hold;
+                                   stall +412.9 ps setup, +50.0 ps hold
+   Scan shift                      16 chains, 22,036 flops, no mismatch
+                                   (280 s)
+   Four-state reset simulation     pass on the final netlist (47 s)
+   =============================== ============================================
+
+8. Time and memory
+==================
+
+At NUM_CORES = 12, synthesis took 9 minutes, floorplan and placement 27,
+the tree 12, global routing with its repair 17, detailed routing 59 (peak
+48.8 GB with swap), the final report and GDS 11, and the last ``make
+signoff``, from the ECO stage on, 65 minutes: ECO and its final report 19,
+sign-off 42 and the own checks 12. The three failed ECO tries cost about
+55 minutes in between.
+
+9. Not done
+===========
+
+The routed ECO's repair did not run (section 5), so the block is the router's
+output with fill. ``make handoff`` was not run on R13. The port register
+skew has no fix yet. A ``make signoff`` at a later commit rebuilds only the
+ECO stage and sign-off, since a comment in the ECO section of the flow's
+settings changed after the run (commit 275f817).

@@ -8,46 +8,48 @@ correlator lanes, estimates their channels, and sends a 4 x 4 Hermitian
 covariance per PRB on a second stream. It is one flat ASAP7 macro with six
 SRAM macros, at 943 ps (1.06 GHz) at SS.
 
-![Routed layout of run R10 from its database: standard cells coloured by unit, the six SRAM macros and the signal pins, with the legend in the north-east notch](runs/r10_final.png)
+![Routed layout of run R13 from its database: standard cells coloured by unit, the six SRAM macros and the signal pins, with the legend in the north-east notch](runs/r13_final.png)
 
 ## Targets and results
 
-Status: **not signed off.** The frozen RTL (commit b8f8ac5) has been
-routed and streamed at full size (run R10), and whole `signoff run`s in
-both modes were made on it. The last gave SIGNOFF OPEN: 20 checks pass,
-and rtl, grid, routing, ir, drc, lvs, slack, clocks and electrical are
-open, each listed in `signoff/pending` with its figure. The R10 database was built with the flow of commit 64739a8.
-The flow on main has since changed in three places that R10 did not run:
-the power grid (M7 straps), the clock tree of run R11 and the routed ECO
-stage. Run R12 carried the first two to global routing only. The bench
-figures come from the whole run on R10.
+Status: **not signed off.** Run R13 is `make signoff` from a clean checkout
+of the frozen RTL (commit b8f8ac5) with the flow of commit fce931b: the
+router ended with no marker, and the block passes routing, DRC, LVS, the
+grid, IR drop, electrical, rtl, equiv and crossings. Its whole `signoff run`
+gave SIGNOFF FAIL: hold misses by up to 8.6 ps on one scan input path and
+port register skew is 69.4 ps against 47.2 (both listed in
+`signoff/pending`), gatesim failed on a bench fault at power-on that has
+since been fixed, and the record still held R10's figures. A second whole
+run on the same database, with the fixed bench, is in progress.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, mode `func` | 943 ps | setup -32.8 ps, TNS -0.24 ns, 34 of 44,968 endpoints (sign-off, own extraction, 5% OCV); -41.4 ps at global route with the R11 tree | R10, R12 |
-| Hold at SS, TT and FF | non-negative | -69.6, -60.4 and -53.8 ps (703, 1,188 and 1,960 endpoints, most on scan inputs); -5.9 ps at SS and -7.6 ps at FF at global route with the R11 tree | R10, R12 |
-| Mode `shift` | non-negative | -2.58 ns from `scan_in[15]` and -2.22 ns to `scan_out[15]`; the rest meets setup | R10 |
-| Clock skew over flops and SRAMs at SS | (none given) | 136.8 ps routed (`make clock-report`); 65.7 ps at global route with the R11 tree | R10, R12 |
-| Port register skew at SS | 47.2 ps | 53.8 ps, 13 of 555 port registers over | R10 |
-| Clock slew at TT | 60 ps | 69.6 ps at 29 of 22,047 clock pins | R10 |
-| Slew and capacitance | Liberty and SDC limits | 148 pins over 320 ps at SS (worst 610 ps), one pin 0.3 fF over | R10 |
-| Power at the workload | (none given) | 102.9 mW at TT, 27.1 mW of it the SRAMs' estimate | R10 |
-| Static IR drop | 3% of the supply | not computed: VDD was cut off from its M8 and M9 pins (fixed on main, not yet routed). The grid is fed at its M9 pin straps, the sign-off command's default for a block, because chip integration joins the block's grid there from above | R10 |
-| Routing | no marker, open or short | 1,815 markers and 102 shorts after three router passes | R10 |
-| DRC | no class beyond a stock block's | 268 markers in 8 rules, on 143 of 714 windows | R10 |
-| LVS | clean | 56 shorts, and VDD open from its pins | R10 |
-| Equivalence, gate-level bench, antennas | pass | pass (the kit has no antenna rules) | R10 |
-| Subband throughput (`bench_subband_cycles`) | at most 960 cycles | 960 | R10 |
-| Carrier of 273 PRBs (`bench_carrier_cycles`) | at most 35,333 cycles | 33,860 | R10 |
-| Bench on RTL | every run bit-exact | 11 of 11 runs, 15 of 15 items | R10 |
-| Mutants | 85% of 30, and 70% of 20 in control | pass, five survivors argued equivalent in the testbench description, section 6 | R10 |
-| Coverage | 90% of lines and branches | 100% and 100% | R10 |
-| Size | about 50,000 placed cells | 156,543 synthesized, 169,200 in the routed block without fill | R10 |
-| Starting utilization of the L | 52% | 50.3% of a 331.776 x 207.360 um L at the floorplan | R10 |
-| Path groups `broadcast` and `stall` at SS and FF | non-negative | setup +356.6 ps (broadcast) and +26.5 ps (stall); hold -24.5 ps for broadcast on scan inputs at SS and FF, +39.5 ps for stall at FF | R10 |
-| SLVT share | at most 32% of cells | 6.53% of 169,200 cells | R10 |
-| Scan shift through 16 chains | every bit | passed on the routed block, 22,037 flops | R10 |
-| Four-state reset simulation | no control output X after reset | passed on the routed block's netlist | R10 |
+| Core clock at SS, mode `func` | 943 ps | setup +7.6 ps (sign-off, own extraction, 5% OCV); TT +123.9 ps, FF +180.9 ps | R13 |
+| Hold at SS, TT and FF | non-negative | -5.0, -6.1 and -8.6 ps on 2, 2 and 3 endpoints, all from `scan_in[4]` to one SI pin | R13 |
+| Mode `shift` | non-negative | setup +232.9 ps at SS; hold as in `func` | R13 |
+| Clock skew over flops and SRAMs at SS | (none given) | 130.7 ps (`make clock-report`), insertion 329.8 to 460.5 ps | R13 |
+| Port register skew | 47.2 ps | 69.4 ps at SS at `u_ingress.count_q[2]`, 16 of 553 port registers over | R13 |
+| Clock slew at TT | 60 ps | 44.0 ps | R13 |
+| Slew, capacitance, port buffers | Liberty and SDC limits, a buffer at every port | pass | R13 |
+| Power at the workload | (none given) | 95.9 mW at TT, 27.1 mW of it the SRAMs' estimate | R13 |
+| Static IR drop | 3% of the supply | 1.40% (9.8 mV), fed along the M9 pin straps | R13 |
+| Routing | no marker, open or short | 0 markers after 7 router passes; sign-off's own check passes | R13 |
+| DRC | no class beyond a stock block's | 0 (67,018 stock markers) | R13 |
+| LVS and grid | clean | pass | R13 |
+| Equivalence, rtl, crossings, antennas | pass | pass (the kit has no antenna rules) | R13 |
+| Gate-level bench | every run bit-exact | final netlist 44 of 44; synthesized netlist 33 of 44, each seed-1 run failing on a beat at the first power-on edges that the interface specification leaves undefined (bench fixed since, see open items) | R13 |
+| Subband throughput (`bench_subband_cycles`) | at most 960 cycles | 960 | R13 |
+| Carrier of 273 PRBs (`bench_carrier_cycles`) | at most 35,333 cycles | 33,860 | R13 |
+| Bench on RTL | every run bit-exact | 11 of 11 runs, 15 of 15 items | R13 |
+| Mutants | 85% of 30, and 70% of 20 in control | pass, five survivors argued equivalent in the testbench description, section 6 | R13 |
+| Coverage | 90% of lines and branches | 100% and 100% | R13 |
+| Size | about 50,000 placed cells | 157,236 synthesized, 163,340 in the routed block without fill | R13 |
+| Outline | at most 68,800 um2 | 68,797 um2 (331.776 x 207.360 um box of the L), 50.4% of the L used (floorplan check) | R13 |
+| Path groups `broadcast` and `stall` at SS and FF | non-negative | SS: broadcast +529.9 ps setup, +39.2 ps hold; stall +58.5 and +110.0 ps. FF: broadcast +716.7 and +14.3 ps; stall +412.9 and +50.0 ps (sign-off's SPEF) | R13 |
+| SLVT share | at most 32% of cells | 6.16% of 163,312 cells | R13 |
+| Scan shift through 16 chains | every bit | passed on the routed block, 16 chains, 22,036 flops | R13 |
+| Four-state reset simulation | no control output X after reset | passed on the routed block's netlist | R13 |
+| CI | 20 minutes | 28.6 minutes from a fresh clone at 4 threads beside R13 (R14); 30 minutes for the final commit's CI at 4 threads beside R13's sign-off | R14 |
 
 ## RTL freeze
 
@@ -61,42 +63,31 @@ from a report, a review or a failing test (run record R09).
 
 ## Open items
 
+- Hold misses by 5.0 to 8.6 ps on 2 to 3 endpoints at every corner, all on
+  the short path from `scan_in[4]` through its port buffer to the first
+  flop of chain 4 (R13). The routed ECO's hold repair fixed it in the flow's own
+  timing, but the router then stopped three times with DRT-1231 on the SE
+  pin of `u_synth.operand_y_q[24]`, a flop the repair had not touched, also
+  with the new cells kept two sites away; the cause was not found, so the
+  repair is off (`ECO_REPAIR = 0`, run record R13, section 5).
+- Port register skew is 69.4 ps at SS against 47.2 ps, at
+  `u_ingress.count_q[2]` (16 of 553 port registers over). The tree balances
+  flops only to 130.7 ps of skew at SS, and nothing yet places the port
+  registers on a balanced part of it.
+- Sign-off's gatesim failed on the synthesized netlist in the 11 runs of
+  seed 1: the bench scored a beat on the first clk edge of the power-on
+  reset, which the interface specification (section 5) leaves undefined.
+  The bench now skips beats on the first two edges of the power-on reset
+  only, and a planted stray beat after the release still fails it. A second
+  whole run on R13's database with the fixed bench is recorded in the run
+  record R13.
+- Sign-off's `record` check still held R10's figures in R13's first whole
+  run; the second run records R13's.
+- Detailed routing needs about 47 GB a pass at this size, at 8 or 12
+  threads alike, so a machine of 48 GB needs a swap file (run record R13,
+  section 4.1).
 - The design is about three times the plan's 50,000 cells (run record R01);
   11 lanes is the count nearest the target and is the planned size.
-- The power grid of R10 had no via stack between M6 and M8, because pdngen
-  dropped every M5-to-M8 stack without a warning where the other net's M6
-  strap lay under the M8 strap. VDD and VSS were cut off from their M8 and
-  M9 pins, which failed the grid and LVS checks and left IR drop
-  uncomputed. M7 straps now join M6 to M8, and `check_power_grid` passes
-  on the placed design (R12), but the block has not been routed in detail
-  with them.
-- Hold misses 1,960 endpoints at FF after routing (R10), most on scan
-  inputs between flops under different clock gates. The tree of run R11
-  (gate copies beside their flop clusters, chains stitched by clock leaf
-  after the tree) cut the hold buffers at the tree from 12,634 to 5,228,
-  and at global route (R12) it leaves 9 hold endpoints at FF (-7.6 ps)
-  against 2,196 in R09, with 65.7 ps of skew at SS. It has not been routed
-  in detail. The routed ECO stage (`make eco`) repairs setup by sizing and hold by
-  buffers on the finished block. It ran on the flow's own small example,
-  not on this block.
-- Detailed routing needs about 40 minutes and 47 GB a pass at 12 threads,
-  so the flow stops after three passes, which left 1,815 markers and 102
-  shorts (R10). Most lie on M2 (end-of-line rules).
-- Mode `shift` misses setup by 2.6 ns at `scan_in[15]` and 2.2 ns at
-  `scan_out[15]`, the `reg_clk` chain's ports, and `scan_out[15]` is read
-  from a `reg_clk` flop while `func.sdc` times it on `clk` (listed as a
-  crossing with its reason, not verified by the command).
-- The sign-off check `rtl` left 1,306 registers unproved against the RTL
-  on R10. Synthesis had widened the words of 37 register arrays, so their
-  flops took the names of other entries (`magnitude_q[0][16]` for the
-  RTL's `magnitude_q[1][0]`) and the check paired them wrongly.
-  `flow/synth_canonicalize.tcl` now maps the arrays to flops entry by
-  entry, and `rtl` passes on a netlist synthesized with it and taken
-  through the clock tree (run record "Register names and the rtl check").
-  The routed block still carries the old names.
-- `make finish` stops in the flow's own drop analysis while the grid is
-  cut off (PSM-0069). For R10 the GDS was streamed by the flow's `do-gds`
-  step by hand after that stop.
 - At 11 lanes a subband whose last correlation batch has 9 or 10 eligible
   sequences waits 1 or 2 cycles for the detector, so that case takes 961 or
   962 cycles (block specification, section 8). The workload meets 960.
@@ -105,18 +96,17 @@ from a report, a review or a failing test (run record R09).
 - The flow runs ABC with its speed script despite `SYNTH_ARGS = -noabc`, and
   ABC relaxes every cone towards the slowest one (run record R07).
 - `make ci` stops at global placement and runs the tests beside the flow.
-  From a fresh clone it took 28.6 minutes with 4 threads, beside run R13 on
-  the same machine (run record R14), against the 20 aimed at. Synthesis
-  (9.0 minutes) and global placement (13.6) on 2 threads set that time. It
-  has not been timed on CI's own 15 cores.
-- The hand-off views of R10 read back with two faults (run record R10
-  hand-off views). R10's router left wires up to 0.059 um inside the notch,
-  in the 0.1 um strip that the floorplan's notch obstruction leaves free, and
-  seven wires closer than spacing to pins. The timing views' clock-to-output
-  leaves out the wire from the driver to the port, 18.3 ps early at SS and
-  24.1 ps at FF, and cannot carry an output's earliest change, so hold at the
-  chip on outputs needs the netlist and SPEF. `make handoff-check` fails on
-  both until they are fixed.
+  From a fresh clone it took 28.6 minutes with 4 threads beside run R13
+  (run record R14), and 31 minutes for commit 275f817 beside R13's sign-off,
+  against the 20 aimed at. It has not been timed on CI's own 15 cores.
+- The hand-off views were written and read back on R10's database only
+  (run record R10 hand-off views), where the LEF check failed on router
+  wires up to 0.059 um inside the notch and the timing views' outputs were
+  up to 24.1 ps early. `make handoff` has not yet run on R13, and the
+  floorplan still leaves the 0.1 um strip at the notch's edges free to the
+  router.
+- Release 1.0 is not made: it needs a `make signoff` from a clean clone of
+  the release commit after the documents follow the closing run.
 
 ## Use
 
