@@ -144,17 +144,20 @@ table says otherwise, and the run or check in the last column covers it.
          pass needed 47 GB                                router reached 0 markers at its 7th pass.
                                                           The 47 GB stayed (no flow setting lowers
                                                           it), and the README states the swap file
-   L2    Setup at SS -32.8 ps routed, with the   high     Repair after global route switched back on;  Sign-off ``slack`` in R13
-         flow's repair after global route                 the routed ECO (``make eco``) runs on the
-         switched off and the ECO never run               block in ``make signoff``
-   L3    Hold at SS, TT and FF -69.6, -60.4 and  high     The R11 tree with leaf-ordered chains,       Sign-off ``slack`` in R13
-         -53.8 ps, 1,960 endpoints at FF                  repair after global route, routed ECO
+   L2    Setup at SS -32.8 ps routed, with the   high     Repair after global route switched back on   Sign-off ``slack`` in R13: setup
+         flow's repair after global route                 (R13 meets setup); the routed ECO runs in    +7.6 ps at SS
+         switched off and the ECO never run               ``make signoff``, its repair left off after
+                                                          three DRT-1231 stops
+   L3    Hold at SS, TT and FF -69.6, -60.4 and  high     The R11 tree with leaf-ordered chains and    Sign-off ``slack`` in R13: -8.6 ps at
+         -53.8 ps, 1,960 endpoints at FF                  repair after global route; one scan input    FF on 3 endpoints, still open
+                                                          path is left
    L4    Mode ``shift`` -2.58 ns at              high     Each scan port constrained against the       Sign-off ``slack`` and ``crossings``
          ``scan_in[15]``: chain 15's ports timed          clock of its own chain in both SDCs; the     in R13
          against ``clk``                                  crossing entry for ``scan_out[15]`` dropped
-   L5    Clock slew 69.6 ps at TT against 60,    medium   Gate copies clustered 6 to a leaf within     Sign-off ``clocks`` in R13; run
-         port register skew 53.8 ps against 47.2          20 um (R12's far copies read 78 ps at TT);   record R13, section 3
-                                                          the R11 tree's skew
+   L5    Clock slew 69.6 ps at TT against 60,    medium   Gate copies clustered 6 to a leaf within     Sign-off ``clocks`` in R13: slew
+         port register skew 53.8 ps against 47.2          20 um (R12's far copies read 78 ps at TT);   44.0 ps passes, port register skew
+                                                          the port registers are not yet placed on a   69.4 ps still open
+                                                          balanced part of the tree
    L6    148 pins over the slew limit, one over  medium   Slew and capacitance margins of 10%, repair  Sign-off ``electrical`` in R13
          its capacitance, 22 ports without a              after global route, a buffer beside each
          buffer                                           scan input pin
