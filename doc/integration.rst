@@ -39,10 +39,12 @@ handoff-check`` reads back.
                              they read with the netlist alone
    ========================= ==================================================
 
-The views are to be handed off from the closing run. ``make handoff`` has
-so far been run and read back on R10's database only, and not on run R13,
-the first ``make signoff`` from a clean checkout. Every figure below names
-its run. Run R10 is the routed block of the frozen RTL. Its grid was
+The views were built from run R13, the first ``make signoff`` from a clean
+checkout, and read back (run record R13, section 6.2). The SDC of each
+mode reads clean with the netlist and SPEF. The LEF check fails on router
+wires in the 0.1 um strip at the notch's edges, and the timing views'
+outputs differ from the netlist and SPEF by more than 1 ps on 166 arcs at
+SS. Every figure below names its run. Run R10 is the routed block of the frozen RTL. Its grid was
 cut off from its M8 and M9 pins (fixed on main since), so its supply pins
 show only the form of the abstract, not a working grid. The run record of
 the R10 hand-off views gives what the checks found on them.

@@ -288,6 +288,39 @@ after the release still fails it. The ``record`` check compared the run
 with R10's figures, which R13 moved (hold from -69.6 to -8.6 ps, power from
 102.9 to 95.9 mW, wire from 845,665 to 874,676 um).
 
+6.1 Second whole run
+--------------------
+
+With the bench fixed (commit f3425d0), ``signoff run --record`` was run
+again on the same database, in an output folder of its own. It took 37
+minutes and wrote ``runs/signoff.csv`` from R13's figures.
+
+.. code-block:: text
+
+   PASS  gatesim      22 of 22 items passed, 776 s
+   SIGNOFF OPEN icov (not signed off): 25 passed; open: slack, clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+6.2 Hand-off views
+------------------
+
+``make handoff`` then built every view from R13's database and ``make
+handoff-check`` read them back, with the following result.
+
+.. code-block:: text
+
+   error: GDS shapes in the notch on 20/0, 50/0, 40/0, 30/0, 35/0, 25/0
+   pins     406 signal pins, 0 LEF shapes not in the GDS, 0 GDS shapes not in the LEF
+   LEF CHECK FAIL: 1 differences
+   LIBERTY CHECK FAIL: at FF, 0 arcs in one view only, 163 differing by more than 1.0 ps
+   LIBERTY CHECK FAIL: at SS, 0 arcs in one view only, 166 differing by more than 1.0 ps
+   SDC CHECK PASS for mode func
+   SDC CHECK PASS for mode shift
+
+The pins now lie on their tracks, and no router wire comes near one, where
+R10 had seven. The router still uses the 0.1 um strip at the notch's edges
+that the floorplan leaves free, and the timing views still leave out the
+wire from each output's driver to its port (run record R10 hand-off views).
+
 7. Own checks
 =============
 
@@ -328,7 +361,7 @@ sign-off 42 and the own checks 12. The three failed ECO tries cost about
 ===========
 
 The routed ECO's repair did not run (section 5), so the block is the router's
-output with fill. ``make handoff`` was not run on R13. The port register
+output with fill. The port register
 skew has no fix yet. A ``make signoff`` at a later commit rebuilds only the
 ECO stage and sign-off, since a comment in the ECO section of the flow's
 settings changed after the run (commit 275f817).

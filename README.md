@@ -13,14 +13,15 @@ SRAM macros, at 943 ps (1.06 GHz) at SS.
 ## Targets and results
 
 Status: **not signed off.** Run R13 is `make signoff` from a clean checkout
-of the frozen RTL (commit b8f8ac5) with the flow of commit fce931b: the
+of the frozen RTL (commit b8f8ac5) with the flow of commit fce931b. The
 router ended with no marker, and the block passes routing, DRC, LVS, the
-grid, IR drop, electrical, rtl, equiv and crossings. Its whole `signoff run`
-gave SIGNOFF FAIL: hold misses by up to 8.6 ps on one scan input path and
-port register skew is 69.4 ps against 47.2 (both listed in
-`signoff/pending`), gatesim failed on a bench fault at power-on that has
-since been fixed, and the record still held R10's figures. A second whole
-run on the same database, with the fixed bench, is in progress.
+grid, IR drop, electrical, rtl, equiv, crossings and every own script. Its
+whole `signoff run` gave SIGNOFF FAIL: gatesim failed on a bench fault at
+power-on, and the record still held R10's figures. With the bench fixed
+(commit f3425d0), a second whole `signoff run --record` on the same
+database gave **SIGNOFF OPEN**: 25 checks pass, and slack (hold, up to
+8.6 ps on one scan input path) and clocks (port register skew, 69.4 ps
+against 47.2) are open, each listed in `signoff/pending` with its figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -37,7 +38,7 @@ run on the same database, with the fixed bench, is in progress.
 | DRC | no class beyond a stock block's | 0 (67,018 stock markers) | R13 |
 | LVS and grid | clean | pass | R13 |
 | Equivalence, rtl, crossings, antennas | pass | pass (the kit has no antenna rules) | R13 |
-| Gate-level bench | every run bit-exact | final netlist 44 of 44; synthesized netlist 33 of 44, each seed-1 run failing on a beat at the first power-on edges that the interface specification leaves undefined (bench fixed since, see open items) | R13 |
+| Gate-level bench | every run bit-exact | 22 of 22 items in the second whole run, with the fixed bench; the first run failed the 11 seed-1 runs of the synthesized netlist at the first power-on edges, which the interface specification leaves undefined | R13 |
 | Subband throughput (`bench_subband_cycles`) | at most 960 cycles | 960 | R13 |
 | Carrier of 273 PRBs (`bench_carrier_cycles`) | at most 35,333 cycles | 33,860 | R13 |
 | Bench on RTL | every run bit-exact | 11 of 11 runs, 15 of 15 items | R13 |
@@ -74,15 +75,12 @@ from a report, a review or a failing test (run record R09).
   `u_ingress.count_q[2]` (16 of 553 port registers over). The tree balances
   flops only to 130.7 ps of skew at SS, and nothing yet places the port
   registers on a balanced part of it.
-- Sign-off's gatesim failed on the synthesized netlist in the 11 runs of
-  seed 1: the bench scored a beat on the first clk edge of the power-on
-  reset, which the interface specification (section 5) leaves undefined.
-  The bench now skips beats on the first two edges of the power-on reset
-  only, and a planted stray beat after the release still fails it. A second
-  whole run on R13's database with the fixed bench is recorded in the run
-  record R13.
-- Sign-off's `record` check still held R10's figures in R13's first whole
-  run; the second run records R13's.
+- Sign-off's gatesim failed in R13's first whole run on the synthesized
+  netlist in the 11 runs of seed 1: the bench scored a beat on the first
+  clk edge of the power-on reset, which the interface specification
+  (section 5) leaves undefined. The bench now skips beats on the first two
+  edges of the power-on reset only, a planted stray beat after the release
+  still fails it, and gatesim passed 22 of 22 in the second whole run.
 - Detailed routing needs about 47 GB a pass at this size, at 8 or 12
   threads alike, so a machine of 48 GB needs a swap file (run record R13,
   section 4.1).
@@ -99,12 +97,16 @@ from a report, a review or a failing test (run record R09).
   From a fresh clone it took 28.6 minutes with 4 threads beside run R13
   (run record R14), and 31 minutes for commit 275f817 beside R13's sign-off,
   against the 20 aimed at. It has not been timed on CI's own 15 cores.
-- The hand-off views were written and read back on R10's database only
-  (run record R10 hand-off views), where the LEF check failed on router
-  wires up to 0.059 um inside the notch and the timing views' outputs were
-  up to 24.1 ps early. `make handoff` has not yet run on R13, and the
-  floorplan still leaves the 0.1 um strip at the notch's edges free to the
-  router.
+- `make handoff` built every view from R13's database, and `make
+  handoff-check` read them back (run record R13, section 6). The SDC of
+  each mode reads clean with the netlist and SPEF. The LEF check fails on
+  router wires in the 0.1 um strip at the notch's edges, which the
+  floorplan leaves free to the router, on six layers. The timing views'
+  outputs differ from the netlist and SPEF by more than 1 ps on 166 arcs at
+  SS and 163 at FF, since `write_timing_model` leaves out the wire from the
+  driver to the port (up to 24.1 ps early on R10), and they cannot carry
+  an output's earliest change, so hold on outputs at the chip needs the
+  netlist and SPEF.
 - Release 1.0 is not made: it needs a `make signoff` from a clean clone of
   the release commit after the documents follow the closing run.
 
