@@ -22,6 +22,8 @@ power-on, and the record still held R10's figures. With the bench fixed
 database gave **SIGNOFF OPEN**: 25 checks pass, and slack (hold, up to
 8.6 ps on one scan input path) and clocks (port register skew, 69.4 ps
 against 47.2) are open, each listed in `signoff/pending` with its figure.
+The figures below come from these two runs, which judged one database.
+Release 1.0 has not been made (see the open items).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -42,7 +44,7 @@ against 47.2) are open, each listed in `signoff/pending` with its figure.
 | Subband throughput (`bench_subband_cycles`) | at most 960 cycles | 960 | R13 |
 | Carrier of 273 PRBs (`bench_carrier_cycles`) | at most 35,333 cycles | 33,860 | R13 |
 | Bench on RTL | every run bit-exact | 11 of 11 runs, 15 of 15 items | R13 |
-| Mutants | 85% of 30, and 70% of 20 in control | pass, five survivors argued equivalent in the testbench description, section 6 | R13 |
+| Mutants | 85% of 30, and 70% of 20 in control | 93.3% and 85.0%; the survivors are discussed in the testbench description, section 6 | R13 |
 | Coverage | 90% of lines and branches | 100% and 100% | R13 |
 | Size | about 50,000 placed cells | 157,236 synthesized, 163,340 in the routed block without fill | R13 |
 | Outline | at most 68,800 um2 | 68,797 um2 (331.776 x 207.360 um box of the L), 50.4% of the L used (floorplan check) | R13 |
@@ -50,7 +52,7 @@ against 47.2) are open, each listed in `signoff/pending` with its figure.
 | SLVT share | at most 32% of cells | 6.16% of 163,312 cells | R13 |
 | Scan shift through 16 chains | every bit | passed on the routed block, 16 chains, 22,036 flops | R13 |
 | Four-state reset simulation | no control output X after reset | passed on the routed block's netlist | R13 |
-| CI | 20 minutes | 28.6 minutes from a fresh clone at 4 threads beside R13 (R14); 30 minutes for the final commit's CI at 4 threads beside R13's sign-off | R14 |
+| CI | 20 minutes | 28.6 minutes from a fresh clone at 4 threads beside R13 (R14); 31 minutes for commit 275f817 at 4 threads beside R13's sign-off | R14 |
 
 ## RTL freeze
 
