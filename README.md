@@ -126,7 +126,7 @@ needs about 48 GB, so a machine of 47 GB needs a swap file.
 | `make synth floorplan place` | The flow to a placed database under `build/icov/` |
 | `make global-place` | The flow to global placement as CI runs it, in flow variant `base_gp`, to `build/icov/global_placed.odb` |
 | `make cts route finish` | Scan chains and clock tree, routing, and the final database with its GDS |
-| `make eco` | Setup and hold repair on the finished block, routed again and streamed as flow variant `base_eco` |
+| `make eco` | The routed ECO stage in flow variant `base_eco`: setup and hold repair with routing of the change (off while `ECO_REPAIR = 0`), fill, net names, final report and GDS |
 | `make signoff` | The whole `signoff run` on the block after its ECO, then every own check; fails at the end on any miss |
 | `make handoff` | For the chip: GDS and LEF abstract of the L, a Liberty timing view and SPEF at SS, TT and FF, the netlist, and one SDC for each mode with its clock references resolved, under `build/icov/handoff/` |
 | `make handoff-check` | Reads each view back: the LEF against the GDS, the timing views against the netlist and SPEF at SS and FF, and the netlist, SPEF and each SDC in OpenSTA |
