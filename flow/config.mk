@@ -98,6 +98,18 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export HOLD_SLACK_MARGIN      = 15
 export TNS_END_PERCENT        = 10
 
+# port_skew.tcl (from cts_post.tcl) moves each port register of clk that
+# arrives more than 15 ps after or 30 ps before the mean of all registers,
+# at SS on placement parasitics, onto an ungated clock net within 25 um whose
+# sinks arrive near the mean, in up to 3 rounds; a gated register gets a copy
+# of its clock gate. Sign-off allows 47.2 ps either way; run R13 left 16 of
+# 553 over, up to +69.4 ps, and its placement estimate at the tree was within
+# 28 ps of the routed figure for every port register (7 ps standard deviation).
+export ICOV_PORT_SKEW_LATE   = 15
+export ICOV_PORT_SKEW_EARLY  = -30
+export ICOV_PORT_SKEW_REACH  = 25
+export ICOV_PORT_SKEW_ROUNDS = 3
+
 # The tree is built for clk and reg_clk only, so the net of a gate copy
 # stays one leaf net with no tree below the copy. The copies are the macro
 # tree's sinks, clustered like register sinks. CTS_ARGS replaces the flow's

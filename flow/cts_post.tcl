@@ -111,6 +111,18 @@ sta::clear_sta
 read_sdc $::env(ICOV_SDC)
 estimate_parasitics -placement
 
+# ----------------------------------------------------------------------------
+# Port registers near the mean arrival
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] port_skew.tcl]
+
+# The constraints are read again, so that the port budgets count from the
+# mean arrival of the tree with the moved registers.
+sta::clear_sta
+read_sdc $::env(ICOV_SDC)
+estimate_parasitics -placement
+
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min

@@ -42,13 +42,28 @@ foreach row [$block getRows] {
 # Placement is blocked from the core edge of the notch to the die corner.
 create_blockage -region [list [expr {$notch_x - $margin}] [expr {$notch_y - $margin}] $die_x $die_y]
 
-# Routing is obstructed on every layer over the notch. The obstruction keeps
-# 0.1 um off the notch's inner edges, so that the sample pins there do not touch it.
+# Routing is obstructed on every layer over the notch. The notch's inner
+# edges carry the sample pins (M3 on the south edge, M4 on the west edge), so
+# a strip of 0.1 um along each edge stays open on that edge's pin layer only,
+# and the pins do not touch an obstruction on their own layer. Every other
+# layer is obstructed right to the edge: in run R13, with the strip open on
+# all layers, the router ran M2 to M5 wires and their vias through it, which
+# put 79 shapes into the notch (hand-off LEF check).
 set keep_off 0.1
+set open_layers [dict create south M3 west M4]
 foreach layer [$tech getLayers] {
     if {[$layer getType] ni {ROUTING CUT}} {
         continue
     }
+    set name [$layer getName]
     odb::dbObstruction_create $block $layer \
         [dbu [expr {$notch_x + $keep_off}]] [dbu [expr {$notch_y + $keep_off}]] [dbu $die_x] [dbu $die_y]
+    if {$name ne [dict get $open_layers south]} {
+        odb::dbObstruction_create $block $layer \
+            [dbu $notch_x] [dbu $notch_y] [dbu $die_x] [dbu [expr {$notch_y + $keep_off}]]
+    }
+    if {$name ne [dict get $open_layers west]} {
+        odb::dbObstruction_create $block $layer \
+            [dbu $notch_x] [dbu [expr {$notch_y + $keep_off}]] [dbu [expr {$notch_x + $keep_off}]] [dbu $die_y]
+    }
 }
