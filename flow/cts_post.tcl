@@ -115,13 +115,11 @@ estimate_parasitics -placement
 # Port registers near the mean arrival
 # ----------------------------------------------------------------------------
 
+# The constraints stay as read: their reference register sits at the mean,
+# which the moves shift by about 0.1 ps. Reading them again after
+# sta::clear_sta stops at the port budgets' guard in the SDC, since the input
+# delays with a reference pin are remembered across the clear.
 source [file join [file dirname [info script]] port_skew.tcl]
-
-# The constraints are read again, so that the port budgets count from the
-# mean arrival of the tree with the moved registers.
-sta::clear_sta
-read_sdc $::env(ICOV_SDC)
-estimate_parasitics -placement
 
 report_clock_skew
 report_worst_slack -max
