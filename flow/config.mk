@@ -100,15 +100,19 @@ export TNS_END_PERCENT        = 10
 
 # port_skew.tcl (from cts_post.tcl) moves each port register of clk that
 # arrives more than 15 ps after or 30 ps before the mean of all registers,
-# at SS on placement parasitics, onto an ungated clock net within 25 um whose
-# sinks arrive near the mean, in up to 3 rounds; a gated register gets a copy
-# of its clock gate. Sign-off allows 47.2 ps either way; run R13 left 16 of
-# 553 over, up to +69.4 ps, and its placement estimate at the tree was within
-# 28 ps of the routed figure for every port register (7 ps standard deviation).
-export ICOV_PORT_SKEW_LATE   = 15
-export ICOV_PORT_SKEW_EARLY  = -30
-export ICOV_PORT_SKEW_REACH  = 25
-export ICOV_PORT_SKEW_ROUNDS = 3
+# at SS on placement parasitics, onto an ungated clock net within 40 um whose
+# sinks arrive near the mean, in up to 7 rounds, each net taking at most 6;
+# a gated register gets a copy of its clock gate. Sign-off allows 47.2 ps
+# either way; run R13 left 16 of 553 over, up to +69.4 ps, and its placement
+# estimate at the tree was within 28 ps of the routed figure for every port
+# register (7 ps standard deviation). In run R15's first tree, 3 rounds of
+# at most 3 a net within 25 um left the latest at +31.3 ps; 4 more rounds of
+# at most 6 within 40 um on that database took the latest below +23 ps.
+export ICOV_PORT_SKEW_LATE      = 15
+export ICOV_PORT_SKEW_EARLY     = -30
+export ICOV_PORT_SKEW_REACH     = 40
+export ICOV_PORT_SKEW_ROUNDS    = 7
+export ICOV_PORT_SKEW_NET_LIMIT = 6
 
 # The tree is built for clk and reg_clk only, so the net of a gate copy
 # stays one leaf net with no tree below the copy. The copies are the macro

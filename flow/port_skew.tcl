@@ -152,9 +152,10 @@ proc icov_best_net {nets x y wanted reach} {
 # ----------------------------------------------------------------------------
 
 # Each round measures again, so that a net that took registers in one round
-# shows its later arrival in the next. A net takes at most max_added moved
-# registers in all, and a gate copy at most max_copy_sinks.
-set max_added      3
+# shows its later arrival in the next. A net takes at most max_added
+# (ICOV_PORT_SKEW_NET_LIMIT) moved registers or gate copies in all, and a
+# gate copy at most max_copy_sinks registers.
+set max_added      $::env(ICOV_PORT_SKEW_NET_LIMIT)
 set max_copy_sinks 8
 set added_to [dict create]
 set registers [icov_port_registers]
@@ -218,7 +219,7 @@ for {set round 1} {$round <= $::env(ICOV_PORT_SKEW_ROUNDS)} {incr round} {
                 }
                 set predicted [expr {[lindex $choice 1] + $through - $mean}]
                 if {abs($predicted) >= abs($offset) - 5e-12} {
-                    puts "port skew: [$inst getName] [format %+.1f [expr {$offset * 1e12}]] ps, no nearer net"
+                    puts "port skew: [$inst getName] [format %+.1f [expr {$offset * 1e12}]] ps, gated, best net [format %+.1f [expr {$predicted * 1e12}]] ps"
                     continue
                 }
                 set name "${key}_port_$copies"
@@ -252,7 +253,7 @@ for {set round 1} {$round <= $::env(ICOV_PORT_SKEW_ROUNDS)} {incr round} {
             }
             set predicted [expr {[lindex $choice 1] - $mean}]
             if {abs($predicted) >= abs($offset) - 5e-12} {
-                puts "port skew: [$inst getName] [format %+.1f [expr {$offset * 1e12}]] ps, no nearer net"
+                puts "port skew: [$inst getName] [format %+.1f [expr {$offset * 1e12}]] ps, best net [format %+.1f [expr {$predicted * 1e12}]] ps"
                 continue
             }
             $clock_pin disconnect
