@@ -87,8 +87,36 @@ foreach entry $::icov_sram_clock_pins {
             }
         }
     }
-    $pin connect $chosen
-    puts "cts_post: $name clk on net [$chosen getName],\
+
+    # The SRAM's clock pin (25 fF) and its wire, up to 80 um long, hang on a
+    # buffer of their own. The buffer stands beside the driver of the chosen
+    # net and is driven from the net above it, so the SRAM still clocks at
+    # the chosen net's time while the leaf buffers on that net no longer carry
+    # its load. In run R13 two SRAMs on one such net (clknet_5_13_0) made its
+    # leaves' flops the latest port registers, +62 to +69 ps after the mean at
+    # SS routed, and in run R15's first global route +81 ps.
+    set level_buffer ""
+    foreach iterm [$chosen getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set level_buffer [$iterm getInst]
+        }
+    }
+    set above ""
+    if {$level_buffer ne "" && [string match BUF* [[$level_buffer getMaster] getName]]} {
+        set above [[$level_buffer findITerm A] getNet]
+    }
+    if {$above eq "" || $above eq "NULL"} {
+        error "cts_post: no net above [$chosen getName] for $name"
+    }
+    set buffer [odb::dbInst_create $block [[$level_buffer getMaster] getName] "${name}_clock_buffer"]
+    set buffered [odb::dbNet_create $block "${name}_clock"]
+    $buffered setSigType CLOCK
+    [$buffer findITerm A] connect $above
+    [$buffer findITerm Y] connect $buffered
+    $buffer setLocation {*}[$level_buffer getLocation]
+    $buffer setPlacementStatus PLACED
+    $pin connect $buffered
+    puts "cts_post: $name clk on a buffer beside the driver of net [$chosen getName],\
         [format %.1f [expr {$distance / 1000.0}]] um from its nearest flop"
 }
 
