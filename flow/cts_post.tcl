@@ -108,7 +108,7 @@ foreach entry $::icov_sram_clock_pins {
     if {$above eq "" || $above eq "NULL"} {
         error "cts_post: no net above [$chosen getName] for $name"
     }
-    set buffer [odb::dbInst_create $block [[$level_buffer getMaster] getName] "${name}_clock_buffer"]
+    set buffer [odb::dbInst_create $block [$level_buffer getMaster] "${name}_clock_buffer"]
     set buffered [odb::dbNet_create $block "${name}_clock"]
     $buffered setSigType CLOCK
     [$buffer findITerm A] connect $above
