@@ -21,7 +21,8 @@ puts $out "notch [expr {round($notch_x * $dbu)}] [expr {round($notch_y * $dbu)}]
 # names of registers and clock gates only (u_corr.gen_lane[3]...), so every
 # other cell takes the unit of the nearest register that it feeds, found
 # backwards from the registers, or else the unit of its driver. Clock tree
-# cells stay apart, and filler, decap and tap cells are left out.
+# cells, the SRAMs' clock buffers among them, stay apart, and filler, decap
+# and tap cells are left out.
 proc unit_of {name} {
     if {[regexp {^(u_[A-Za-z_]+?)(?:_[0-9]+)?\.} $name -> unit]} {
         return $unit
@@ -54,7 +55,7 @@ foreach inst [$block getInsts] {
     }
     lappend cells $inst
     set name [$inst getName]
-    if {[regexp {^clk(buf|load)} $name]} {
+    if {[regexp {^clk(buf|load)|_clock_buffer$} $name]} {
         set unit($inst) clock
     } elseif {[set found [unit_of $name]] ne ""} {
         set unit($inst) $found
