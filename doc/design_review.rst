@@ -149,30 +149,32 @@ table says otherwise, and the run or check in the last column covers it.
          switched off and the ECO never run               ``make signoff``, its repair left off after
                                                           three DRT-1231 stops
    L3    Hold at SS, TT and FF -69.6, -60.4 and  high     The R11 tree with leaf-ordered chains and    Sign-off ``slack`` in R13: -8.6 ps at
-         -53.8 ps, 1,960 endpoints at FF                  repair after global route; one scan input    FF on 3 endpoints, still open
-                                                          path is left
+         -53.8 ps, 1,960 endpoints at FF                  repair after global route; one scan input    FF on 3 endpoints; in R15: -7.2 ps
+                                                          path is left (a delay on the scan inputs'    at FF on 1 endpoint, still open
+                                                          data path is the next fix, not yet run)
    L4    Mode ``shift`` -2.58 ns at              high     Each scan port constrained against the       Sign-off ``slack`` and ``crossings``
          ``scan_in[15]``: chain 15's ports timed          clock of its own chain in both SDCs; the     in R13
          against ``clk``                                  crossing entry for ``scan_out[15]`` dropped
    L5    Clock slew 69.6 ps at TT against 60,    medium   Gate copies clustered 6 to a leaf within     Sign-off ``clocks`` in R13: slew
-         port register skew 53.8 ps against 47.2          20 um (R12's far copies read 78 ps at TT);   44.0 ps passes, port register skew
-                                                          the port registers are not yet placed on a   69.4 ps still open
-                                                          balanced part of the tree
+         port register skew 53.8 ps against 47.2          20 um (R12's far copies read 78 ps at TT);   44.0 ps passes; in R15: slew
+                                                          each SRAM clock pin on a buffer of its own,  48.0 ps, port register skew 20.8 ps,
+                                                          and port registers moved onto clock nets     both pass (run record R15, section 3)
+                                                          near the mean arrival after the tree
    L6    148 pins over the slew limit, one over  medium   Slew and capacitance margins of 10%, repair  Sign-off ``electrical`` in R13
-         its capacitance, 22 ports without a              after global route, a buffer beside each
-         buffer                                           scan input pin
+         its capacitance, 22 ports without a              after global route, a buffer beside each     (pass); in R15 two pins of one
+         buffer                                           scan input pin                               routed net 18.8 ps over, open
    L7    Grid cut off from M8 and M9, IR drop    high     M7 straps (earlier commit 4560e04); the      Sign-off ``grid``, ``ir``, ``drc``
          not computed, 268 DRC markers in 8               deck's markers traced to the old via         and ``lvs`` in R13; run record R12
          rules, LVS shorts                                stacks, off-track pins and router leftovers  grid rules
    L8    Sign-off ``rtl``: 1,306 registers       high     Register arrays mapped to flops by entry     Sign-off ``rtl`` in R13; run record
          unproved, 842 netlist registers                  before synthesis's memory passes; nets       "Register names and the rtl check"
          unpaired                                         named like an instance renamed in the ECO
-   L9    Path groups ``broadcast`` and ``stall``  medium   Leaf-ordered chains and the routed ECO       ``make path-groups`` in R13
+   L9    Path groups ``broadcast`` and ``stall``  medium   Leaf-ordered chains and the routed ECO       ``make path-groups`` in R13 and R15
          not shown non-negative at SS and FF
          routed
    L10   CI took 57 minutes against 20           medium   CI stops at global placement and runs its    Run record R14
                                                           parts side by side with pinned threads
-   L11   ``make signoff`` never ran to its end   high     Run R13 from a clean checkout, no stage by   Run record R13
+   L11   ``make signoff`` never ran to its end   high     Run R13 from a clean checkout, no stage by   Run records R13 and R15
                                                           hand; the ECO retries after DRT-1231
    L12   The README picture showed mostly the    low      Picture drawn from the database: cells by    ``make picture-final``
          M8 and M9 straps                                 unit, macros and pins, no grid

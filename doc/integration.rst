@@ -39,15 +39,18 @@ handoff-check`` reads back.
                              they read with the netlist alone
    ========================= ==================================================
 
-The views were built from run R13, the first ``make signoff`` from a clean
-checkout, and read back (run record R13, section 6.2). The SDC of each
-mode reads clean with the netlist and SPEF. The LEF check fails on router
-wires in the 0.1 um strip at the notch's edges, and the timing views'
-outputs differ from the netlist and SPEF by more than 1 ps on 166 arcs at
-SS. Every figure below names its run. Run R10 is the routed block of the frozen RTL. Its grid was
-cut off from its M8 and M9 pins (fixed on main since), so its supply pins
-show only the form of the abstract, not a working grid. The run record of
-the R10 hand-off views gives what the checks found on them.
+The views were built from run R15, ``make signoff`` from a clean checkout
+with the port register fixes, and read back (run record R15, section 8).
+The LEF check passes, and the SDC of each mode reads clean with the
+netlist and SPEF. The timing views match the block on every input arc;
+their outputs differ from the netlist and SPEF by more than 1 ps on 173
+arcs at SS and 169 at FF, up to 26.1 ps early at SS, since
+``write_timing_model`` leaves out the wire from an output's driver to its
+port. Every figure below names its run. Run R10 is the first
+routed block of the frozen RTL. Its grid was cut off from its M8 and M9
+pins (fixed on main since), so its supply pins show only the form of the
+abstract, not a working grid. The run record of the R10 hand-off views
+gives what the checks found on them.
 
 2. Outline
 ==========
@@ -82,13 +85,15 @@ to take the L. Without it, OpenROAD warns (ODB-0176) and keeps the bounding
 box, but the obstructions, which cover only the L, still leave the notch
 open.
 
-The floorplan obstructs the notch on every layer from 0.1 um off its inner
-edges, so that the sample-stream pins do not touch the obstruction. The
-router may use that strip. In run R10 it left M2, M3 and M4 wires and V2 and
-V3 cuts up to 0.059 um into the notch near its inner corner and along its
-south edge. Until the floorplan's obstruction is flush with the notch's
-edges, chip shapes in the notch must keep 0.1 um plus their layer's spacing
-from the notch's inner edges.
+The floorplan obstructs the notch on every layer. Along its two inner
+edges a strip of 0.1 um stays open on that edge's pin layer only (M3 on the
+south edge, M4 on the west edge), so that the sample-stream pins do not
+touch an obstruction of their own layer; every other layer is obstructed
+right to the edge. In run R13, when the strip was open on every layer, the
+router ran M2 to M5 wires and their vias through it, up to 0.059 um into
+the notch in run R10. In run R15, with the strips obstructed, the GDS has
+no shape in the notch (``make handoff-check``), so chip shapes there need
+only their own layer's spacing from the notch's edges.
 
 3. Pins
 =======
@@ -166,14 +171,14 @@ abstract obstructs neither layer. M1 to M7 are obstructed over the whole L.
 4. Power and supply drop
 ========================
 
-Power at the workload was 95.9 mW at TT in run R13, 27.1 mW of it the
-SRAMs. Both are estimates (section 10). The SRAMs' share is not
+Power at the workload was 95.8 mW at TT in run R15 (95.9 mW in R13),
+27.1 mW of it the SRAMs. Both are estimates (section 10). The SRAMs' share is not
 characterised. It takes for each macro the internal power of its typical
 Liberty view, plus 1.5 mW an instance that the sign-off limits add.
 
 The block's static drop is held to 3% of the supply on each rail, from its
-M9 straps to every cell, at the workload's power. In run R13 the worst drop
-was 1.40% (9.8 mV), which is the share of the chip's drop budget that the
+M9 straps to every cell, at the workload's power. In runs R13 and R15 the
+worst drop was 1.40% (9.8 mV, at ``u_chan_sram`` on VDD in R15), which is the share of the chip's drop budget that the
 block takes when its M9 straps are held at the supply. A chip that feeds
 the straps at a few points, such as bumps, adds the drop along the straps.
 
@@ -198,23 +203,26 @@ without clock latency, with its hold check removed.
 
 The insertion delay from the clock pin to the flops and SRAMs, and its spread
 (the skew over those sinks), are given in the following table from ``make
-clock-report`` on run R10 with the sign-off extraction. The SRAM clock
+clock-report`` on run R15 with the sign-off extraction. The SRAM clock
 pins' load in them comes from the typical views, so they are estimates
-(section 10). The clock tree of run
-R11, which the closing run uses, halved the skew of ``clk`` at SS to 65.7 ps
-at global routing (run R12), so these figures will change.
+(section 10). Each SRAM's clock pin hangs on a buffer of its own one level
+above the leaves, so the SRAMs clock slightly ahead of the flops.
 
 .. table::
 
-   ========= ======= ====================== ========== ========================
+   ========= ======= ====================== ========== ============================
    Clock     Corner  Insertion, min to max  Skew (ps)  Sinks
                      (ps)
-   ========= ======= ====================== ========== ========================
-   clk       SS      418.5 to 555.3         136.8      21,963 flops, 6 SRAMs
-   clk       FF      250.1 to 349.9         99.9       the same
-   reg_clk   SS      74.7 to 76.4           1.7        84 flops
-   reg_clk   FF      43.0 to 45.1           2.1        the same
-   ========= ======= ====================== ========== ========================
+   ========= ======= ====================== ========== ============================
+   clk       SS      330.5 to 416.2         85.7       21,962 flops, 6 SRAMs
+   clk       FF      202.9 to 257.5         54.7       the same
+   reg_clk   SS      73.5 to 76.1           2.6        84 flops
+   reg_clk   FF      42.3 to 44.9           2.6        the same
+   ========= ======= ====================== ========== ============================
+
+The registers on port paths of ``clk`` lie within 20.8 ps of the mean
+arrival at SS (12.2 ps at FF) in run R15, against the 47.2 ps that the port
+budgets allow, and those of ``reg_clk`` within 1.3 ps.
 
 The chip's clock tree must balance these insertion delays at the block's
 clock pins. Each timing view carries them as the clock pin's minimum and

@@ -12,7 +12,7 @@ estimated from placement and ideal clocks for a placed run, and from the
 global route with the clock tree for runs R06 and R09. Run R10's slack is
 the sign-off command's, with its own extraction, R11's is the flow's
 after repair at the tree, with placement estimates, and R12's comes from
-the global route. R13's figures are the sign-off command's. Hold is timed only
+the global route. R13's and R15's figures are the sign-off command's. Hold is timed only
 after the tree. The DRC column is the router's marker count after its last
 pass.
 
@@ -20,7 +20,7 @@ The views for chip integration were first written and read back on R10's
 database, and have a record of their own (R10 hand-off views).
 
 ``signoff.csv`` in this folder is generated: ``signoff run --record``
-wrote it from the second whole run on R13's database, and the command's
+wrote it from the second whole run on R15's database, and the command's
 check ``record`` holds later runs to it.
 
 .. table::
@@ -66,4 +66,8 @@ check ``record`` holds later runs to it.
    R14   b8f8ac5       global placement   \-         \-         \-     \-                \-     \-
          (frozen)      (CI, 28.6 min at
                        4 threads)
+   R15   b8f8ac5       make signoff from  +1.1       0.00       -7.2   0 at global route 0      24,081
+         (frozen)      a clean checkout   (signoff)  (signoff)  at FF
+                       with the port
+                       register fixes
    ===== ============= ================== ========== ========== ====== ================= ====== ==================

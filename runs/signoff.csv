@@ -1,16 +1,16 @@
 name,figure,value
 icov,bench_carrier_cycles,33860
 icov,bench_subband_cycles,960
-icov,cell_area_um2,24165.6
+icov,cell_area_um2,24080.7
 icov,core_area_um2,66486.7
 icov,die_area_um2,68797.1
 icov,excepted_endpoints,1456
 icov,exceptions,16
-icov,hold_slack_ns,-0.008563
+icov,hold_slack_ns,-0.007235
 icov,max_delays_ns,0.943
 icov,period_ns,0.943
-icov,power_mw,95.9132
-icov,setup_slack_ns,0.007605
+icov,power_mw,95.7699
+icov,setup_slack_ns,0.001116
 icov,synth_cells,157236
 icov,timed_endpoints,93460
-icov,wire_length_um,874676
+icov,wire_length_um,869998

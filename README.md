@@ -8,51 +8,54 @@ correlator lanes, estimates their channels, and sends a 4 x 4 Hermitian
 covariance per PRB on a second stream. It is one flat ASAP7 macro with six
 SRAM macros, at 943 ps (1.06 GHz) at SS.
 
-![Routed layout of run R13 from its database: standard cells coloured by unit, the six SRAM macros and the signal pins, with the legend in the north-east notch](runs/r13_final.png)
+![Routed layout of run R15 from its database: standard cells coloured by unit, the six SRAM macros and the signal pins, with the legend in the north-east notch](runs/r15_final.png)
 
 ## Targets and results
 
-Status: **not signed off.** Run R13 is `make signoff` from a clean checkout
-of the frozen RTL (commit b8f8ac5) with the flow of commit fce931b. The
-router ended with no marker, and the block passes routing, DRC, LVS, the
-grid, IR drop, electrical, rtl, equiv, crossings and every own script. Its
-whole `signoff run` gave SIGNOFF FAIL: gatesim failed on a bench fault at
-power-on, and the record still held R10's figures. With the bench fixed
-(commit f3425d0), a second whole `signoff run --record` on the same
-database gave **SIGNOFF OPEN**: 25 checks pass, and slack (hold, up to
-8.6 ps on one scan input path) and clocks (port register skew, 69.4 ps
-against 47.2) are open, each listed in `signoff/pending` with its figure.
-The figures below come from these two runs, which judged one database.
-Release 1.0 has not been made (see the open items).
+Status: **not signed off.** Run R15 is `make signoff` from a clean checkout
+of the frozen RTL (commit b8f8ac5) with the flow of commit aa9b0dc (its
+stages before the clock tree ran at 55ecb8b with the same inputs; run
+record R15, section 1). The router ended with no marker, and the block
+passes routing, DRC, LVS, the grid, IR drop, clocks (port register skew
+20.8 ps against 47.2, fixed since R13), rtl, equiv, crossings and every own
+script. Its whole `signoff run` gave SIGNOFF FAIL: electrical failed on two
+pins of one net 18.8 ps over the slew limit at SS, and clocks on its
+pending row, which R15 no longer needs. With the pending rows brought up to
+date, a second whole `signoff run --record` on the same database gave
+**SIGNOFF OPEN**: 25 checks pass, and slack (hold on one scan input path,
+up to 7.2 ps) and electrical (two pins of one net) are open, each listed
+in `signoff/pending` with its figure. The figures
+below come from these two runs, which judged one database. Release 1.0
+has not been made (see the open items).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, mode `func` | 943 ps | setup +7.6 ps (sign-off, own extraction, 5% OCV); TT +123.9 ps, FF +180.9 ps | R13 |
-| Hold at SS, TT and FF | non-negative | -5.0, -6.1 and -8.6 ps on 2, 2 and 3 endpoints, all from `scan_in[4]` to one SI pin | R13 |
-| Mode `shift` | non-negative | setup +232.9 ps at SS; hold as in `func` | R13 |
-| Clock skew over flops and SRAMs at SS | (none given) | 130.7 ps (`make clock-report`), insertion 329.8 to 460.5 ps | R13 |
-| Port register skew | 47.2 ps | 69.4 ps at SS at `u_ingress.count_q[2]`, 16 of 553 port registers over | R13 |
-| Clock slew at TT | 60 ps | 44.0 ps | R13 |
-| Slew, capacitance, port buffers | Liberty and SDC limits, a buffer at every port | pass | R13 |
-| Power at the workload | (none given) | 95.9 mW at TT, 27.1 mW of it the SRAMs' estimate | R13 |
-| Static IR drop | 3% of the supply | 1.40% (9.8 mV), fed along the M9 pin straps | R13 |
-| Routing | no marker, open or short | 0 markers after 7 router passes; sign-off's own check passes | R13 |
-| DRC | no class beyond a stock block's | 0 (67,018 stock markers) | R13 |
-| LVS and grid | clean | pass | R13 |
-| Equivalence, rtl, crossings, antennas | pass | pass (the kit has no antenna rules) | R13 |
-| Gate-level bench | every run bit-exact | 22 of 22 items in the second whole run, with the fixed bench; the first run failed the 11 seed-1 runs of the synthesized netlist at the first power-on edges, which the interface specification leaves undefined | R13 |
-| Subband throughput (`bench_subband_cycles`) | at most 960 cycles | 960 | R13 |
-| Carrier of 273 PRBs (`bench_carrier_cycles`) | at most 35,333 cycles | 33,860 | R13 |
-| Bench on RTL | every run bit-exact | 11 of 11 runs, 15 of 15 items | R13 |
-| Mutants | 85% of 30, and 70% of 20 in control | 93.3% and 85.0%; the survivors are discussed in the testbench description, section 6 | R13 |
-| Coverage | 90% of lines and branches | 100% and 100% | R13 |
-| Size | about 50,000 placed cells | 157,236 synthesized, 163,340 in the routed block without fill | R13 |
-| Outline | at most 68,800 um2 | 68,797 um2 (331.776 x 207.360 um box of the L), 50.4% of the L used (floorplan check) | R13 |
-| Path groups `broadcast` and `stall` at SS and FF | non-negative | SS: broadcast +529.9 ps setup, +39.2 ps hold; stall +58.5 and +110.0 ps. FF: broadcast +716.7 and +14.3 ps; stall +412.9 and +50.0 ps (sign-off's SPEF) | R13 |
-| SLVT share | at most 32% of cells | 6.16% of 163,312 cells | R13 |
-| Scan shift through 16 chains | every bit | passed on the routed block, 16 chains, 22,036 flops | R13 |
-| Four-state reset simulation | no control output X after reset | passed on the routed block's netlist | R13 |
-| CI | 20 minutes | 28.6 minutes from a fresh clone at 4 threads beside R13 (R14); 31 minutes for commit 275f817 at 4 threads beside R13's sign-off | R14 |
+| Core clock at SS, mode `func` | 943 ps | setup +1.1 ps (sign-off, own extraction, 5% OCV); TT +169.9 ps, FF +231.3 ps | R15 |
+| Hold at SS, TT and FF | non-negative | -2.8, -4.4 and -7.2 ps on 1 endpoint, from `scan_in[0]` to the first flop of chain 0 | R15 |
+| Mode `shift` | non-negative | setup +261.2 ps at SS; hold as in `func` | R15 |
+| Clock skew over flops and SRAMs at SS | (none given) | 85.7 ps (`make clock-report`), insertion 330.5 to 416.2 ps; 54.7 ps at FF | R15 |
+| Port register skew | 47.2 ps | 20.8 ps at SS, 15.4 at TT, 12.2 at FF, 0 of 555 port registers over | R15 |
+| Clock slew at TT | 60 ps | 48.0 ps | R15 |
+| Slew, capacitance, port buffers | Liberty and SDC limits, a buffer at every port | 2 pins of one net over the 320 ps slew limit at SS (338.8 ps); capacitance and port buffers pass | R15 |
+| Power at the workload | (none given) | 95.8 mW at TT, 27.1 mW of it the SRAMs' estimate | R15 |
+| Static IR drop | 3% of the supply | 1.40% (9.8 mV), fed along the M9 pin straps | R15 |
+| Routing | no marker, open or short | 0 markers after 7 router passes; sign-off's own check passes | R15 |
+| DRC | no class beyond a stock block's | 0 (66,864 stock markers) | R15 |
+| LVS and grid | clean | pass | R15 |
+| Equivalence, rtl, crossings, antennas | pass | pass (the kit has no antenna rules) | R15 |
+| Gate-level bench | every run bit-exact | 22 of 22 items | R15 |
+| Subband throughput (`bench_subband_cycles`) | at most 960 cycles | 960 | R15 |
+| Carrier of 273 PRBs (`bench_carrier_cycles`) | at most 35,333 cycles | 33,860 | R15 |
+| Bench on RTL | every run bit-exact | 11 of 11 runs, 15 of 15 items | R15 |
+| Mutants | 85% of 30, and 70% of 20 in control | 93.3% and 85.0%; the survivors are discussed in the testbench description, section 6 | R15 |
+| Coverage | 90% of lines and branches | 100% and 100% | R15 |
+| Size | about 50,000 placed cells | 157,236 synthesized, 162,124 in the routed block without fill | R15 |
+| Outline | at most 68,800 um2 | 68,797 um2 (331.776 x 207.360 um box of the L), 50.4% of the L used (floorplan check) | R15 |
+| Path groups `broadcast` and `stall` at SS and FF | non-negative | SS: broadcast +387.9 ps setup, +35.1 ps hold; stall +28.6 and +68.7 ps. FF: broadcast +492.9 and +11.5 ps; stall +395.4 and +30.8 ps (sign-off's SPEF) | R15 |
+| SLVT share | at most 32% of cells | 6.19% of 162,096 cells | R15 |
+| Scan shift through 16 chains | every bit | passed on the routed block, 16 chains, 22,036 flops | R15 |
+| Four-state reset simulation | no control output X after reset | passed on the routed block's netlist | R15 |
+| CI | 20 minutes | 20.2 minutes (1,213 s) for the landing of commit 8e59723, on CI's own run of `.ci/run`; 28.6 minutes from a fresh clone at 4 threads beside R13 (R14) | CI, R14 |
 
 ## RTL freeze
 
@@ -66,23 +69,25 @@ from a report, a review or a failing test (run record R09).
 
 ## Open items
 
-- Hold misses by 5.0 to 8.6 ps on 2 to 3 endpoints at every corner, all on
-  the short path from `scan_in[4]` through its port buffer to the first
-  flop of chain 4 (R13). The routed ECO's hold repair fixed it in the flow's own
-  timing, but the router then stopped three times with DRT-1231 on the SE
-  pin of `u_synth.operand_y_q[24]`, a flop the repair had not touched, also
-  with the new cells kept two sites away; the cause was not found, so the
-  repair is off (`ECO_REPAIR = 0`, run record R13, section 5).
-- Port register skew is 69.4 ps at SS against 47.2 ps, at
-  `u_ingress.count_q[2]` (16 of 553 port registers over). The tree balances
-  flops only to 130.7 ps of skew at SS, and nothing yet places the port
-  registers on a balanced part of it.
-- Sign-off's gatesim failed in R13's first whole run on the synthesized
-  netlist in the 11 runs of seed 1: the bench scored a beat on the first
-  clk edge of the power-on reset, which the interface specification
-  (section 5) leaves undefined. The bench now skips beats on the first two
-  edges of the power-on reset only, a planted stray beat after the release
-  still fails it, and gatesim passed 22 of 22 in the second whole run.
+- Hold misses by 2.8, 4.4 and 7.2 ps at SS, TT and FF on one endpoint, the
+  short path from `scan_in[0]` through its port buffer to the SI pin of
+  `u_chan.gen_lane[3].u_lane.acc_q[60]`, the first flop of chain 0 (R15).
+  The flow's repair at global route saw it 15 ps clear, because the flow
+  keeps the input delays' reference register that it chose at the tree
+  stage, while sign-off chooses it again on its own extraction (run record
+  R15, section 6). Reading the constraints again at each repair stage, and
+  a delay cell on each scan input's data path (the shift mode has 261 ps
+  of setup to spare at SS), are the next fixes; both need a new tree stage
+  and routing, and have not been run. The routed ECO's hold repair stays off after R13's
+  three DRT-1231 stops (run record R13, section 5).
+- Two pins of one net are 18.8 ps over the 320 ps slew limit at SS: a
+  55 um net from the AOI211x1 `_274075_` (R15, run record section 6). The
+  flow's repair at global route saw it within its limit, and no routed
+  repair runs while the ECO's repair is off.
+- Port register skew, open since R10, passes in R15 (20.8 ps against
+  47.2): the SRAMs' clock pins hang on buffers of their own, and port
+  registers outside -30 to +15 ps of the mean move onto nearby clock nets
+  after the tree (run record R15, section 3).
 - Detailed routing needs about 47 GB a pass at this size, at 8 or 12
   threads alike, so a machine of 48 GB needs a swap file (run record R13,
   section 4.1).
@@ -96,21 +101,22 @@ from a report, a review or a failing test (run record R09).
 - The flow runs ABC with its speed script despite `SYNTH_ARGS = -noabc`, and
   ABC relaxes every cone towards the slowest one (run record R07).
 - `make ci` stops at global placement and runs the tests beside the flow.
-  From a fresh clone it took 28.6 minutes with 4 threads beside run R13
-  (run record R14), and 31 minutes for commit 275f817 beside R13's sign-off,
-  against the 20 aimed at. It has not been timed on CI's own 15 cores.
-- `make handoff` built every view from R13's database, and `make
-  handoff-check` read them back (run record R13, section 6). The SDC of
-  each mode reads clean with the netlist and SPEF. The LEF check fails on
-  router wires in the 0.1 um strip at the notch's edges, which the
-  floorplan leaves free to the router, on six layers. The timing views'
-  outputs differ from the netlist and SPEF by more than 1 ps on 166 arcs at
-  SS and 163 at FF, since `write_timing_model` leaves out the wire from the
-  driver to the port (up to 24.1 ps early on R10), and they cannot carry
-  an output's earliest change, so hold on outputs at the chip needs the
-  netlist and SPEF.
+  CI's own run of `.ci/run` for commit 8e59723 passed in 20.2 minutes
+  (1,213 s), against the 20 aimed at; from a fresh clone it took 28.6
+  minutes with 4 threads beside run R13 (run record R14).
+- `make handoff` built every view from R15's database, and `make
+  handoff-check` read them back (run record R15, section 8). The LEF
+  check passes (no shape in the notch since the strips along its edges are
+  obstructed), and the SDC of each mode reads clean with the netlist and
+  SPEF. The timing views match the block on every input arc, but their
+  outputs differ by more than 1 ps on 173 arcs at SS and 169 at FF, up to
+  26.1 ps early at SS on `scan_out[3]`, since `write_timing_model` leaves
+  out the wire from the driver to the port; nor can they carry an output's
+  earliest change, so hold on outputs at the chip needs the netlist and
+  SPEF.
 - Release 1.0 is not made: it needs a `make signoff` from a clean clone of
-  the release commit after the documents follow the closing run.
+  the release commit after the documents follow the closing run (about
+  three and a half hours on this machine), which has not been run.
 
 ## Use
 
