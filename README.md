@@ -17,7 +17,7 @@ of the frozen RTL (commit b8f8ac5) with the flow of commit aa9b0dc (its
 stages before the clock tree ran at 55ecb8b with the same inputs; run
 record R15, section 1). The router ended with no marker, and the block
 passes routing, DRC, LVS, the grid, IR drop, clocks (port register skew
-20.8 ps against 47.2, fixed since R13), rtl, equiv, crossings and every own
+20.8 ps against 47.2, where R13 had 69.4), rtl, equiv, crossings and every own
 script. Its whole `signoff run` gave SIGNOFF FAIL: electrical failed on two
 pins of one net 18.8 ps over the slew limit at SS, and clocks on its
 pending row, which R15 no longer needs. With the pending rows brought up to
@@ -78,8 +78,8 @@ from a report, a review or a failing test (run record R09).
   R15, section 6). Reading the constraints again at each repair stage, and
   a delay cell on each scan input's data path (the shift mode has 261 ps
   of setup to spare at SS), are the next fixes; both need a new tree stage
-  and routing, and have not been run. The routed ECO's hold repair stays off after R13's
-  three DRT-1231 stops (run record R13, section 5).
+  and routing, and have not been run. The routed ECO's hold repair stays
+  off after R13's three DRT-1231 stops (run record R13, section 5).
 - Two pins of one net are 18.8 ps over the 320 ps slew limit at SS: a
   55 um net from the AOI211x1 `_274075_` (R15, run record section 6). The
   flow's repair at global route saw it within its limit, and no routed
