@@ -55,7 +55,7 @@ has not been made (see the open items).
 | SLVT share | at most 32% of cells | 6.19% of 162,096 cells | R15 |
 | Scan shift through 16 chains | every bit | passed on the routed block, 16 chains, 22,036 flops | R15 |
 | Four-state reset simulation | no control output X after reset | passed on the routed block's netlist | R15 |
-| CI | 20 minutes | 20.2 minutes (1,213 s) for the landing of commit 8e59723, on CI's own run of `.ci/run`; 28.6 minutes from a fresh clone at 4 threads beside R13 (R14) | CI, R14 |
+| CI | 20 minutes | 20.2 minutes (1,213 s) for the landing of commit 8e59723, on CI's own run of `.ci/run`; 23.2 minutes for `.ci/run` from a fresh clone of commit da1d0c4 on the 15 cores with an empty HOME | CI |
 
 ## RTL freeze
 
@@ -102,8 +102,10 @@ from a report, a review or a failing test (run record R09).
   ABC relaxes every cone towards the slowest one (run record R07).
 - `make ci` stops at global placement and runs the tests beside the flow.
   CI's own run of `.ci/run` for commit 8e59723 passed in 20.2 minutes
-  (1,213 s), against the 20 aimed at; from a fresh clone it took 28.6
-  minutes with 4 threads beside run R13 (run record R14).
+  (1,213 s), against the 20 aimed at, and `.ci/run` from a fresh clone of
+  commit da1d0c4 on the 15 cores passed in 23.2 minutes; from a fresh
+  clone it took 28.6 minutes with 4 threads beside run R13 (run record
+  R14).
 - `make handoff` built every view from R15's database, and `make
   handoff-check` read them back (run record R15, section 8). The LEF
   check passes (no shape in the notch since the strips along its edges are
