@@ -163,6 +163,12 @@ export PRE_FINAL_REPORT_TCL = $(ICOV_FLOW)/layer_rc.tcl
 # than at the tree, because its parasitics are extracted.
 export ECO_HOLD_MARGIN = 5
 
+# A driver whose pins come within this many percent of their slew limit on
+# the flow's extraction takes a faster threshold voltage of the same layout
+# (run R15: two pins 18.8 ps over 320 ps at SS behind one RVT driver; the
+# next pin stood at 284 ps).
+export ECO_SLEW_MARGIN = 5
+
 # The repair is left off. In run R13 it added 2 hold buffers and resized 2
 # cells, and the router then stopped with DRT-1231 on
 # u_synth.operand_y_q[24]/SE, a pin that no edit touched, in each of three

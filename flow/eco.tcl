@@ -38,6 +38,93 @@ report_tns
 report_tns -min
 
 # ----------------------------------------------------------------------------
+# Slew by threshold voltage
+# ----------------------------------------------------------------------------
+
+# The driver of a pin that comes within ECO_SLEW_MARGIN percent of its slew
+# limit takes the next faster threshold voltage of the same cell (RVT to
+# LVT, LVT to SLVT). The flavours of a cell share one layout, so no wire
+# changes and the cell counts as untouched below. Run R15: an AOI211x1 RVT
+# driving a 55 um routed net left two pins 18.8 ps over the 320 ps limit at
+# SS, in the flow's extraction as in sign-off's, and the repair at global
+# route had judged the net within its limit.
+proc icov_faster_vt {master} {
+    foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+        if {[string match *$from $master]} {
+            return [string range $master 0 end-[string length $from]]$to
+        }
+    }
+    return ""
+}
+
+# Pins whose slew is within the margin of their limit, read from the timer's
+# own report of the worst pins; a line in that table that does not parse
+# stops the stage.
+proc icov_slew_pins {margin count} {
+    utl::teeStringBegin
+    report_check_types -max_slew -max_count $count
+    set text [utl::teeStringEnd]
+    set pins {}
+    set rows 0
+    set in_table 0
+    foreach line [split $text \n] {
+        if {[string match "----*" $line]} {
+            set in_table 1
+            continue
+        }
+        if {!$in_table || [string trim $line] eq ""} {
+            continue
+        }
+        if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\((MET|VIOLATED)\)$} \
+                  [string trim $line] -> pin limit slew slack]} {
+            error "eco: slew report line not understood: $line"
+        }
+        incr rows
+        if {$slew > $limit * (1.0 - $margin / 100.0)} {
+            lappend pins $pin
+        }
+    }
+    if {$rows == 0} {
+        error "eco: the slew report listed no pin"
+    }
+    return $pins
+}
+
+set swapped {}
+foreach pin_name [icov_slew_pins $::env(ECO_SLEW_MARGIN) 200] {
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq "NULL"} {
+        error "eco: pin $pin_name of the slew report not found"
+    }
+    set net [get_nets -of_objects $pin]
+    set drivers [get_pins -of_objects $net -filter "direction == output"]
+    if {![llength $drivers]} {
+        puts "eco: $pin_name near its slew limit, its net has no cell driver"
+    }
+    foreach driver $drivers {
+        set inst [sta::sta_to_db_inst [$driver instance]]
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        set faster [icov_faster_vt $master]
+        if {$name in $swapped} {
+            continue
+        }
+        if {$faster eq "" || [[ord::get_db] findMaster $faster] eq "NULL"} {
+            puts "eco: $pin_name near its slew limit, driver $name ($master) has no faster flavour"
+            continue
+        }
+        replace_cell $name $faster
+        dict set before $name [list $faster [$inst getLocation]]
+        lappend swapped $name
+        puts "eco: $pin_name near its slew limit, driver $name $master -> $faster"
+    }
+}
+puts "eco: [llength $swapped] drivers took a faster threshold voltage"
+report_check_types -max_slew -max_count 5
+report_worst_slack -max
+report_worst_slack -min
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 

@@ -229,6 +229,28 @@ proc icov_port_buffer {bterm net} {
     return $output
 }
 
+# Each scan input then passes a hold buffer (HB2xp67, about 30 ps at FF)
+# placed at the chain's first flop. The input's minimum delay is 0 against
+# the mean clock arrival, and chain heads sit on gate copies clocked up to
+# 35 ps after it, so these are the shortest port paths of the block. In
+# run R15 the tree stage's repair saw +15 ps on scan_in[0] and passed it,
+# while sign-off, on its extraction and with its own reference register,
+# read -7.2 ps at FF (the only hold miss); scan_in[12] stood at +6.0 ps.
+# Shift setup on these paths had 261 ps to spare at SS.
+proc icov_scan_in_delay {chain net flop} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster HB2xp67_ASAP7_75t_R]
+    set name   "scan_in_${chain}_delay"
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block "${name}_out"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    lassign [$flop getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $output
+}
+
 proc icov_stitch {chain flops hop_limit} {
     set block [ord::get_db_block]
 
@@ -240,6 +262,7 @@ proc icov_stitch {chain flops hop_limit} {
         $in_bterm connect $in_net
     }
     set previous [icov_port_buffer $in_bterm $in_net]
+    set previous [icov_scan_in_delay $chain $previous [lindex $flops 0]]
     set previous_flop ""
     set hops 0
     foreach flop $flops {
