@@ -169,6 +169,11 @@ export ECO_HOLD_MARGIN = 5
 # next pin stood at 284 ps).
 export ECO_SLEW_MARGIN = 5
 
+# Setup misses on the routed block are repaired by threshold voltage only, to
+# this margin in ps (run R16: -3.77 ps at SS in the flow's extraction, which
+# agreed with sign-off's to 0.02 ps on R15's block).
+export ECO_SETUP_MARGIN = 5
+
 # The repair is left off. In run R13 it added 2 hold buffers and resized 2
 # cells, and the router then stopped with DRT-1231 on
 # u_synth.operand_y_q[24]/SE, a pin that no edit touched, in each of three

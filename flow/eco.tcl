@@ -11,10 +11,17 @@ remove_fillers
 # Cells before the repair
 # ----------------------------------------------------------------------------
 
+# A cell's layout: the flavours of one cell in RVT, LVT and SLVT share it,
+# so a change of threshold voltage alone moves no pin and touches no wire.
+proc icov_layout {master} {
+    regsub {_ASAP7_75t_(R|L|SL)$} $master {} layout
+    return $layout
+}
+
 set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    dict set before [$inst getName] [list [icov_layout [[$inst getMaster] getName]] [$inst getLocation]]
 }
 global_route -start_incremental
 
@@ -114,7 +121,6 @@ foreach pin_name [icov_slew_pins $::env(ECO_SLEW_MARGIN) 200] {
             continue
         }
         replace_cell $name $faster
-        dict set before $name [list $faster [$inst getLocation]]
         lappend swapped $name
         puts "eco: $pin_name near its slew limit, driver $name $master -> $faster"
     }
@@ -123,6 +129,25 @@ puts "eco: [llength $swapped] drivers took a faster threshold voltage"
 report_check_types -max_slew -max_count 5
 report_worst_slack -max
 report_worst_slack -min
+
+# ----------------------------------------------------------------------------
+# Setup by threshold voltage
+# ----------------------------------------------------------------------------
+
+# Setup misses that the routed wires leave are repaired by changing only the
+# threshold voltage of cells on the failing paths, which keeps every wire.
+# Run R16: the flow's extraction read -3.77 ps at SS (TNS -3.87 ps), where
+# R15's same block had read +1.12 ps, and sign-off had agreed with R15's
+# figure to 0.02 ps.
+if {[sta::worst_slack_cmd max] < [sta::time_ui_sta $::env(ECO_SETUP_MARGIN)]} {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "vt_swap" \
+        -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal \
+        -skip_size_down -skip_last_gasp -max_passes 200 -verbose
+    puts "eco: after setup repair by threshold voltage"
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
+}
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -152,8 +177,8 @@ foreach inst [$block getInsts] {
     if {![dict exists $before $name]} {
         continue
     }
-    lassign [dict get $before $name] master location
-    if {[[$inst getMaster] getName] eq $master && [$inst getPlacementStatus] eq "PLACED"} {
+    lassign [dict get $before $name] layout location
+    if {[icov_layout [[$inst getMaster] getName]] eq $layout && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -164,7 +189,7 @@ foreach inst [$block getInsts] {
 set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before $name] || [[$inst getMaster] getName] ne [lindex [dict get $before $name] 0]} {
+    if {![dict exists $before $name] || [icov_layout [[$inst getMaster] getName]] ne [lindex [dict get $before $name] 0]} {
         lappend changed $inst
     }
 }
@@ -191,8 +216,8 @@ set touched [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name]} {
-        lassign [dict get $before $name] master location
-        if {[[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location} {
+        lassign [dict get $before $name] layout location
+        if {[icov_layout [[$inst getMaster] getName]] eq $layout && [$inst getLocation] eq $location} {
             continue
         }
     }
