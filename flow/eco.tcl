@@ -23,7 +23,14 @@ set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [icov_layout [[$inst getMaster] getName]] [$inst getLocation]]
 }
-global_route -start_incremental
+# Signal nets with wires, which must keep them unless the stage routes them
+# again below
+set wired [dict create]
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL" && ![$net isSpecial]} {
+        dict set wired [$net getName] 1
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Extracted parasitics
@@ -138,12 +145,57 @@ report_worst_slack -min
 # threshold voltage of cells on the failing paths, which keeps every wire.
 # Run R16: the flow's extraction read -3.77 ps at SS (TNS -3.87 ps), where
 # R15's same block had read +1.12 ps, and sign-off had agreed with R15's
-# figure to 0.02 ps.
+# figure to 0.02 ps. On the worst path, the cell with the largest delay
+# that has a faster flavour takes it, until the worst slack reaches the
+# margin. The resizer's own threshold-voltage move was not used: made
+# inside the incremental global route, it left 17 nets of the three
+# swapped cells without wires, and outside it the resizer stopped with a
+# segmentation fault in the global router's callback (run record R16,
+# section 5).
+proc icov_setup_by_vt {margin limit} {
+    set swapped {}
+    while {[llength $swapped] < $limit} {
+        set slack [expr {[sta::worst_slack_cmd max] * 1e12}]
+        if {$slack >= $margin} {
+            break
+        }
+        set path [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
+        set best ""
+        set best_delay -1
+        set previous ""
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            set arrival [get_property $point arrival]
+            set inst "NULL"
+            if {[get_property $pin direction] eq "output" && [$pin instance] ne "NULL"} {
+                set inst [sta::sta_to_db_inst [$pin instance]]
+            }
+            if {$previous ne "" && $inst ne "NULL" && $inst ne ""} {
+                set master [[$inst getMaster] getName]
+                set faster [icov_faster_vt $master]
+                if {$faster ne "" && [[ord::get_db] findMaster $faster] ne "NULL"
+                    && $arrival - $previous > $best_delay} {
+                    set best_delay [expr {$arrival - $previous}]
+                    set best [list [$inst getName] $master $faster]
+                }
+            }
+            set previous $arrival
+        }
+        if {$best eq ""} {
+            puts "eco: setup [format %.2f $slack] ps to [get_full_name [get_property $path endpoint]], no cell on the path has a faster flavour"
+            break
+        }
+        lassign $best name master faster
+        replace_cell $name $faster
+        lappend swapped $name
+        puts "eco: setup [format %.2f $slack] ps, $name $master -> $faster on the path to [get_full_name [get_property $path endpoint]]"
+    }
+    return $swapped
+}
+
 if {[sta::worst_slack_cmd max] < [sta::time_ui_sta $::env(ECO_SETUP_MARGIN)]} {
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "vt_swap" \
-        -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal \
-        -skip_size_down -skip_last_gasp -max_passes 200 -verbose
-    puts "eco: after setup repair by threshold voltage"
+    set setup_swaps [icov_setup_by_vt $::env(ECO_SETUP_MARGIN) 200]
+    puts "eco: [llength $setup_swaps] cells took a faster threshold voltage for setup"
     report_worst_slack -max
     report_worst_slack -min
     report_tns
@@ -152,6 +204,12 @@ if {[sta::worst_slack_cmd max] < [sta::time_ui_sta $::env(ECO_SETUP_MARGIN)]} {
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+
+# The incremental global route starts only now. While it runs, every net of
+# a cell whose master changes loses its wires at its end: in run R16 the
+# three setup swaps above, made inside it, left 17 nets with no wire, and
+# sign-off's LVS and extraction failed on them.
+global_route -start_incremental
 
 # Setup is repaired by sizing only. Moves that rebuffer or clone build their
 # nets from the global routes, which the database holds incompletely after
@@ -240,6 +298,19 @@ set added [expr {[llength [$block getInsts]] - [dict size $before]}]
 puts "eco: $added cells added, [dict size $touched] nets touched, $destroyed wires removed"
 
 global_route -end_incremental
+
+# A net that had wires and lost them without being touched stops the stage
+set lost {}
+dict for {name flag} $wired {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] eq "NULL" && ![dict exists $touched $name]} {
+        lappend lost $name
+    }
+}
+if {[llength $lost]} {
+    error "eco: [llength $lost] nets lost their wires without being touched: [lrange $lost 0 9]"
+}
+puts "eco: every untouched net keeps its wires ([dict size $wired] nets)"
 
 # ----------------------------------------------------------------------------
 # Routing, fill and supplies
