@@ -145,13 +145,15 @@ table says otherwise, and the run or check in the last column covers it.
                                                           The 47 GB stayed (no flow setting lowers
                                                           it), and the README states the swap file
    L2    Setup at SS -32.8 ps routed, with the   high     Repair after global route switched back on   Sign-off ``slack`` in R13: setup
-         flow's repair after global route                 (R13 meets setup); the routed ECO runs in    +7.6 ps at SS
-         switched off and the ECO never run               ``make signoff``, its repair left off after
+         flow's repair after global route                 (R13 meets setup); the routed ECO runs in    +7.6 ps at SS; in R16 +8.1 ps
+         switched off and the ECO never run               ``make signoff`` and repairs setup by        (run record R16, section 5)
+                                                          threshold voltage only, which keeps every
+                                                          wire; its routed repair stays off after
                                                           three DRT-1231 stops
    L3    Hold at SS, TT and FF -69.6, -60.4 and  high     The R11 tree with leaf-ordered chains and    Sign-off ``slack`` in R13: -8.6 ps at
-         -53.8 ps, 1,960 endpoints at FF                  repair after global route; one scan input    FF on 3 endpoints; in R15: -7.2 ps
-                                                          path is left (a delay on the scan inputs'    at FF on 1 endpoint, still open
-                                                          data path is the next fix, not yet run)
+         -53.8 ps, 1,960 endpoints at FF                  repair after global route; each scan input   FF on 3 endpoints; in R15: -7.2 ps
+                                                          passes a hold buffer at its chain's first    at FF on 1 endpoint; in R16: pass,
+                                                          flop                                         +8.3 ps at FF (run record R16)
    L4    Mode ``shift`` -2.58 ns at              high     Each scan port constrained against the       Sign-off ``slack`` and ``crossings``
          ``scan_in[15]``: chain 15's ports timed          clock of its own chain in both SDCs; the     in R13
          against ``clk``                                  crossing entry for ``scan_out[15]`` dropped
@@ -162,7 +164,9 @@ table says otherwise, and the run or check in the last column covers it.
                                                           near the mean arrival after the tree
    L6    148 pins over the slew limit, one over  medium   Slew and capacitance margins of 10%, repair  Sign-off ``electrical`` in R13
          its capacitance, 22 ports without a              after global route, a buffer beside each     (pass); in R15 two pins of one
-         buffer                                           scan input pin                               routed net 18.8 ps over, open
+         buffer                                           scan input pin; the routed ECO gives a       routed net 18.8 ps over; in R16
+                                                          faster threshold voltage to the driver of    pass, worst 291.9 ps (run record
+                                                          any pin within 5% of its slew limit          R16)
    L7    Grid cut off from M8 and M9, IR drop    high     M7 straps (earlier commit 4560e04); the      Sign-off ``grid``, ``ir``, ``drc``
          not computed, 268 DRC markers in 8               deck's markers traced to the old via         and ``lvs`` in R13; run record R12
          rules, LVS shorts                                stacks, off-track pins and router leftovers  grid rules
@@ -174,8 +178,9 @@ table says otherwise, and the run or check in the last column covers it.
          routed
    L10   CI took 57 minutes against 20           medium   CI stops at global placement and runs its    Run record R14
                                                           parts side by side with pinned threads
-   L11   ``make signoff`` never ran to its end   high     Run R13 from a clean checkout, no stage by   Run records R13 and R15
-                                                          hand; the ECO retries after DRT-1231
+   L11   ``make signoff`` never ran to its end   high     Run R13 from a clean checkout, no stage by   Run records R13, R15 and R16
+                                                          hand; the ECO retries after DRT-1231; R16    (SIGNOFF PASS, every own check
+                                                          ran to its end with every check passing      passed)
    L12   The README picture showed mostly the    low      Picture drawn from the database: cells by    ``make picture-final``
          M8 and M9 straps                                 unit, macros and pins, no grid
    ===== ======================================= ======== ============================================ ======================================

@@ -39,14 +39,14 @@ handoff-check`` reads back.
                              they read with the netlist alone
    ========================= ==================================================
 
-The views were built from run R15, ``make signoff`` from a clean checkout
-with the port register fixes, and read back (run record R15, section 8).
+The views were built from run R16, ``make signoff`` from a clean checkout
+that ended with SIGNOFF PASS, and read back (run record R16, section 8).
 The LEF check passes, and the SDC of each mode reads clean with the
 netlist and SPEF. The timing views match the block on every input arc;
-their outputs differ from the netlist and SPEF by more than 1 ps on 173
-arcs at SS and 169 at FF, up to 26.1 ps early at SS, since
-``write_timing_model`` leaves out the wire from an output's driver to its
-port. Every figure below names its run. Run R10 is the first
+their outputs differ from the netlist and SPEF by more than 1 ps on 171
+arcs at SS and 168 at FF, up to 26.0 ps early at SS on ``scan_out[3]``.
+The cause is not known: the wire from that output's driver to its port
+adds 0.0 ps at SS. Every figure below names its run. Run R10 is the first
 routed block of the frozen RTL. Its grid was cut off from its M8 and M9
 pins (fixed on main since), so its supply pins show only the form of the
 abstract, not a working grid. The run record of the R10 hand-off views
@@ -91,7 +91,7 @@ south edge, M4 on the west edge), so that the sample-stream pins do not
 touch an obstruction of their own layer; every other layer is obstructed
 right to the edge. In run R13, when the strip was open on every layer, the
 router ran M2 to M5 wires and their vias through it, up to 0.059 um into
-the notch in run R10. In run R15, with the strips obstructed, the GDS has
+the notch in run R10. In runs R15 and R16, with the strips obstructed, the GDS has
 no shape in the notch (``make handoff-check``), so chip shapes there need
 only their own layer's spacing from the notch's edges.
 
@@ -171,14 +171,14 @@ abstract obstructs neither layer. M1 to M7 are obstructed over the whole L.
 4. Power and supply drop
 ========================
 
-Power at the workload was 95.8 mW at TT in run R15 (95.9 mW in R13),
+Power at the workload was 95.8 mW at TT in runs R15 and R16 (95.9 mW in R13),
 27.1 mW of it the SRAMs. Both are estimates (section 10). The SRAMs' share is not
 characterised. It takes for each macro the internal power of its typical
 Liberty view, plus 1.5 mW an instance that the sign-off limits add.
 
 The block's static drop is held to 3% of the supply on each rail, from its
-M9 straps to every cell, at the workload's power. In runs R13 and R15 the
-worst drop was 1.40% (9.8 mV, at ``u_chan_sram`` on VDD in R15), which is the share of the chip's drop budget that the
+M9 straps to every cell, at the workload's power. In runs R13, R15 and R16 the
+worst drop was 1.40% (9.8 mV, at ``u_chan_sram`` on VDD in R15 and R16; 1.30% on VSS in R16), which is the share of the chip's drop budget that the
 block takes when its M9 straps are held at the supply. A chip that feeds
 the straps at a few points, such as bumps, adds the drop along the straps.
 
@@ -203,7 +203,7 @@ without clock latency, with its hold check removed.
 
 The insertion delay from the clock pin to the flops and SRAMs, and its spread
 (the skew over those sinks), are given in the following table from ``make
-clock-report`` on run R15 with the sign-off extraction. The SRAM clock
+clock-report`` on run R16 with the sign-off extraction. The SRAM clock
 pins' load in them comes from the typical views, so they are estimates
 (section 10). Each SRAM's clock pin hangs on a buffer of its own one level
 above the leaves, so the SRAMs clock slightly ahead of the flops.
@@ -214,15 +214,15 @@ above the leaves, so the SRAMs clock slightly ahead of the flops.
    Clock     Corner  Insertion, min to max  Skew (ps)  Sinks
                      (ps)
    ========= ======= ====================== ========== ============================
-   clk       SS      330.5 to 416.2         85.7       21,962 flops, 6 SRAMs
-   clk       FF      202.9 to 257.5         54.7       the same
-   reg_clk   SS      73.5 to 76.1           2.6        84 flops
-   reg_clk   FF      42.3 to 44.9           2.6        the same
+   clk       SS      327.3 to 416.6         89.2       21,962 flops, 6 SRAMs
+   clk       FF      202.1 to 257.8         55.7       the same
+   reg_clk   SS      72.9 to 75.5           2.6        84 flops
+   reg_clk   FF      42.0 to 44.7           2.7        the same
    ========= ======= ====================== ========== ============================
 
-The registers on port paths of ``clk`` lie within 20.8 ps of the mean
-arrival at SS (12.2 ps at FF) in run R15, against the 47.2 ps that the port
-budgets allow, and those of ``reg_clk`` within 1.3 ps.
+The registers on port paths of ``clk`` lie within 22.5 ps of the mean
+arrival at SS (13.8 ps at FF) in run R16, against the 47.2 ps that the port
+budgets allow, and those of ``reg_clk`` within 1.2 ps.
 
 The chip's clock tree must balance these insertion delays at the block's
 clock pins. Each timing view carries them as the clock pin's minimum and
@@ -309,7 +309,9 @@ Each timing view holds, for every input, a setup and a hold arc to its clock
 pin and, for every output, a clock-to-output arc as a table over the load.
 The largest arc of each kind in run R10's views is given in the following
 table, in ps from the clock pin, with the clock-to-output at the load of
-section 7.1.
+section 7.1. The views handed off come from run R16; their arcs were not
+tabulated here, and R10's clock tree paths are longer than R16's
+(section 5).
 
 .. table::
 
@@ -341,11 +343,13 @@ netlist with its SPEF, each port timed from zero against its own clock:
 
 * The input setup and hold arcs agree with the netlist within 0.01 ps at SS
   and FF.
-* The clock-to-output is the latest path at each load. The view leaves out
-  the resistance of the wire between an output's driver and the port, so it
-  is early by up to 18.3 ps at SS and 24.1 ps at FF at the budgeted load,
-  most on the scan outputs. 169 of 195 outputs at SS differ by more than
-  1 ps.
+* The clock-to-output is the latest path at each load. It is early by up
+  to 18.3 ps at SS and 24.1 ps at FF at the budgeted load in R10's views,
+  and by up to 26.0 ps at SS and 32.5 ps at FF in R16's, most on the scan
+  outputs; 171 of 195 outputs at SS differ by more than 1 ps in R16. The
+  cause is not known. The wire between an output's driver and its port,
+  once taken for it, adds 0.0 ps on ``scan_out[3]`` at SS, where the
+  difference is largest (run record R16, section 8).
 * A view holds one clock-to-output table per output, so the earliest change
   of an output is not in it. Hold at the chip on the outputs, taken from the
   FF view, is optimistic by up to 97.2 ps (166.2 ps at SS). The chip should

@@ -120,6 +120,7 @@ gate enable pass the clock (section 2.3).
    ============================= ========= ======= ============ ======== ==========
    Run                           Netlist   Cells   Simulation   Total    Result
    ============================= ========= ======= ============ ======== ==========
+   R16 ``6_final.odb`` (ECO)     cone      27,846  \-           235 s    16 passed
    R15 ``6_final.odb`` (ECO)     cone      27,838  \-           286 s    16 passed
    R13 ``6_final.odb`` (ECO)     cone      28,006  \-           280 s    16 passed
    R12 ``4_1_cts.odb``           cone      27,662  \-           267 s    16 passed
@@ -224,6 +225,7 @@ The results are given in the following table, on one thread each.
    R10 ``6_final.v`` (routed)       169,200   43 s      15 passed, 0 failed
    R13 ``6_final.v`` (routed, ECO)  163,346   47 s      15 passed, 0 failed
    R15 ``6_final.v`` (routed, ECO)  162,169   46 s      15 passed, 0 failed
+   R16 ``6_final.v`` (routed, ECO)  162,126   24 s      15 passed, 0 failed
    ================================ ========= ========= ============================
 
 The R04 and R06 rows come from the testbench before the reset changes of

@@ -12,7 +12,7 @@ estimated from placement and ideal clocks for a placed run, and from the
 global route with the clock tree for runs R06 and R09. Run R10's slack is
 the sign-off command's, with its own extraction, R11's is the flow's
 after repair at the tree, with placement estimates, and R12's comes from
-the global route. R13's and R15's figures are the sign-off command's. Hold is timed only
+the global route. R13's, R15's and R16's figures are the sign-off command's. Hold is timed only
 after the tree. The DRC column is the router's marker count after its last
 pass.
 
@@ -70,4 +70,9 @@ check ``record`` holds later runs to it.
          (frozen)      a clean checkout   (signoff)  (signoff)  at FF
                        with the port
                        register fixes
+   R16   b8f8ac5       make signoff from  +8.1       0.00       +8.3   0 at global route 0      24,081
+         (frozen)      a clean checkout,  (signoff)  (signoff)  at FF
+                       ECO stage run
+                       three times;
+                       SIGNOFF PASS
    ===== ============= ================== ========== ========== ====== ================= ====== ==================
