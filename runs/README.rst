@@ -20,8 +20,8 @@ The views for chip integration were first written and read back on R10's
 database, and have a record of their own (R10 hand-off views).
 
 ``signoff.csv`` in this folder is generated: ``signoff run --record``
-wrote it from the second whole run on R15's database, and the command's
-check ``record`` holds later runs to it.
+wrote it from a second whole run on R16's database (run record R16,
+section 6), and the command's check ``record`` holds later runs to it.
 
 .. table::
 

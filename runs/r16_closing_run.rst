@@ -226,6 +226,15 @@ R15's run wrote into ``runs/signoff.csv``.
    Routed wire                   869,997 um        870,063 um
    ============================= ================= =================
 
+A second whole run on the same database, ``signoff run
+signoff/icov.toml -D variant=base_eco --out build/signoff/icov-record
+--record``, beside the hand-off checks and a CI run, gave the same
+figures, wrote ``runs/signoff.csv`` from them and ended as follows.
+
+.. code-block:: text
+
+   SIGNOFF PASS icov: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
 The worst hold is now a functional input, ``m_axis_tready`` to
 ``u_egress.beat_q``, at +8.3 ps at FF; it stood at +7.8 ps in R15. The
 worst scan input is ``scan_in[6]`` at +8.4 ps at FF, through its port

@@ -51,7 +51,7 @@ items). The figures below come from that run.
 | SLVT share | at most 32% of cells | 6.19% of 162,098 cells | R16 |
 | Scan shift through 16 chains | every bit | passed on the routed block, 16 chains, 22,036 flops | R16 |
 | Four-state reset simulation | no control output X after reset | passed on the routed block's netlist | R16 |
-| CI | 20 minutes | 20.2 minutes (1,213 s) for the landing of commit 8e59723, on CI's own run of `.ci/run`; 23.2 minutes for `.ci/run` from a fresh clone of commit da1d0c4 on the 15 cores with an empty HOME | CI |
+| CI | 20 minutes | 20.2 minutes (1,213 s) for the landing of commit 8e59723, on CI's own run of `.ci/run`; 23.8 minutes (1,430 s, passed) for `.ci/run` from a fresh clone of commit d257fc4 on the 15 cores with an empty HOME, beside a whole sign-off run of R16's block | CI |
 
 ## RTL freeze
 
@@ -90,7 +90,8 @@ from a report, a review or a failing test (run record R09).
 - `make ci` stops at global placement and runs the tests beside the flow.
   CI's own run of `.ci/run` for commit 8e59723 passed in 20.2 minutes
   (1,213 s), against the 20 aimed at, and `.ci/run` from a fresh clone of
-  commit da1d0c4 on the 15 cores passed in 23.2 minutes; from a fresh
+  commit da1d0c4 on the 15 cores passed in 23.2 minutes (d257fc4: 23.8
+  minutes beside a whole sign-off run); from a fresh
   clone it took 28.6 minutes with 4 threads beside run R13 (run record
   R14).
 - `make handoff` built every view from R16's database, and `make
