@@ -45,9 +45,11 @@ The LEF check passes, and the SDC of each mode reads clean with the
 netlist and SPEF. The timing views match the block on every input arc;
 their outputs differ from the netlist and SPEF by more than 1 ps on 171
 arcs at SS and 168 at FF, up to 26.0 ps early at SS on ``scan_out[3]``.
-The cause is not known: the wire from that output's driver to its port
-adds 0.0 ps at SS. Every figure below names its run. Run R10 is the first
-routed block of the frozen RTL. Its grid was cut off from its M8 and M9
+A view lumps each output's net into one capacitance on its driver and
+leaves out the wire's resistance, so it is early where the driver sits
+away from its pin: a scan output's driver stands at its chain's last flop,
+up to 231 um from the pin (section 7.2). Every figure below names its
+run. Run R10 is the first routed block of the frozen RTL. Its grid was cut off from its M8 and M9
 pins (fixed on main since), so its supply pins show only the form of the
 abstract, not a working grid. The run record of the R10 hand-off views
 gives what the checks found on them.
@@ -103,9 +105,8 @@ only their own layer's spacing from the notch's edges.
 
 Every signal pin is a rectangle on the block's edge, 0.4 um deep. The pins
 are listed by edge in the following table. Positions are pin centres along
-the edge in um, from run R10. The flow on main places every pin on a routing
-track of its layer (commit df40bd4), so the closing run's pins can move by up
-to half a track.
+the edge in um, read from the LEF abstract of run R16, which places every
+pin on a routing track of its layer.
 
 .. table::
 
@@ -113,24 +114,24 @@ to half a track.
    Ports              Edge          Layer Order                    First,     Pitch
                                                                    last       (um)
    ================== ============= ===== ======================== ========== ========
-   s_axis_tdata[0:63] notch west,   M4    bit 0 first, northwards  y 116.480, 0.192
-                      x = 199.152                                  128.576
-   s_axis_tdata       notch south,  M3    tdata[64:127],           x 201.152, 0.144
-   [64:127], tuser,   y = 114.480         tuser[0:15], tlast,      212.960
+   s_axis_tdata[0:63] notch west,   M4    bit 0 first, northwards  y 116.460, 0.192
+                      x = 199.152                                  128.556
+   s_axis_tdata       notch south,  M3    tdata[64:127],           x 201.141, 0.144
+   [64:127], tuser,   y = 114.480         tuser[0:15], tlast,      212.949
    tlast, tvalid,                         tvalid, tready, east-
    tready                                 wards
-   m_axis_tdata,      west,         M4    tdata[0:127],            y 141.264, 0.096
-   tuser, tlast,      x = 0               tuser[0:15], tlast,      155.280
+   m_axis_tdata,      west,         M4    tdata[0:127],            y 141.276, 0.096
+   tuser, tlast,      x = 0               tuser[0:15], tlast,      155.292
    tvalid, tready                         tvalid, tready,
                                           northwards
-   Register port      south, y = 0  M5    reg_req, reg_write,      x 126.314, 0.192
-                                          reg_addr, reg_wdata,     140.522
+   Register port      south, y = 0  M5    reg_req, reg_write,      x 126.300, 0.192
+                                          reg_addr, reg_wdata,     140.508
                                           reg_ack, reg_rdata,
                                           eastwards
-   Clocks and resets  south, y = 0  M5    reg_rst_n, reg_clk, clk, x 142.442, 1.152
-                                          rst_n, eastwards         145.898
-   Scan               south, y = 0  M5    scan_en, scan_in[0:15],  x 147.626, 0.192
-                                          scan_out[0:15],          153.770
+   Clocks and resets  south, y = 0  M5    reg_rst_n, reg_clk, clk, x 142.428, 1.152
+                                          rst_n, eastwards         145.884
+   Scan               south, y = 0  M5    scan_en, scan_in[0:15],  x 147.612, 0.192
+                                          scan_out[0:15],          153.756
                                           eastwards
    ================== ============= ===== ======================== ========== ========
 
@@ -172,8 +173,8 @@ abstract obstructs neither layer. M1 to M7 are obstructed over the whole L.
 ========================
 
 Power at the workload was 95.8 mW at TT in runs R15 and R16 (95.9 mW in R13),
-27.1 mW of it the SRAMs. Both are estimates (section 10). The SRAMs' share is not
-characterised. It takes for each macro the internal power of its typical
+27.0 mW of it the SRAMs in R16. Both are estimates (section 10). The SRAMs'
+share is not characterised. It takes for each macro the internal power of its typical
 Liberty view, plus 1.5 mW an instance that the sign-off limits add.
 
 The block's static drop is held to 3% of the supply on each rail, from its
@@ -272,9 +273,10 @@ inactive in mode ``shift``.
 
 The port budgets of the constraints are given in the following table. They
 count from the mean clock arrival at the block's registers, which each
-hand-off SDC names as one register's clock pin. In run R10 that arrival was
-457.0, 339.4 and 273.1 ps for ``clk`` at SS, TT and FF, and 69.7, 51.5 and
-40.8 ps for ``reg_clk``, measured by sign-off.
+hand-off SDC names as one register's clock pin. In run R16 that arrival was
+360.6, 268.8 and 217.3 ps for ``clk`` at SS, TT and FF, and 68.3, 50.4 and
+40.1 ps for ``reg_clk``, measured by sign-off (R10: 457.0, 339.4 and
+273.1 ps, and 69.7, 51.5 and 40.8 ps).
 
 .. table::
 
@@ -306,53 +308,60 @@ load is on each output.
 ----------------
 
 Each timing view holds, for every input, a setup and a hold arc to its clock
-pin and, for every output, a clock-to-output arc as a table over the load.
-The largest arc of each kind in run R10's views is given in the following
-table, in ps from the clock pin, with the clock-to-output at the load of
-section 7.1. The views handed off come from run R16; their arcs were not
-tabulated here, and R10's clock tree paths are longer than R16's
-(section 5).
+pin and, for every output, a clock-to-output arc as a table over the total
+capacitance of the output's net, the pin's own capacitance included. The
+largest arc of each kind in run R16's views, those handed off, is given in
+the following table, in ps from the clock pin, with the clock-to-output at
+the load of section 7.1 plus the pin's own capacitance, as OpenSTA reads
+it. ``scripts/view_arcs.py`` generated the table from the three views.
 
 .. table::
 
-   ======================= ================ ============= ============= =============
-   Ports                   Arc              SS            TT            FF
-   ======================= ================ ============= ============= =============
-   Sample stream inputs    setup, hold      61.8, 374.3   22.7, 290.2   -0.2, 241.7
-   ``m_axis_tready``       setup, hold      -136.6, 270.5 -121.1, 224.5 -107.4, 198.4
-   Register inputs         setup, hold      198.7, -9.2   144.9, -0.2   119.0, 6.5
-   ``scan_in[0:14]``       setup, hold      -260.0, 425.1 -179.9, 326.2 -133.2, 268.8
-   ``scan_in[15]``         setup, hold      -32.9, 68.7   -25.1, 51.3   -21.3, 40.3
-   ``rst_n``               setup            -410.0        -309.4        -253.2
-   ``reg_rst_n``           setup            -44.8         -31.8         -26.3
-   ``s_axis_tready``       clock to output  768.1         555.1         438.7
-   Covariance outputs      clock to output  780.3         592.5         484.2
-   Register outputs        clock to output  223.3         156.2         119.0
-   ``scan_out[0:14]``      clock to output  616.3         469.4         388.3
-   ``scan_out[15]``        clock to output  170.9         121.2         92.5
-   ``clk`` pin             clock tree path  336.3 to      258.2 to      212.7 to
-                                            539.8         390.6         323.2
-   ``reg_clk`` pin         clock tree path  54.4 to 65.9  40.8 to 47.4  33.1 to 37.7
-   ======================= ================ ============= ============= =============
+   ==================== =============== ============== ============== ==============
+   Ports                Arc             SS             TT             FF
+   ==================== =============== ============== ============== ==============
+   Sample stream inputs setup, hold     160.5, 256.7   102.5, 196.0   91.5, 164.9
+   ``m_axis_tready``    setup, hold     -79.9, 207.8   -74.6, 178.0   -70.6, 160.9
+   Register inputs      setup, hold     250.4, -8.9    172.5, 0.6     132.5, 6.9
+   ``scan_in[0:14]``    setup, hold     -47.5, 216.8   -48.5, 177.1   -46.3, 155.0
+   ``scan_in[15]``      setup, hold     57.3, -28.9    34.2, -10.0    21.7, -2.3
+   ``rst_n``            setup           -277.9         -213.1         -176.5
+   ``reg_rst_n``        setup           -42.2          -30.0          -25.8
+   ``s_axis_tready``    clock to output 723.3          513.3          394.9
+   Covariance outputs   clock to output 664.2          498.4          403.8
+   Register outputs     clock to output 223.9          157.4          119.4
+   ``scan_out[0:14]``   clock to output 588.2          441.3          358.1
+   ``scan_out[15]``     clock to output 237.6          162.9          120.2
+   ``clk`` pin          clock tree path 253.3 to 371.8 199.2 to 286.8 168.2 to 238.8
+   ``reg_clk`` pin      clock tree path 53.5 to 65.7   40.1 to 47.1   32.5 to 37.4
+   ==================== =============== ============== ============== ==============
 
 The views were written from the constraints without their driving cells and
 carry no derate, so the chip applies its own. ``scan_en`` has no arc, because
 mode ``func`` holds it at 0, and mode ``shift`` has no view. The views have
-these limits, which ``make handoff-check`` measured on run R10 against the
+these limits, which ``make handoff-check`` measured on run R16 against the
 netlist with its SPEF, each port timed from zero against its own clock:
 
-* The input setup and hold arcs agree with the netlist within 0.01 ps at SS
-  and FF.
+* The input setup and hold arcs agree with the netlist within 0.001 ps at
+  SS and FF.
 * The clock-to-output is the latest path at each load. It is early by up
-  to 18.3 ps at SS and 24.1 ps at FF at the budgeted load in R10's views,
-  and by up to 26.0 ps at SS and 32.5 ps at FF in R16's, most on the scan
-  outputs; 171 of 195 outputs at SS differ by more than 1 ps in R16. The
-  cause is not known. The wire between an output's driver and its port,
-  once taken for it, adds 0.0 ps on ``scan_out[3]`` at SS, where the
-  difference is largest (run record R16, section 8).
+  to 26.0 ps at SS and 32.5 ps at FF at the budgeted load in R16's views,
+  most on the scan outputs; 171 of 195 outputs at SS differ by more than
+  1 ps, and none is late. The view lumps each output's net into one
+  capacitance on its driver (the pin's capacitance in the view) and leaves
+  out the wire's resistance. On ``scan_out[3]`` at SS, read in OpenSTA from
+  the hand-off netlist and SPEF, the wire from the driver, a BUFx3 at the
+  chain's last flop 180 um from the pin, adds 105.7 ps and brings the slew
+  at the port to 352 ps; the view gives 519.1 ps at the port where the
+  block gives 545.1 ps. Fourteen of the 16 scan outputs' drivers stand 63 to
+  231 um from their pins (``scan_out[0]`` 34 um, ``scan_out[15]`` 14 um), and the buffers of the other outputs up to 51 um (median of
+  all outputs 33 um). The chip should time the scan outputs, and any
+  output where a few ps count, with the netlist and SPEF. Earlier records
+  (R13, R15) named the same wire; the reading of 0.0 ps for it on R15 does
+  not hold on R16's hand-off netlist and SPEF.
 * A view holds one clock-to-output table per output, so the earliest change
   of an output is not in it. Hold at the chip on the outputs, taken from the
-  FF view, is optimistic by up to 97.2 ps (166.2 ps at SS). The chip should
+  FF view, is optimistic by up to 109.5 ps (172.7 ps at SS) in R16's views. The chip should
   time hold on these ports with the netlist and SPEF, or add that margin.
 
 8. Scan
@@ -360,27 +369,26 @@ netlist with its SPEF, each port timed from zero against its own clock:
 
 Scan flops are swapped in and stitched in the layout into 16 chains. Chains 0
 to 14 are on ``clk`` and chain 15 on ``reg_clk``. Chain k runs from
-``scan_in[k]`` to ``scan_out[k]``. The chain lengths of run R10 are given in
-the following table. The closing run stitches by clock leaf after the tree
-(run R11), which changes the lengths.
+``scan_in[k]`` to ``scan_out[k]``. The chain lengths of run R16 are given in
+the following table, from its scan shift simulation.
 
 .. table::
 
    ================= ========= ===========================
-   Chains            Clock     Flops (run R10)
+   Chains            Clock     Flops (run R16)
    ================= ========= ===========================
-   0, 5, 10          clk       1,463 each
-   1 to 4, 6 to 9,   clk       1,464 each
-   11 to 14
+   0, 3, 7, 11       clk       1,463 each
+   1, 2, 4 to 6,     clk       1,464 each
+   8 to 10, 12 to 14
    15                reg_clk   80
    ================= ========= ===========================
 
 ``scan_en`` high makes every flop shift and every clock gate pass its clock.
 Mode ``shift`` holds it at 1 and both resets inactive, and runs both clocks at
 10 ns. A pattern needs 1,464 shift cycles of ``clk``. Mode ``func`` holds
-``scan_en`` at 0. Scan shift was simulated on the routed block of run R10
-with every bit shifted through all 16 chains (gate-level checks,
-section 2).
+``scan_en`` at 0. Scan shift was simulated on the routed block of run R16
+with a pattern of 2,936 bits shifted through all 16 chains and no bit
+lost (gate-level checks, section 2).
 
 9. SRAMs, keep-outs and blockages
 =================================
@@ -434,8 +442,8 @@ table.
    and FF (no port arc passes     (block specification, section 4)
    through one, run R10)
    Clock insertion and skew       the SRAM clock pins' load from the typical view
-   SRAMs' power, 27.1 mW of       internal power of the typical view plus 1.5 mW
-   102.9 mW (R10)                 an instance
+   SRAMs' power, 27.0 mW of       internal power of the typical view plus 1.5 mW
+   95.8 mW (R16)                  an instance
    Supply drop                    the power above
    DRC and LVS of the block       the SRAMs as abstracts, with no layout inside
    ============================== ===============================================

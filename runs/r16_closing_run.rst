@@ -306,6 +306,20 @@ extraction at SS, the wire from ``scan_out[3]``'s driver to its port adds
 26.1 ps early there. The cause is not known, and the Liberty item stays
 open.
 
+A later reading of R16's own hand-off views (OpenSTA, ``icov.v`` with
+``icov_SS.spef``, the constraints of ``handoff_check_liberty.tcl``,
+``report_checks -to scan_out[3]``) does show the wire. The port is driven
+by ``u_chan.gen_lane[3].u_lane.acc_q[41]$_DFF_P__scan_hop``, a BUFx3 at the
+chain's last flop, 180 um from the pin; its output is at 439.4 ps, and the
+wire adds 105.7 ps, with 352 ps of slew at the port, for 545.1 ps. The
+view, whose tables are indexed by the net's total capacitance (the pin's
+19.1 fF plus the 10 fF load), gives 519.1 ps. The views lump each output's
+net into one capacitance on its driver and leave out the wire's
+resistance. Of the 16 scan outputs, 14 are driven from 63 to 231 um away
+and differ by 4.6 to 26.0 ps at SS; the covariance outputs' buffers stand
+up to 51 um from their pins and differ by up to 6.0 ps. The 0.0 ps reading
+above does not hold on these files.
+
 9. What was not run
 ===================
 

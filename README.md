@@ -32,7 +32,7 @@ items). The figures below come from that run.
 | Clock skew over flops and SRAMs at SS | (none given) | 89.2 ps (`make clock-report`), insertion 327.3 to 416.6 ps; 55.7 ps at FF | R16 |
 | Port register skew | 47.2 ps | 22.5 ps at SS, 17.2 at TT, 13.8 at FF, 0 of 555 port registers over | R16 |
 | Clock slew at TT | 60 ps | 47.5 ps | R16 |
-| Slew, capacitance, port buffers | Liberty and SDC limits, a buffer at every port | pass; worst slew 291.9 ps at SS against 320 | R16 |
+| Slew, capacitance, port buffers | Liberty and SDC limits, a buffer at every port | pass; worst slew 291.9 ps at SS against 320. Open: 14 scan outputs' buffers stand 63 to 231 um from their pins (352 ps of slew at `scan_out[3]`, a port that sign-off gives no limit) | R16 |
 | Power at the workload | (none given) | 95.8 mW at TT, 27.1 mW of it the SRAMs' estimate | R16 |
 | Static IR drop | 3% of the supply | 1.40% on VDD (9.8 mV), 1.30% on VSS, fed along the M9 pin straps | R16 |
 | Routing | no marker, open or short | 0 markers after 8 router passes; sign-off's own check passes | R16 |
@@ -99,10 +99,15 @@ from a report, a review or a failing test (run record R09).
   check passes, and the SDC of each mode reads clean with the netlist and
   SPEF. The timing views match the block on every input arc, but their
   outputs differ by more than 1 ps on 171 arcs at SS and 168 at FF, up to
-  26.0 ps early at SS (32.5 ps at FF) on `scan_out[3]`; the cause is not
-  known (the driver-to-port wire, given as the cause for R13 and R15, adds
-  0.0 ps there). Nor can the views carry an output's earliest change, so
-  hold on outputs at the chip needs the netlist and SPEF.
+  26.0 ps early at SS (32.5 ps at FF) on `scan_out[3]`. The views lump
+  each output's net into one capacitance on its driver and leave out the
+  wire's resistance: on `scan_out[3]` the wire from its driver, a buffer
+  at the chain's last flop 180 um from the pin, adds 105.7 ps at SS in
+  the hand-off netlist and SPEF. The scan outputs are driven from up to
+  231 um away and the other outputs from up to 51 um, so the fix lies in
+  the layout (a buffer beside each output pin), which the signed-off
+  block does not have. Nor can the views carry an output's earliest
+  change, so hold on outputs at the chip needs the netlist and SPEF.
 - Release 1.0 is not made: it needs a `make signoff` from a clean clone of
   the release commit after the documents follow the closing run R16
   (about three and a half hours on this machine), which has not been run.
