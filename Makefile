@@ -68,7 +68,7 @@ $(STAMPS)/place.sha: FORCE
 	$(call write_stamp,$(call config_section,Placement); cat flow/supply_connect.tcl)
 
 $(STAMPS)/cts.sha: FORCE
-	$(call write_stamp,$(call config_section,Scan chains and clock tree); cat flow/cts_pre.tcl flow/cts_post.tcl flow/gate_clone.tcl flow/scan_stitch.tcl flow/port_skew.tcl)
+	$(call write_stamp,$(call config_section,Scan chains and clock tree); cat flow/cts_pre.tcl flow/cts_post.tcl flow/gate_clone.tcl flow/scan_stitch.tcl flow/port_buffers.tcl flow/port_skew.tcl)
 
 $(STAMPS)/route.sha: FORCE
 	$(call write_stamp,$(call config_section,Routing); cat flow/grt_pre.tcl)

@@ -125,6 +125,7 @@ foreach entry $::icov_sram_clock_pins {
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
+source [file join [file dirname [info script]] port_buffers.tcl]
 
 # ----------------------------------------------------------------------------
 # Constraints with the tree built

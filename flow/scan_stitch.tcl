@@ -208,7 +208,7 @@ proc icov_hop_driver {flop net} {
 }
 
 # Each scan input meets a BUFx2 beside its pin, inside the core, before any
-# flop: signoff's port check wants a buffer between every switching port and
+# flop, and each scan output leaves through one: signoff's port check wants a buffer between every switching port and
 # its logic, and the flow's buffer_ports ran before the chains existed (run
 # R10: 22 ports, scan_in among them, met logic with no buffer). Detailed
 # placement legalizes it.
@@ -281,12 +281,17 @@ proc icov_stitch {chain flops hop_limit} {
         set previous_flop $flop
     }
 
-    # The last QN to scan_out[c] through a buffer, which keeps the port's load
-    # off the flop. The old tie of the port is removed if it is unused.
+    # The last QN to scan_out[c] through a buffer beside the flop, which keeps
+    # the port's load off it, and a second beside the pin. With the first
+    # alone the port was driven from up to 231 um away (run R16: 105.7 ps of
+    # wire and 352 ps of slew at scan_out[3] at SS), and the timing view,
+    # which lumps the port's net into one capacitance, was 26.0 ps early.
+    # The old tie of the port is removed if it is unused.
     set out_bterm [icov_port_net "scan_out\[$chain\]"]
     set old_net [$out_bterm getNet]
     $out_bterm disconnect
-    $out_bterm connect [icov_hop_driver [lindex $flops end] $previous]
+    set hop [icov_hop_driver [lindex $flops end] $previous]
+    $out_bterm connect [icov_port_buffer $out_bterm $hop]
     if {$old_net ne "NULL"} {
         icov_remove_if_undriven_load $old_net
     }

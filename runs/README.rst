@@ -75,4 +75,8 @@ section 6), and the command's check ``record`` holds later runs to it.
                        ECO stage run
                        three times;
                        SIGNOFF PASS
+   R18   b8f8ac5       global route (R16  +0.11      \-         \-     0 at global route \-     \-
+         (frozen)      to placement,      (flow)
+                       output buffers
+                       beside their pins)
    ===== ============= ================== ========== ========== ====== ================= ====== ==================

@@ -106,7 +106,10 @@ from a report, a review or a failing test (run record R09).
   the hand-off netlist and SPEF. The scan outputs are driven from up to
   231 um away and the other outputs from up to 51 um, so the fix lies in
   the layout (a buffer beside each output pin), which the signed-off
-  block does not have. Nor can the views carry an output's earliest
+  block does not have. The flow on main puts one there since the commit
+  of run R18, judged at global route only (largest distance 3.2 um, 0
+  overflow, setup within 0.11 ps of R16's there); it has not been routed
+  or signed off, and this README's figures are R16's, from a flow without it. Nor can the views carry an output's earliest
   change, so hold on outputs at the chip needs the netlist and SPEF.
 - Release 1.0 is not made: it needs a `make signoff` from a clean clone of
   the release commit after the documents follow the closing run R16
