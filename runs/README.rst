@@ -79,4 +79,9 @@ section 6), and the command's check ``record`` holds later runs to it.
          (frozen)      to placement,      (flow)
                        output buffers
                        beside their pins)
+   R19   b8f8ac5       global route (R18  +0.11      \-         \-     0 at global route \-     \-
+         (frozen)      again from R17's   (flow)
+                       placement), views
+                       against the block
+                       at global route
    ===== ============= ================== ========== ========== ====== ================= ====== ==================
