@@ -8,7 +8,8 @@
 # and the hashes of the built inputs (netlists, GDS, databases) that the
 # sign-off command records, between two runs of it, and prints what
 # differs. Given the recorded figures of runs/signoff.csv as OLD, it
-# compares only those figures, value for value, with no tolerance. Exits 1
+# compares only those figures, each rounded to the decimals that the
+# record shows, with no other tolerance. Exits 1
 # if anything differs or a report lacks a section or a figure, so that a
 # repeated run is shown to give the same block and the same figures, or
 # where it does not.
@@ -35,8 +36,12 @@ def recorded(path, report):
         if value is None:
             differences.append(f"figure {row['figure']}: {row['value']} -> absent")
             continue
+        # The record file holds each figure rounded; the run's figure is
+        # rounded to as many decimals as the recorded one shows, and must
+        # then be equal.
         try:
-            equal = float(value) == float(row["value"])
+            decimals = len(row["value"].split(".")[1]) if "." in row["value"] else 0
+            equal = round(float(value), decimals) == float(row["value"])
         except (TypeError, ValueError):
             equal = str(value) == row["value"]
         print(f"figure {row['figure']}: recorded {row['value']}, run {value}")
