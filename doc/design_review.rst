@@ -181,9 +181,10 @@ table says otherwise, and the run or check in the last column covers it.
          routed
    L10   CI took 57 minutes against 20           medium   CI stops at global placement and runs its    Run record R14
                                                           parts side by side with pinned threads
-   L11   ``make signoff`` never ran to its end   high     Run R13 from a clean checkout, no stage by   Run records R13, R15 and R16
+   L11   ``make signoff`` never ran to its end   high     Run R13 from a clean checkout, no stage by   Run records R13, R15, R16 and R17
                                                           hand; the ECO retries after DRT-1231; R16    (SIGNOFF PASS, every own check
-                                                          ran to its end with every check passing      passed)
+                                                          ran to its end with every check passing,     passed)
+                                                          and R17 from a clean clone of one commit
    L12   The README picture showed mostly the    low      Picture drawn from the database: cells by    ``make picture-final``
          M8 and M9 straps                                 unit, macros and pins, no grid
    ===== ======================================= ======== ============================================ ======================================

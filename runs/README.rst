@@ -12,7 +12,7 @@ estimated from placement and ideal clocks for a placed run, and from the
 global route with the clock tree for runs R06 and R09. Run R10's slack is
 the sign-off command's, with its own extraction, R11's is the flow's
 after repair at the tree, with placement estimates, and R12's comes from
-the global route. R13's, R15's and R16's figures are the sign-off command's. Hold is timed only
+the global route. R13's, R15's, R16's and R17's figures are the sign-off command's. Hold is timed only
 after the tree. The DRC column is the router's marker count after its last
 pass.
 
@@ -75,6 +75,12 @@ section 6), and the command's check ``record`` holds later runs to it.
                        ECO stage run
                        three times;
                        SIGNOFF PASS
+   R17   b8f8ac5       make signoff from  +8.1       0.00       +8.3   0 at global route 0      24,081
+         (frozen)      a clean clone of   (signoff)  (signoff)  at FF
+                       release commit
+                       a99016a; SIGNOFF
+                       PASS, R16's
+                       figures
    R18   b8f8ac5       global route (R16  +0.11      \-         \-     0 at global route \-     \-
          (frozen)      to placement,      (flow)
                        output buffers

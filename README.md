@@ -8,50 +8,61 @@ correlator lanes, estimates their channels, and sends a 4 x 4 Hermitian
 covariance per PRB on a second stream. It is one flat ASAP7 macro with six
 SRAM macros, at 943 ps (1.06 GHz) at SS.
 
-![Routed layout of run R16 from its database: standard cells coloured by unit, the six SRAM macros and the signal pins, with the legend in the north-east notch](runs/r16_final.png)
+![Routed layout of the release run R17 from its database (byte for byte the picture of run R16): standard cells coloured by unit, the six SRAM macros and the signal pins, with the legend in the north-east notch](runs/r16_final.png)
 
 ## Targets and results
 
-Status: **signed off.** Run R16 is `make signoff` at 12 threads from a
-clean checkout of the frozen RTL (commit b8f8ac5) with the flow of commit
-d257fc4: its stages up to the finished block ran at 560f359, and its
-routed ECO, whose inputs changed twice while the run went on, at d257fc4
-(run record R16, sections 1 and 5). Its whole `signoff run` gave
-**SIGNOFF PASS** (28 checks passed; lock, frozen, antenna, rebuilt, levels
-and faults not applicable, lock only because the clone's parent folder
-holds no locked limits, where `signoff lock` passes in the project), and
-every own check passed; `make signoff` ended with "every check passed".
-`signoff/pending` is empty. Release 1.0 has not been made (see the open
-items). The figures below come from that run.
+Status: **signed off.** Release 1.0 is commit a99016a, tagged `v1.0`. Its
+release run R17 is `make signoff` at 12 threads from a fresh clone of that
+commit, with an empty build folder and an empty HOME, no stage run by
+hand: its whole `signoff run` gave **SIGNOFF PASS** (29 checks passed;
+rebuilt, frozen, antenna, levels and faults not applicable), and every own
+check passed. R17 repeats run R16, the closing run, figure for figure
+(run record R17). The figures below are R17's; R16 gave the same.
+`signoff/pending` is empty.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, mode `func` | 943 ps | setup +8.1 ps (sign-off, own extraction, 5% OCV); TT +170.5 ps, FF +240.5 ps | R16 |
-| Hold at SS, TT and FF | non-negative | +31.1, +19.0 and +8.3 ps (worst at FF: `m_axis_tready` to `u_egress.beat_q`) | R16 |
-| Mode `shift` | non-negative | setup +262.8 ps at SS; hold as in `func` | R16 |
-| Clock skew over flops and SRAMs at SS | (none given) | 89.2 ps (`make clock-report`), insertion 327.3 to 416.6 ps; 55.7 ps at FF | R16 |
-| Port register skew | 47.2 ps | 22.5 ps at SS, 17.2 at TT, 13.8 at FF, 0 of 555 port registers over | R16 |
-| Clock slew at TT | 60 ps | 47.5 ps | R16 |
-| Slew, capacitance, port buffers | Liberty and SDC limits, a buffer at every port | pass; worst slew 291.9 ps at SS against 320. Open: 14 scan outputs' buffers stand 63 to 231 um from their pins (352 ps of slew at `scan_out[3]`, a port that sign-off gives no limit) | R16 |
-| Power at the workload | (none given) | 95.8 mW at TT, 27.1 mW of it the SRAMs' estimate | R16 |
-| Static IR drop | 3% of the supply | 1.40% on VDD (9.8 mV), 1.30% on VSS, fed along the M9 pin straps | R16 |
-| Routing | no marker, open or short | 0 markers after 8 router passes; sign-off's own check passes | R16 |
-| DRC | no class beyond a stock block's | 0 (66,787 stock markers) | R16 |
-| LVS and grid | clean | pass | R16 |
-| Equivalence, rtl, crossings, antennas | pass | pass (the kit has no antenna rules) | R16 |
-| Gate-level bench | every run bit-exact | 22 of 22 items | R16 |
-| Subband throughput (`bench_subband_cycles`) | at most 960 cycles | 960 | R16 |
-| Carrier of 273 PRBs (`bench_carrier_cycles`) | at most 35,333 cycles | 33,860 | R16 |
-| Bench on RTL | every run bit-exact | 11 of 11 runs, 15 of 15 items | R16 |
-| Mutants | 85% of 30, and 70% of 20 in control | 93.3% and 85.0%; the survivors are discussed in the testbench description, section 6 | R16 |
-| Coverage | 90% of lines and branches | 100% and 100% | R16 |
-| Size | about 50,000 placed cells | 157,236 synthesized, 162,126 in the routed block without fill | R16 |
-| Outline | at most 68,800 um2 | 68,797 um2 (331.776 x 207.360 um box of the L), 50.4% of the L used (floorplan check) | R16 |
-| Path groups `broadcast` and `stall` at SS and FF | non-negative | SS: broadcast +404.9 ps setup, +31.1 ps hold; stall +55.8 and +69.9 ps. FF: broadcast +502.6 and +9.5 ps; stall +404.2 and +31.4 ps (sign-off's SPEF) | R16 |
-| SLVT share | at most 32% of cells | 6.19% of 162,098 cells | R16 |
-| Scan shift through 16 chains | every bit | passed on the routed block, 16 chains, 22,036 flops | R16 |
-| Four-state reset simulation | no control output X after reset | passed on the routed block's netlist | R16 |
-| CI | 20 minutes | 20.2 minutes (1,213 s) for the landing of commit 8e59723, on CI's own run of `.ci/run`; 23.8 minutes (1,430 s, passed) for `.ci/run` from a fresh clone of commit d257fc4 on the 15 cores with an empty HOME, beside a whole sign-off run of R16's block | CI |
+| Core clock at SS, mode `func` | 943 ps | setup +8.1 ps (sign-off, own extraction, 5% OCV); TT +170.5 ps, FF +240.5 ps | R17 |
+| Hold at SS, TT and FF | non-negative | +31.1, +19.0 and +8.3 ps (worst at FF: `m_axis_tready` to `u_egress.beat_q`) | R17 |
+| Mode `shift` | non-negative | setup +262.8 ps at SS; hold as in `func` | R17 |
+| Clock skew over flops and SRAMs at SS | (none given) | 89.2 ps (`make clock-report`), insertion 327.3 to 416.6 ps; 55.7 ps at FF | R17 |
+| Port register skew | 47.2 ps | 22.5 ps at SS, 17.2 at TT, 13.8 at FF, 0 of 555 port registers over | R17 |
+| Clock slew at TT | 60 ps | 47.5 ps | R17 |
+| Slew, capacitance, port buffers | Liberty and SDC limits, a buffer at every port | pass; worst slew 291.9 ps at SS against 320. Open: 14 scan outputs' buffers stand 63 to 231 um from their pins (352 ps of slew at `scan_out[3]`, a port that sign-off gives no limit) | R17 |
+| Power at the workload | (none given) | 95.8 mW at TT, 27.1 mW of it the SRAMs' estimate | R17 |
+| Static IR drop | 3% of the supply | 1.40% on VDD (9.8 mV), 1.30% on VSS, fed along the M9 pin straps | R17 |
+| Routing | no marker, open or short | 0 markers after 8 router passes; sign-off's own check passes | R17 |
+| DRC | no class beyond a stock block's | 0 (66,787 stock markers) | R17 |
+| LVS and grid | clean | pass | R17 |
+| Equivalence, rtl, crossings, antennas | pass | pass (the kit has no antenna rules) | R17 |
+| Gate-level bench | every run bit-exact | 22 of 22 items | R17 |
+| Subband throughput (`bench_subband_cycles`) | at most 960 cycles | 960 | R17 |
+| Carrier of 273 PRBs (`bench_carrier_cycles`) | at most 35,333 cycles | 33,860 | R17 |
+| Bench on RTL | every run bit-exact | 11 of 11 runs, 15 of 15 items | R17 |
+| Mutants | 85% of 30, and 70% of 20 in control | 93.3% and 85.0%; the survivors are discussed in the testbench description, section 6 | R17 |
+| Coverage | 90% of lines and branches | 100% and 100% | R17 |
+| Size | about 50,000 placed cells | 157,236 synthesized, 162,126 in the routed block without fill | R17 |
+| Outline | at most 68,800 um2 | 68,797 um2 (331.776 x 207.360 um box of the L), 50.4% of the L used (floorplan check) | R17 |
+| Path groups `broadcast` and `stall` at SS and FF | non-negative | SS: broadcast +404.9 ps setup, +31.1 ps hold; stall +55.8 and +69.9 ps. FF: broadcast +502.6 and +9.5 ps; stall +404.2 and +31.4 ps (sign-off's SPEF) | R17 |
+| SLVT share | at most 32% of cells | 6.19% of 162,098 cells | R17 |
+| Scan shift through 16 chains | every bit | passed on the routed block, 16 chains, 22,036 flops | R17 |
+| Four-state reset simulation | no control output X after reset | passed on the routed block's netlist | R17 |
+| CI | 20 minutes | 19.9 minutes (1,194 s) for the landing of commit d8193ab, on CI's own run of `.ci/run`; 45.6 minutes (2,738 s, passed) for `.ci/run` from a fresh clone of commit c957afe at `CI_CORES=3` with an empty HOME, beside the release run R17 on the other 12 cores | CI |
+
+## Release 1.0
+
+Release 1.0 is commit a99016a, tagged `v1.0`, and is **signed off**: run
+R17, `make signoff` at 12 threads from a fresh clone of that commit with
+an empty build folder and HOME, gave **SIGNOFF PASS** (29 checks passed),
+every own check passed, and its figures equal this README's and the
+record of `runs/signoff.csv` (run record R17). Its hand-off views come
+from that run's database: `make handoff` built every view and `make
+handoff-check` read them back, with the LEF and both modes' constraints
+passing and the timing views differing from the block on 171 output arcs
+at SS and 168 at FF (open items). `signoff run --release` was not run.
+The commits after a99016a add records and documents, and the flow change
+of run R18, which no release holds.
 
 ## RTL freeze
 
@@ -88,14 +99,16 @@ from a report, a review or a failing test (run record R09).
 - The flow runs ABC with its speed script despite `SYNTH_ARGS = -noabc`, and
   ABC relaxes every cone towards the slowest one (run record R07).
 - `make ci` stops at global placement and runs the tests beside the flow.
-  CI's own run of `.ci/run` for commit 8e59723 passed in 20.2 minutes
-  (1,213 s), against the 20 aimed at, and `.ci/run` from a fresh clone of
-  commit da1d0c4 on the 15 cores passed in 23.2 minutes (d257fc4: 23.8
-  minutes beside a whole sign-off run); from a fresh
-  clone it took 28.6 minutes with 4 threads beside run R13 (run record
-  R14).
-- `make handoff` built every view from R16's database, and `make
-  handoff-check` read them back (run record R16, section 8). The LEF
+  CI's own run of `.ci/run` for commit d8193ab passed in 19.9 minutes
+  (1,194 s), against the 20 aimed at (8e59723: 20.2 minutes). From a
+  fresh clone on this machine it took 23.2 minutes on the 15 cores
+  (da1d0c4), 23.8 minutes beside a whole sign-off run (d257fc4), 42.3
+  minutes at `CI_CORES=4` (d4e7055) and 45.6 minutes at `CI_CORES=3`
+  (c957afe) beside release runs, and 28.6 minutes with 4 threads beside
+  run R13 (run record R14).
+- `make handoff` built every view from R17's database, and `make
+  handoff-check` read them back (run record R17, section 5; R16 gave the
+  same). The LEF
   check passes, and the SDC of each mode reads clean with the netlist and
   SPEF. The timing views match the block on every input arc, but their
   outputs differ by more than 1 ps on 171 arcs at SS and 168 at FF, up to
@@ -109,12 +122,12 @@ from a report, a review or a failing test (run record R09).
   block does not have. The flow on main puts one there since the commit
   of run R18, judged at global route only (largest distance 3.2 um, 0
   overflow, setup within 0.11 ps of R16's there); it has not been routed
-  or signed off, and this README's figures are R16's, from a flow without it. Nor can the views carry an output's earliest
-  change, so hold on outputs at the chip needs the netlist and SPEF.
-- Release 1.0 is not made: it needs a `make signoff` from a clean clone of
-  the release commit after the documents follow the closing run R16
-  (about three and a half hours on this machine), which has not been run.
-
+  or signed off, and this README's figures are R17's, from a flow without
+  it. Timing the views against the block with the global route's estimate
+  cannot judge the fix: there the views are late by about 40 ps on the
+  outputs with and without it (run record R19). Nor can the views carry
+  an output's earliest change, so hold on outputs at the chip needs the
+  netlist and SPEF.
 ## Use
 
 The project needs the machine's `signoff` command (its sign-off), Verilator,
