@@ -166,10 +166,11 @@ table says otherwise, and the run or check in the last column covers it.
          its capacitance, 22 ports without a              after global route, a buffer beside each     (pass); in R15 two pins of one
          buffer                                           scan input pin; the routed ECO gives a       routed net 18.8 ps over; in R16
                                                           faster threshold voltage to the driver of    pass, worst 291.9 ps (run record
-                                                          any pin within 5% of its slew limit          R16). Open: 14 scan outputs'
-                                                                                                       buffers stand 63 to 231 um from
-                                                                                                       their pins (integration notes,
-                                                                                                       section 7.2)
+                                                          any pin within 5% of its slew limit          R16). R16 and R17 left 14 scan
+                                                                                                       outputs' buffers 63 to 231 um from
+                                                                                                       their pins; main's flow puts each
+                                                                                                       output's buffer beside its pin,
+                                                                                                       signed off in R20 (run record R20)
    L7    Grid cut off from M8 and M9, IR drop    high     M7 straps (earlier commit 4560e04); the      Sign-off ``grid``, ``ir``, ``drc``
          not computed, 268 DRC markers in 8               deck's markers traced to the old via         and ``lvs`` in R13; run record R12
          rules, LVS shorts                                stacks, off-track pins and router leftovers  grid rules

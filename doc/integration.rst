@@ -48,8 +48,11 @@ arcs at SS and 168 at FF, up to 26.0 ps early at SS on ``scan_out[3]``.
 A view lumps each output's net into one capacitance on its driver and
 leaves out the wire's resistance, so it is early where the driver sits
 away from its pin: a scan output's driver stands at its chain's last flop,
-up to 231 um from the pin (section 7.2). Every figure below names its
-run. Run R10 is the first routed block of the frozen RTL. Its grid was cut off from its M8 and M9
+up to 231 um from the pin (section 7.2). Main's flow since run R18 puts
+each output's buffer beside its pin; its run R20 signed off, and its
+views agree with its netlist and SPEF within 0.9 ps on every output at
+SS and FF (run record R20). No release holds those views yet, and the
+tables below are the release's. Every figure below names its run. Run R10 is the first routed block of the frozen RTL. Its grid was cut off from its M8 and M9
 pins (fixed on main since), so its supply pins show only the form of the
 abstract, not a working grid. The run record of the R10 hand-off views
 gives what the checks found on them.
@@ -356,7 +359,10 @@ netlist with its SPEF, each port timed from zero against its own clock:
   block gives 545.1 ps. Fourteen of the 16 scan outputs' drivers stand 63 to
   231 um from their pins (``scan_out[0]`` 34 um, ``scan_out[15]`` 14 um), and the buffers of the other outputs up to 51 um (median of
   all outputs 33 um). The chip should time the scan outputs, and any
-  output where a few ps count, with the netlist and SPEF. Earlier records
+  output where a few ps count, with the netlist and SPEF. In run R20,
+  from main's flow with each output's buffer beside its pin (at most
+  2.9 um away), every output of the views was within 0.9 ps of the
+  netlist and SPEF at SS and FF. Earlier records
   (R13, R15) named the same wire; the reading of 0.0 ps for it on R15 does
   not hold on R16's hand-off netlist and SPEF.
 * A view holds one clock-to-output table per output, so the earliest change

@@ -12,7 +12,7 @@ estimated from placement and ideal clocks for a placed run, and from the
 global route with the clock tree for runs R06 and R09. Run R10's slack is
 the sign-off command's, with its own extraction, R11's is the flow's
 after repair at the tree, with placement estimates, and R12's comes from
-the global route. R13's, R15's, R16's and R17's figures are the sign-off command's. Hold is timed only
+the global route. R13's, R15's, R16's, R17's and R20's figures are the sign-off command's. Hold is timed only
 after the tree. The DRC column is the router's marker count after its last
 pass.
 
@@ -90,4 +90,10 @@ section 6), and the command's check ``record`` holds later runs to it.
                        placement), views
                        against the block
                        at global route
+   R20   b8f8ac5       make signoff of    +7.0       0.00       +7.2   0 at global route 0      24,086
+         (frozen)      main (output       (signoff)  (signoff)  at FF
+                       buffers) from
+                       R17's placement;
+                       SIGNOFF PASS,
+                       views pass
    ===== ============= ================== ========== ========== ====== ================= ====== ==================

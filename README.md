@@ -18,37 +18,56 @@ commit, with an empty build folder and an empty HOME, no stage run by
 hand: its whole `signoff run` gave **SIGNOFF PASS** (29 checks passed;
 rebuilt, frozen, antenna, levels and faults not applicable), and every own
 check passed. R17 repeats run R16, the closing run, figure for figure
-(run record R17). The figures below are R17's; R16 gave the same.
-`signoff/pending` is empty.
+(run record R17). `signoff run --release` on R17's database then passed
+the release bars, equal to R17's report in every figure (run record R20,
+section 7).
 
-| Target | Limit | Measured | Run |
+Main's flow since commit d4e7055 puts each output's buffer beside its
+pin, which the release does not have. Run R20, `make signoff` at 12
+threads on main at commit 1891e40 from R17's synthesis, floorplan and
+placement (the stages that the change leaves alone; not an empty build
+folder), routed it with 0 markers and gave **SIGNOFF PASS** (29 checks)
+with every own check passing, and its timing views pass `make
+handoff-check`, which the release's do not (run record R20). The commits
+after 1891e40 change only records and documents. The table gives both
+runs; `signoff/pending` is empty.
+
+| Target | Limit | Release 1.0: R17 (a99016a) | Main: R20 (1891e40) |
 |---|---|---|---|
-| Core clock at SS, mode `func` | 943 ps | setup +8.1 ps (sign-off, own extraction, 5% OCV); TT +170.5 ps, FF +240.5 ps | R17 |
-| Hold at SS, TT and FF | non-negative | +31.1, +19.0 and +8.3 ps (worst at FF: `m_axis_tready` to `u_egress.beat_q`) | R17 |
-| Mode `shift` | non-negative | setup +262.8 ps at SS; hold as in `func` | R17 |
-| Clock skew over flops and SRAMs at SS | (none given) | 89.2 ps (`make clock-report`), insertion 327.3 to 416.6 ps; 55.7 ps at FF | R17 |
-| Port register skew | 47.2 ps | 22.5 ps at SS, 17.2 at TT, 13.8 at FF, 0 of 555 port registers over | R17 |
-| Clock slew at TT | 60 ps | 47.5 ps | R17 |
-| Slew, capacitance, port buffers | Liberty and SDC limits, a buffer at every port | pass; worst slew 291.9 ps at SS against 320. Open: 14 scan outputs' buffers stand 63 to 231 um from their pins (352 ps of slew at `scan_out[3]`, a port that sign-off gives no limit) | R17 |
-| Power at the workload | (none given) | 95.8 mW at TT, 27.1 mW of it the SRAMs' estimate | R17 |
-| Static IR drop | 3% of the supply | 1.40% on VDD (9.8 mV), 1.30% on VSS, fed along the M9 pin straps | R17 |
-| Routing | no marker, open or short | 0 markers after 8 router passes; sign-off's own check passes | R17 |
-| DRC | no class beyond a stock block's | 0 (66,787 stock markers) | R17 |
-| LVS and grid | clean | pass | R17 |
-| Equivalence, rtl, crossings, antennas | pass | pass (the kit has no antenna rules) | R17 |
-| Gate-level bench | every run bit-exact | 22 of 22 items | R17 |
-| Subband throughput (`bench_subband_cycles`) | at most 960 cycles | 960 | R17 |
-| Carrier of 273 PRBs (`bench_carrier_cycles`) | at most 35,333 cycles | 33,860 | R17 |
-| Bench on RTL | every run bit-exact | 11 of 11 runs, 15 of 15 items | R17 |
-| Mutants | 85% of 30, and 70% of 20 in control | 93.3% and 85.0%; the survivors are discussed in the testbench description, section 6 | R17 |
-| Coverage | 90% of lines and branches | 100% and 100% | R17 |
-| Size | about 50,000 placed cells | 157,236 synthesized, 162,126 in the routed block without fill | R17 |
-| Outline | at most 68,800 um2 | 68,797 um2 (331.776 x 207.360 um box of the L), 50.4% of the L used (floorplan check) | R17 |
-| Path groups `broadcast` and `stall` at SS and FF | non-negative | SS: broadcast +404.9 ps setup, +31.1 ps hold; stall +55.8 and +69.9 ps. FF: broadcast +502.6 and +9.5 ps; stall +404.2 and +31.4 ps (sign-off's SPEF) | R17 |
-| SLVT share | at most 32% of cells | 6.19% of 162,098 cells | R17 |
-| Scan shift through 16 chains | every bit | passed on the routed block, 16 chains, 22,036 flops | R17 |
-| Four-state reset simulation | no control output X after reset | passed on the routed block's netlist | R17 |
-| CI | 20 minutes | 19.9 minutes (1,194 s) for the landing of commit d8193ab, on CI's own run of `.ci/run`; 45.6 minutes (2,738 s, passed) for `.ci/run` from a fresh clone of commit c957afe at `CI_CORES=3` with an empty HOME, beside the release run R17 on the other 12 cores | CI |
+| Core clock at SS, mode `func` | 943 ps | setup +8.1 ps (sign-off, own extraction, 5% OCV); TT +170.5 ps, FF +240.5 ps | +7.0 ps; TT +167.5 ps, FF +231.7 ps |
+| Hold at SS, TT and FF | non-negative | +31.1, +19.0 and +8.3 ps (worst at FF: `m_axis_tready` to `u_egress.beat_q`) | +30.5, +19.0 and +7.2 ps (worst at FF: `scan_in[6]` to a correlator lane's scan input) |
+| Mode `shift` | non-negative | setup +262.8 ps at SS; hold as in `func` | +258.3 ps; hold as in `func` |
+| Clock skew over flops and SRAMs at SS | (none given) | 89.2 ps (`make clock-report`), insertion 327.3 to 416.6 ps; 55.7 ps at FF | 86.2 ps, insertion 325.1 to 411.3 ps; 53.3 ps at FF |
+| Port register skew | 47.2 ps | 22.5 ps at SS, 17.2 at TT, 13.8 at FF, 0 of 555 port registers over | 21.5, 16.4 and 13.2 ps, 0 over |
+| Clock slew at TT | 60 ps | 47.5 ps | 47.2 ps |
+| Slew, capacitance, port buffers | Liberty and SDC limits, a buffer at every port | pass; worst slew 291.9 ps at SS against 320. 14 scan outputs' buffers stand 63 to 231 um from their pins (352 ps of slew at `scan_out[3]`, a port that sign-off gives no limit) | pass; worst slew 289.3 ps at SS; every output's driver within 2.9 um of its pin (median 2.6 um) |
+| Power at the workload | (none given) | 95.8 mW at TT, 27.1 mW of it the SRAMs' estimate | 95.8 mW, 27.0 mW of it the SRAMs' |
+| Static IR drop | 3% of the supply | 1.40% on VDD (9.8 mV), 1.30% on VSS, fed along the M9 pin straps | 1.40% and 1.30% |
+| Routing | no marker, open or short | 0 markers after 8 router passes; sign-off's own check passes | 0 markers after 7 passes; passes |
+| DRC | no class beyond a stock block's | 0 (66,787 stock markers) | 0 (66,916 stock markers) |
+| LVS and grid | clean | pass | pass |
+| Equivalence, rtl, crossings, antennas | pass | pass (the kit has no antenna rules) | pass |
+| Gate-level bench | every run bit-exact | 22 of 22 items | 22 of 22 |
+| Subband throughput (`bench_subband_cycles`) | at most 960 cycles | 960 | 960 |
+| Carrier of 273 PRBs (`bench_carrier_cycles`) | at most 35,333 cycles | 33,860 | 33,860 |
+| Bench on RTL | every run bit-exact | 11 of 11 runs, 15 of 15 items | 15 of 15 items |
+| Mutants | 85% of 30, and 70% of 20 in control | 93.3% and 85.0%; the survivors are discussed in the testbench description, section 6 | 93.3% and 85.0% |
+| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% |
+| Size | about 50,000 placed cells | 157,236 synthesized, 162,126 in the routed block without fill | 157,236 and 162,156 |
+| Outline | at most 68,800 um2 | 68,797 um2 (331.776 x 207.360 um box of the L), 50.4% of the L used (floorplan check) | 68,797 um2, 50.4% |
+| Path groups `broadcast` and `stall` at SS and FF | non-negative | SS: broadcast +404.9 ps setup, +31.1 ps hold; stall +55.8 and +69.9 ps. FF: broadcast +502.6 and +9.5 ps; stall +404.2 and +31.4 ps (sign-off's SPEF) | SS: broadcast +334.1 and +31.2 ps; stall +36.9 and +70.0 ps. FF: broadcast +472.2 and +9.1 ps; stall +395.5 and +31.5 ps |
+| SLVT share | at most 32% of cells | 6.19% of 162,098 cells | 6.20% of 162,128 |
+| Scan shift through 16 chains | every bit | passed on the routed block, 16 chains, 22,036 flops | passed, 16 chains, 22,036 flops |
+| Four-state reset simulation | no control output X after reset | passed on the routed block's netlist | passed |
+| Timing views against the netlist and SPEF (`make handoff-check`) | (none given; the own check allows 1.0 ps) | fail: 171 outputs at SS and 168 at FF early by more than 1 ps, up to 26.0 and 32.5 ps | pass: inputs within 0.0 ps, outputs within 0.9 ps at SS and FF |
+
+CI, against the 20 minutes aimed at: CI's own run of `.ci/run` passed in
+19.9 minutes (1,194 s) for the landing of commit d8193ab and in 46.6
+minutes (2,793 s) for that of commit 1891e40, whose flow and tests are
+those of d8193ab but for the tree stage, which CI does not run; the
+cause of the difference was not traced. `.ci/run` from a fresh clone of
+commit c957afe at `CI_CORES=3` with an empty HOME, beside the release
+run R17 on the other 12 cores, passed in 45.6 minutes (2,738 s).
 
 ## Release 1.0
 
@@ -56,13 +75,16 @@ Release 1.0 is commit a99016a, tagged `v1.0`, and is **signed off**: run
 R17, `make signoff` at 12 threads from a fresh clone of that commit with
 an empty build folder and HOME, gave **SIGNOFF PASS** (29 checks passed),
 every own check passed, and its figures equal this README's and the
-record of `runs/signoff.csv` (run record R17). Its hand-off views come
-from that run's database: `make handoff` built every view and `make
-handoff-check` read them back, with the LEF and both modes' constraints
-passing and the timing views differing from the block on 171 output arcs
-at SS and 168 at FF (open items). `signoff run --release` was not run.
-The commits after a99016a add records and documents, and the flow change
-of run R18, which no release holds.
+record of `runs/signoff.csv` (run record R17). `signoff run --release`
+on R17's database, run afterwards in the same clone, passed as well
+(SIGNOFF PASS, the release bars; run record R20, section 7); the tag's
+message, written before that run, says it was not run. Its hand-off
+views come from R17's database: `make handoff` built every view and
+`make handoff-check` read them back, with the LEF and both modes'
+constraints passing and the timing views differing from the block on 171
+output arcs at SS and 168 at FF (open items). The commits after a99016a
+add records and documents, and the output buffers of run R18, which run
+R20 signed off on main and no release holds.
 
 ## RTL freeze
 
@@ -77,13 +99,14 @@ from a report, a review or a failing test (run record R09).
 ## Open items
 
 - Nothing is open in sign-off. The margins are small: setup +8.1 ps at SS
-  and hold +8.3 ps at FF (run R16). The routed ECO repairs setup and slew
-  only by threshold voltage, which keeps every wire; its hold repair stays
-  off after R13's three DRT-1231 stops (run record R13, section 5), so a
-  hold miss that appears only after routing has no repair in the flow.
+  and hold +8.3 ps at FF (runs R16 and R17), +7.0 and +7.2 ps in R20.
+  The routed ECO repairs setup and slew only by threshold voltage, which
+  keeps every wire; its hold repair stays off after R13's three DRT-1231
+  stops (run record R13, section 5), so a hold miss that appears only
+  after routing has no repair in the flow.
 - The input ports keep about 8 ps of hold at FF (`m_axis_tready` +8.3 ps,
-  `scan_in[6]` +8.4 ps in R16), where R15's tree stage and sign-off
-  differed by 22 ps on `scan_in[0]`. The reference register of the input
+  `scan_in[6]` +8.4 ps in R16; `scan_in[6]` +7.2 ps in R20), where R15's
+  tree stage and sign-off differed by 22 ps on `scan_in[0]`. The reference register of the input
   delays explains about 1 ps of that difference (run record R16,
   section 2); the rest was not traced.
 - Detailed routing needs about 47 GB a pass at this size, at 8 or 12
@@ -105,29 +128,32 @@ from a report, a review or a failing test (run record R09).
   (da1d0c4), 23.8 minutes beside a whole sign-off run (d257fc4), 42.3
   minutes at `CI_CORES=4` (d4e7055) and 45.6 minutes at `CI_CORES=3`
   (c957afe) beside release runs, and 28.6 minutes with 4 threads beside
-  run R13 (run record R14).
-- `make handoff` built every view from R17's database, and `make
-  handoff-check` read them back (run record R17, section 5; R16 gave the
-  same). The LEF
+  run R13 (run record R14). CI's own run for the landing of commit
+  1891e40 took 46.6 minutes (2,793 s, passed), over the aim, with the
+  same CI work as d8193ab; why was not traced.
+- The release's timing views miss the block on its outputs. `make
+  handoff` built every view from R17's database, and `make handoff-check`
+  read them back (run record R17, section 5; R16 gave the same). The LEF
   check passes, and the SDC of each mode reads clean with the netlist and
   SPEF. The timing views match the block on every input arc, but their
   outputs differ by more than 1 ps on 171 arcs at SS and 168 at FF, up to
   26.0 ps early at SS (32.5 ps at FF) on `scan_out[3]`. The views lump
   each output's net into one capacitance on its driver and leave out the
-  wire's resistance: on `scan_out[3]` the wire from its driver, a buffer
-  at the chain's last flop 180 um from the pin, adds 105.7 ps at SS in
-  the hand-off netlist and SPEF. The scan outputs are driven from up to
-  231 um away and the other outputs from up to 51 um, so the fix lies in
-  the layout (a buffer beside each output pin), which the signed-off
-  block does not have. The flow on main puts one there since the commit
-  of run R18, judged at global route only (largest distance 3.2 um, 0
-  overflow, setup within 0.11 ps of R16's there); it has not been routed
-  or signed off, and this README's figures are R17's, from a flow without
-  it. Timing the views against the block with the global route's estimate
-  cannot judge the fix: there the views are late by about 40 ps on the
-  outputs with and without it (run record R19). Nor can the views carry
-  an output's earliest change, so hold on outputs at the chip needs the
-  netlist and SPEF.
+  wire's resistance, and in the release the scan outputs are driven from
+  up to 231 um away and the other outputs from up to 51 um. Main's flow
+  puts each output's buffer beside its pin (run R18); run R20 routed and
+  signed it off, and its views pass `make handoff-check`, every output
+  within 0.9 ps at SS and FF, with `make handoff-check-faults` catching
+  its three broken views (run record R20). R20 started from R17's
+  placement, so no run from an empty build folder and no release holds
+  that flow yet. Nor can a view carry an output's earliest change: hold
+  on the outputs taken from a view is optimistic by up to 182.8 ps at SS
+  and 121.4 ps at FF in R20's views, so hold on outputs at the chip
+  needs the netlist and SPEF.
+- The hand-off GDS leaves out the flow's 4 placement-blockage shapes on
+  layer 31/0, which the kit's layer table does not name (run records
+  R10 hand-off views and R20).
+
 ## Use
 
 The project needs the machine's `signoff` command (its sign-off), Verilator,
