@@ -61,13 +61,16 @@ runs; `signoff/pending` is empty.
 | Four-state reset simulation | no control output X after reset | passed on the routed block's netlist | passed |
 | Timing views against the netlist and SPEF (`make handoff-check`) | (none given; the own check allows 1.0 ps) | fail: 171 outputs at SS and 168 at FF early by more than 1 ps, up to 26.0 and 32.5 ps | pass: inputs within 0.0 ps, outputs within 0.9 ps at SS and FF |
 
-CI, against the 20 minutes aimed at: CI's own run of `.ci/run` passed in
+CI, against the 20 minutes aimed at, is **not met**: `.ci/run` from a
+fresh clone of commit ba9eacd with an empty HOME, alone on the 15 cores,
+passed in 41.2 minutes (2,471 s): synthesis 14.1 minutes, floorplan 3.4,
+global placement 19.9 (its placer 1,064 s), then the early run and the
+checks of the placed design 3.7. CI's own run of `.ci/run` passed in
 19.9 minutes (1,194 s) for the landing of commit d8193ab and in 46.6
-minutes (2,793 s) for that of commit 1891e40, whose flow and tests are
-those of d8193ab but for the tree stage, which CI does not run; the
-cause of the difference was not traced. `.ci/run` from a fresh clone of
-commit c957afe at `CI_CORES=3` with an empty HOME, beside the release
-run R17 on the other 12 cores, passed in 45.6 minutes (2,738 s).
+minutes (2,793 s) for that of commit 1891e40, whose CI work is that of
+d8193ab; the cause of the difference between those two was not traced.
+`.ci/run` from a fresh clone of commit c957afe at `CI_CORES=3`, beside
+the release run R17, passed in 45.6 minutes (2,738 s).
 
 ## Release 1.0
 
@@ -129,8 +132,11 @@ from a report, a review or a failing test (run record R09).
   minutes at `CI_CORES=4` (d4e7055) and 45.6 minutes at `CI_CORES=3`
   (c957afe) beside release runs, and 28.6 minutes with 4 threads beside
   run R13 (run record R14). CI's own run for the landing of commit
-  1891e40 took 46.6 minutes (2,793 s, passed), over the aim, with the
-  same CI work as d8193ab; why was not traced.
+  1891e40 took 46.6 minutes (2,793 s, passed), and `.ci/run` from a
+  fresh clone of ba9eacd alone on the machine 41.2 minutes (2,471 s),
+  both over the aim; synthesis (14.1 minutes, one thread) and global
+  placement (19.9) run one after the other, and the 19.9 minutes of
+  d8193ab's landing were not repeated.
 - The release's timing views miss the block on its outputs. `make
   handoff` built every view from R17's database, and `make handoff-check`
   read them back (run record R17, section 5; R16 gave the same). The LEF
