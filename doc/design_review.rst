@@ -170,7 +170,9 @@ table says otherwise, and the run or check in the last column covers it.
                                                                                                        outputs' buffers 63 to 231 um from
                                                                                                        their pins; main's flow puts each
                                                                                                        output's buffer beside its pin,
-                                                                                                       signed off in R20 (run record R20)
+                                                                                                       signed off in R20 and in Release
+                                                                                                       1.1's run R21 (run records R20
+                                                                                                       and R21)
    L7    Grid cut off from M8 and M9, IR drop    high     M7 straps (earlier commit 4560e04); the      Sign-off ``grid``, ``ir``, ``drc``
          not computed, 268 DRC markers in 8               deck's markers traced to the old via         and ``lvs`` in R13; run record R12
          rules, LVS shorts                                stacks, off-track pins and router leftovers  grid rules
@@ -182,11 +184,13 @@ table says otherwise, and the run or check in the last column covers it.
          routed
    L10   CI took 57 minutes against 20           medium   CI stops at global placement and runs its    Run record R14; open: 41.2 minutes
                                                           parts side by side with pinned threads       from a fresh clone of ba9eacd alone
-                                                                                                       on the machine (README)
-   L11   ``make signoff`` never ran to its end   high     Run R13 from a clean checkout, no stage by   Run records R13, R15, R16 and R17
-                                                          hand; the ECO retries after DRT-1231; R16    (SIGNOFF PASS, every own check
+                                                                                                       on the machine, 35.9 minutes in CI's
+                                                                                                       run for ba7cbb0 (README)
+   L11   ``make signoff`` never ran to its end   high     Run R13 from a clean checkout, no stage by   Run records R13, R15, R16, R17 and
+                                                          hand; the ECO retries after DRT-1231; R16    R21 (SIGNOFF PASS, every own check
                                                           ran to its end with every check passing,     passed)
-                                                          and R17 from a clean clone of one commit
+                                                          and R17 and R21 from clean clones of the
+                                                          release commits
    L12   The README picture showed mostly the    low      Picture drawn from the database: cells by    ``make picture-final``
          M8 and M9 straps                                 unit, macros and pins, no grid
    ===== ======================================= ======== ============================================ ======================================

@@ -39,22 +39,22 @@ handoff-check`` reads back.
                              they read with the netlist alone
    ========================= ==================================================
 
-The views were built from run R16, ``make signoff`` from a clean checkout
-that ended with SIGNOFF PASS, and read back (run record R16, section 8).
-The LEF check passes, and the SDC of each mode reads clean with the
-netlist and SPEF. The timing views match the block on every input arc;
-their outputs differ from the netlist and SPEF by more than 1 ps on 171
-arcs at SS and 168 at FF, up to 26.0 ps early at SS on ``scan_out[3]``.
-A view lumps each output's net into one capacitance on its driver and
-leaves out the wire's resistance, so it is early where the driver sits
-away from its pin: a scan output's driver stands at its chain's last flop,
-up to 231 um from the pin (section 7.2). Main's flow since run R18 puts
-each output's buffer beside its pin; its run R20 signed off, and its
-views agree with its netlist and SPEF within 0.9 ps on every output at
-SS and FF (run record R20). No release holds those views yet, and the
-tables below are the release's. Every figure below names its run. Run R10 is the first routed block of the frozen RTL. Its grid was cut off from its M8 and M9
-pins (fixed on main since), so its supply pins show only the form of the
-abstract, not a working grid. The run record of the R10 hand-off views
+The views of Release 1.1 were built from run R21, ``make signoff`` from
+a clean clone of the release commit that ended with SIGNOFF PASS, and
+read back (run record R21, section 5). The LEF check passes, the SDC of
+each mode reads clean with the netlist and SPEF, and the timing views
+agree with the netlist and SPEF within 0.1 ps on every input arc and
+within 0.9 ps on every output's clock-to-output at SS and FF. Each
+output's buffer stands beside its pin, at most 2.9 um away (run record
+R20, section 5). Release 1.0's views, from run R17's database, differ on
+the outputs by more than 1 ps on 171 arcs at SS and 168 at FF, up to
+26.0 ps early on ``scan_out[3]``, because their output drivers stood up
+to 231 um from the pins (run record R17, section 5, and section 7.2
+below); a chip that takes Release 1.0 should time its outputs with the
+netlist and SPEF. The tables below are Release 1.1's, and every figure
+names its run. Run R10 is the first routed block of the frozen RTL. Its
+grid was cut off from its M8 and M9 pins (fixed on main since), so its
+supply pins show only the form of the abstract, not a working grid. The run record of the R10 hand-off views
 gives what the checks found on them.
 
 2. Outline
@@ -96,7 +96,7 @@ south edge, M4 on the west edge), so that the sample-stream pins do not
 touch an obstruction of their own layer; every other layer is obstructed
 right to the edge. In run R13, when the strip was open on every layer, the
 router ran M2 to M5 wires and their vias through it, up to 0.059 um into
-the notch in run R10. In runs R15 and R16, with the strips obstructed, the GDS has
+the notch in run R10. In runs R15, R16 and R21, with the strips obstructed, the GDS has
 no shape in the notch (``make handoff-check``), so chip shapes there need
 only their own layer's spacing from the notch's edges.
 
@@ -108,7 +108,7 @@ only their own layer's spacing from the notch's edges.
 
 Every signal pin is a rectangle on the block's edge, 0.4 um deep. The pins
 are listed by edge in the following table. Positions are pin centres along
-the edge in um, read from the LEF abstract of run R16, which places every
+the edge in um, read from the LEF abstract of run R21 (the same as R16's), which places every
 pin on a routing track of its layer.
 
 .. table::
@@ -175,14 +175,16 @@ abstract obstructs neither layer. M1 to M7 are obstructed over the whole L.
 4. Power and supply drop
 ========================
 
-Power at the workload was 95.8 mW at TT in runs R15 and R16 (95.9 mW in R13),
-27.0 mW of it the SRAMs in R16. Both are estimates (section 10). The SRAMs'
+Power at the workload was 95.8 mW at TT in runs R15, R16 and R21 (95.9 mW in
+R13), 27.0 mW of it the SRAMs in R16 and R21. Both are estimates (section 10). The SRAMs'
 share is not characterised. It takes for each macro the internal power of its typical
 Liberty view, plus 1.5 mW an instance that the sign-off limits add.
 
 The block's static drop is held to 3% of the supply on each rail, from its
-M9 straps to every cell, at the workload's power. In runs R13, R15 and R16 the
-worst drop was 1.40% (9.8 mV, at ``u_chan_sram`` on VDD in R15 and R16; 1.30% on VSS in R16), which is the share of the chip's drop budget that the
+M9 straps to every cell, at the workload's power. In runs R13, R15, R16 and
+R21 the worst drop was 1.40% (9.8 mV, at ``u_chan_sram`` on VDD in R15, R16
+and R21; 1.30% on VSS in R16 and R21), which is the share of the chip's drop
+budget that the
 block takes when its M9 straps are held at the supply. A chip that feeds
 the straps at a few points, such as bumps, adds the drop along the straps.
 
@@ -207,7 +209,7 @@ without clock latency, with its hold check removed.
 
 The insertion delay from the clock pin to the flops and SRAMs, and its spread
 (the skew over those sinks), are given in the following table from ``make
-clock-report`` on run R16 with the sign-off extraction. The SRAM clock
+clock-report`` on run R21 with the sign-off extraction. The SRAM clock
 pins' load in them comes from the typical views, so they are estimates
 (section 10). Each SRAM's clock pin hangs on a buffer of its own one level
 above the leaves, so the SRAMs clock slightly ahead of the flops.
@@ -218,14 +220,14 @@ above the leaves, so the SRAMs clock slightly ahead of the flops.
    Clock     Corner  Insertion, min to max  Skew (ps)  Sinks
                      (ps)
    ========= ======= ====================== ========== ============================
-   clk       SS      327.3 to 416.6         89.2       21,962 flops, 6 SRAMs
-   clk       FF      202.1 to 257.8         55.7       the same
-   reg_clk   SS      72.9 to 75.5           2.6        84 flops
-   reg_clk   FF      42.0 to 44.7           2.7        the same
+   clk       SS      325.1 to 411.3         86.2       21,962 flops, 6 SRAMs
+   clk       FF      201.2 to 254.5         53.3       the same
+   reg_clk   SS      73.1 to 75.7           2.5        84 flops
+   reg_clk   FF      42.1 to 44.6           2.6        the same
    ========= ======= ====================== ========== ============================
 
-The registers on port paths of ``clk`` lie within 22.5 ps of the mean
-arrival at SS (13.8 ps at FF) in run R16, against the 47.2 ps that the port
+The registers on port paths of ``clk`` lie within 21.5 ps of the mean
+arrival at SS (13.2 ps at FF) in run R21 (R16: 22.5 and 13.8 ps), against the 47.2 ps that the port
 budgets allow, and those of ``reg_clk`` within 1.2 ps.
 
 The chip's clock tree must balance these insertion delays at the block's
@@ -276,10 +278,10 @@ inactive in mode ``shift``.
 
 The port budgets of the constraints are given in the following table. They
 count from the mean clock arrival at the block's registers, which each
-hand-off SDC names as one register's clock pin. In run R16 that arrival was
-360.6, 268.8 and 217.3 ps for ``clk`` at SS, TT and FF, and 68.3, 50.4 and
-40.1 ps for ``reg_clk``, measured by sign-off (R10: 457.0, 339.4 and
-273.1 ps, and 69.7, 51.5 and 40.8 ps).
+hand-off SDC names as one register's clock pin. In run R21 that arrival was
+357.3, 266.6 and 215.8 ps for ``clk`` at SS, TT and FF, and 68.5, 50.5 and
+40.1 ps for ``reg_clk``, measured by sign-off (R16: 360.6, 268.8 and
+217.3 ps, and 68.3, 50.4 and 40.1 ps).
 
 .. table::
 
@@ -313,7 +315,7 @@ load is on each output.
 Each timing view holds, for every input, a setup and a hold arc to its clock
 pin and, for every output, a clock-to-output arc as a table over the total
 capacitance of the output's net, the pin's own capacitance included. The
-largest arc of each kind in run R16's views, those handed off, is given in
+largest arc of each kind in run R21's views, those of Release 1.1, is given in
 the following table, in ps from the clock pin, with the clock-to-output at
 the load of section 7.1 plus the pin's own capacitance, as OpenSTA reads
 it. ``scripts/view_arcs.py`` generated the table from the three views.
@@ -323,65 +325,61 @@ it. ``scripts/view_arcs.py`` generated the table from the three views.
    ==================== =============== ============== ============== ==============
    Ports                Arc             SS             TT             FF
    ==================== =============== ============== ============== ==============
-   Sample stream inputs setup, hold     160.5, 256.7   102.5, 196.0   91.5, 164.9
-   ``m_axis_tready``    setup, hold     -79.9, 207.8   -74.6, 178.0   -70.6, 160.9
-   Register inputs      setup, hold     250.4, -8.9    172.5, 0.6     132.5, 6.9
-   ``scan_in[0:14]``    setup, hold     -47.5, 216.8   -48.5, 177.1   -46.3, 155.0
-   ``scan_in[15]``      setup, hold     57.3, -28.9    34.2, -10.0    21.7, -2.3
-   ``rst_n``            setup           -277.9         -213.1         -176.5
-   ``reg_rst_n``        setup           -42.2          -30.0          -25.8
-   ``s_axis_tready``    clock to output 723.3          513.3          394.9
-   Covariance outputs   clock to output 664.2          498.4          403.8
-   Register outputs     clock to output 223.9          157.4          119.4
-   ``scan_out[0:14]``   clock to output 588.2          441.3          358.1
-   ``scan_out[15]``     clock to output 237.6          162.9          120.2
-   ``clk`` pin          clock tree path 253.3 to 371.8 199.2 to 286.8 168.2 to 238.8
-   ``reg_clk`` pin      clock tree path 53.5 to 65.7   40.1 to 47.1   32.5 to 37.4
+   Sample stream inputs setup, hold     159.6, 258.4   106.5, 197.6   99.9, 166.5
+   ``m_axis_tready``    setup, hold     -71.8, 207.5   -81.3, 177.8   -76.9, 160.6
+   Register inputs      setup, hold     249.9, -9.1    171.9, 0.4     131.9, 6.7
+   ``scan_in[0:14]``    setup, hold     -46.3, 218.2   -51.3, 177.7   -49.0, 155.8
+   ``scan_in[15]``      setup, hold     57.3, -28.9    34.3, -10.1    21.8, -2.4
+   ``rst_n``            setup           -278.4         -213.1         -176.5
+   ``reg_rst_n``        setup           -42.5          -30.0          -25.6
+   ``s_axis_tready``    clock to output 737.4          521.0          399.2
+   Covariance outputs   clock to output 682.7          508.8          415.6
+   Register outputs     clock to output 224.4          156.6          118.9
+   ``scan_out[0:14]``   clock to output 656.1          490.5          393.1
+   ``scan_out[15]``     clock to output 269.5          184.3          135.3
+   ``clk`` pin          clock tree path 253.4 to 368.9 199.2 to 283.9 168.1 to 236.1
+   ``reg_clk`` pin      clock tree path 53.4 to 65.6   40.1 to 47.0   32.4 to 37.2
    ==================== =============== ============== ============== ==============
 
 The views were written from the constraints without their driving cells and
 carry no derate, so the chip applies its own. ``scan_en`` has no arc, because
 mode ``func`` holds it at 0, and mode ``shift`` has no view. The views have
-these limits, which ``make handoff-check`` measured on run R16 against the
+these limits, which ``make handoff-check`` measured on run R21 against the
 netlist with its SPEF, each port timed from zero against its own clock:
 
-* The input setup and hold arcs agree with the netlist within 0.001 ps at
+* The input setup and hold arcs agree with the netlist within 0.1 ps at
   SS and FF.
-* The clock-to-output is the latest path at each load. It is early by up
-  to 26.0 ps at SS and 32.5 ps at FF at the budgeted load in R16's views,
-  most on the scan outputs; 171 of 195 outputs at SS differ by more than
-  1 ps, and none is late. The view lumps each output's net into one
-  capacitance on its driver (the pin's capacitance in the view) and leaves
-  out the wire's resistance. On ``scan_out[3]`` at SS, read in OpenSTA from
-  the hand-off netlist and SPEF, the wire from the driver, a BUFx3 at the
-  chain's last flop 180 um from the pin, adds 105.7 ps and brings the slew
-  at the port to 352 ps; the view gives 519.1 ps at the port where the
-  block gives 545.1 ps. Fourteen of the 16 scan outputs' drivers stand 63 to
-  231 um from their pins (``scan_out[0]`` 34 um, ``scan_out[15]`` 14 um), and the buffers of the other outputs up to 51 um (median of
-  all outputs 33 um). The chip should time the scan outputs, and any
-  output where a few ps count, with the netlist and SPEF. In run R20,
-  from main's flow with each output's buffer beside its pin (at most
-  2.9 um away), every output of the views was within 0.9 ps of the
-  netlist and SPEF at SS and FF. Earlier records
-  (R13, R15) named the same wire; the reading of 0.0 ps for it on R15 does
-  not hold on R16's hand-off netlist and SPEF.
+* The clock-to-output is the latest path at each load, and agrees with
+  the netlist within 0.9 ps at SS and FF on every output at the budgeted
+  load. The view lumps each output's net into one capacitance on its
+  driver (the pin's capacitance in the view) and leaves out the wire's
+  resistance, which is small here because each output's buffer stands
+  beside its pin, at most 2.9 um away (run record R20, section 5).
+  Release 1.0's views, from run R17, are early by up to 26.0 ps at SS
+  and 32.5 ps at FF at the budgeted load, most on the scan outputs, whose
+  drivers stood at their chains' last flops up to 231 um from the pins:
+  on ``scan_out[3]`` at SS the wire from a BUFx3 180 um away added
+  105.7 ps and brought the slew at the port to 352 ps (run records R16,
+  section 8, and R17, section 5). A chip that takes Release 1.0 should
+  time its outputs with the netlist and SPEF.
 * A view holds one clock-to-output table per output, so the earliest change
   of an output is not in it. Hold at the chip on the outputs, taken from the
-  FF view, is optimistic by up to 109.5 ps (172.7 ps at SS) in R16's views. The chip should
-  time hold on these ports with the netlist and SPEF, or add that margin.
+  FF view, is optimistic by up to 121.4 ps (182.8 ps at SS) in R21's views
+  (Release 1.0's: 109.5 and 172.7 ps). The chip should time hold on these ports with
+  the netlist and SPEF, or add that margin.
 
 8. Scan
 =======
 
 Scan flops are swapped in and stitched in the layout into 16 chains. Chains 0
 to 14 are on ``clk`` and chain 15 on ``reg_clk``. Chain k runs from
-``scan_in[k]`` to ``scan_out[k]``. The chain lengths of run R16 are given in
+``scan_in[k]`` to ``scan_out[k]``. The chain lengths of run R21 are given in
 the following table, from its scan shift simulation.
 
 .. table::
 
    ================= ========= ===========================
-   Chains            Clock     Flops (run R16)
+   Chains            Clock     Flops (run R21)
    ================= ========= ===========================
    0, 3, 7, 11       clk       1,463 each
    1, 2, 4 to 6,     clk       1,464 each
@@ -392,7 +390,7 @@ the following table, from its scan shift simulation.
 ``scan_en`` high makes every flop shift and every clock gate pass its clock.
 Mode ``shift`` holds it at 1 and both resets inactive, and runs both clocks at
 10 ns. A pattern needs 1,464 shift cycles of ``clk``. Mode ``func`` holds
-``scan_en`` at 0. Scan shift was simulated on the routed block of run R16
+``scan_en`` at 0. Scan shift was simulated on the routed block of run R21
 with a pattern of 2,936 bits shifted through all 16 chains and no bit
 lost (gate-level checks, section 2).
 
@@ -449,7 +447,7 @@ table.
    through one, run R10)
    Clock insertion and skew       the SRAM clock pins' load from the typical view
    SRAMs' power, 27.0 mW of       internal power of the typical view plus 1.5 mW
-   95.8 mW (R16)                  an instance
+   95.8 mW (R21)                  an instance
    Supply drop                    the power above
    DRC and LVS of the block       the SRAMs as abstracts, with no layout inside
    ============================== ===============================================

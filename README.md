@@ -8,31 +8,28 @@ correlator lanes, estimates their channels, and sends a 4 x 4 Hermitian
 covariance per PRB on a second stream. It is one flat ASAP7 macro with six
 SRAM macros, at 943 ps (1.06 GHz) at SS.
 
-![Routed layout of the release run R17 from its database (byte for byte the picture of run R16): standard cells coloured by unit, the six SRAM macros and the signal pins, with the legend in the north-east notch](runs/r16_final.png)
+![Routed layout of the release run R21 of Release 1.1 from its database: standard cells coloured by unit, the six SRAM macros and the signal pins, with the legend in the north-east notch](runs/r21_final.png)
 
 ## Targets and results
 
-Status: **signed off.** Release 1.0 is commit a99016a, tagged `v1.0`. Its
-release run R17 is `make signoff` at 12 threads from a fresh clone of that
-commit, with an empty build folder and an empty HOME, no stage run by
-hand: its whole `signoff run` gave **SIGNOFF PASS** (29 checks passed;
-rebuilt, frozen, antenna, levels and faults not applicable), and every own
-check passed. R17 repeats run R16, the closing run, figure for figure
-(run record R17). `signoff run --release` on R17's database then passed
-the release bars, equal to R17's report in every figure (run record R20,
-section 7).
+Status: **signed off.** Release 1.1 is commit ba7cbb0, tagged `v1.1`.
+Its release run R21 is `make signoff` at 12 threads from a fresh clone of
+that commit, with an empty build folder and an empty HOME, no stage run
+by hand: its whole `signoff run` gave **SIGNOFF PASS** (29 checks
+passed; rebuilt, frozen, antenna, levels and faults not applicable),
+every own check passed, and `signoff run --release` on its database
+passed the release bars. Release 1.1 carries main's flow with each
+output's buffer beside its pin, and its timing views pass `make
+handoff-check`. R21 gave run R20's databases, byte for byte from the
+tree stage on, and its figures (run record R21).
 
-Main's flow since commit d4e7055 puts each output's buffer beside its
-pin, which the release does not have. Run R20, `make signoff` at 12
-threads on main at commit 1891e40 from R17's synthesis, floorplan and
-placement (the stages that the change leaves alone; not an empty build
-folder), routed it with 0 markers and gave **SIGNOFF PASS** (29 checks)
-with every own check passing, and its timing views pass `make
-handoff-check`, which the release's do not (run record R20). The commits
-after 1891e40 change only records and documents. The table gives both
-runs; `signoff/pending` is empty.
+Release 1.0 (commit a99016a, tagged `v1.0`, release run R17) stays
+signed off as well, without the output buffers; its timing views miss
+the block on 171 outputs at SS and 168 at FF by more than 1 ps (open
+items). The table gives both releases. The commits after ba7cbb0
+change only records and documents; `signoff/pending` is empty.
 
-| Target | Limit | Release 1.0: R17 (a99016a) | Main: R20 (1891e40) |
+| Target | Limit | Release 1.0: R17 (a99016a) | Release 1.1: R21 (ba7cbb0) |
 |---|---|---|---|
 | Core clock at SS, mode `func` | 943 ps | setup +8.1 ps (sign-off, own extraction, 5% OCV); TT +170.5 ps, FF +240.5 ps | +7.0 ps; TT +167.5 ps, FF +231.7 ps |
 | Hold at SS, TT and FF | non-negative | +31.1, +19.0 and +8.3 ps (worst at FF: `m_axis_tready` to `u_egress.beat_q`) | +30.5, +19.0 and +7.2 ps (worst at FF: `scan_in[6]` to a correlator lane's scan input) |
@@ -66,11 +63,28 @@ fresh clone of commit ba9eacd with an empty HOME, alone on the 15 cores,
 passed in 41.2 minutes (2,471 s): synthesis 14.1 minutes, floorplan 3.4,
 global placement 19.9 (its placer 1,064 s), then the early run and the
 checks of the placed design 3.7. CI's own run of `.ci/run` passed in
-19.9 minutes (1,194 s) for the landing of commit d8193ab and in 46.6
+19.9 minutes (1,194 s) for the landing of commit d8193ab, in 46.6
 minutes (2,793 s) for that of commit 1891e40, whose CI work is that of
-d8193ab; the cause of the difference between those two was not traced.
+d8193ab, and in 35.9 minutes (2,153 s) for that of commit ba7cbb0; the
+cause of the difference between those runs was not traced.
 `.ci/run` from a fresh clone of commit c957afe at `CI_CORES=3`, beside
 the release run R17, passed in 45.6 minutes (2,738 s).
+
+## Release 1.1
+
+Release 1.1 is commit ba7cbb0, tagged `v1.1`, and is **signed off**: run
+R21, `make signoff` at 12 threads from a fresh clone of that commit with
+an empty build folder and HOME, gave **SIGNOFF PASS** (29 checks passed)
+and every own check passed, and `signoff run --release` on its database,
+run beside R21's own sign-off run in the same clone, passed the release
+bars (run record R21). Its figures are those of the table and equal run
+R20's, whose databases it repeats from the tree stage on. Its hand-off
+views come from R21's database: `make handoff` built every view and
+`make handoff-check` read each back and passed, the timing views within
+0.9 ps of the netlist and SPEF on every output at SS and FF, and `make
+handoff-check-faults` caught its three broken views. Against Release
+1.0 it adds a buffer beside each output pin (run R18), which the
+integration notes describe.
 
 ## Release 1.0
 
@@ -86,8 +100,8 @@ views come from R17's database: `make handoff` built every view and
 `make handoff-check` read them back, with the LEF and both modes'
 constraints passing and the timing views differing from the block on 171
 output arcs at SS and 168 at FF (open items). The commits after a99016a
-add records and documents, and the output buffers of run R18, which run
-R20 signed off on main and no release holds.
+add records and documents, and the output buffers of run R18, which
+Release 1.1 holds.
 
 ## RTL freeze
 
@@ -101,14 +115,15 @@ from a report, a review or a failing test (run record R09).
 
 ## Open items
 
-- Nothing is open in sign-off. The margins are small: setup +8.1 ps at SS
-  and hold +8.3 ps at FF (runs R16 and R17), +7.0 and +7.2 ps in R20.
+- Nothing is open in sign-off. The margins are small: setup +7.0 ps at SS
+  and hold +7.2 ps at FF in Release 1.1 (runs R20 and R21), +8.1 and
+  +8.3 ps in Release 1.0 (runs R16 and R17).
   The routed ECO repairs setup and slew only by threshold voltage, which
   keeps every wire; its hold repair stays off after R13's three DRT-1231
   stops (run record R13, section 5), so a hold miss that appears only
   after routing has no repair in the flow.
 - The input ports keep about 8 ps of hold at FF (`m_axis_tready` +8.3 ps,
-  `scan_in[6]` +8.4 ps in R16; `scan_in[6]` +7.2 ps in R20), where R15's
+  `scan_in[6]` +8.4 ps in R16; `scan_in[6]` +7.2 ps in R20 and R21), where R15's
   tree stage and sign-off differed by 22 ps on `scan_in[0]`. The reference register of the input
   delays explains about 1 ps of that difference (run record R16,
   section 2); the rest was not traced.
@@ -134,10 +149,17 @@ from a report, a review or a failing test (run record R09).
   run R13 (run record R14). CI's own run for the landing of commit
   1891e40 took 46.6 minutes (2,793 s, passed), and `.ci/run` from a
   fresh clone of ba9eacd alone on the machine 41.2 minutes (2,471 s),
-  both over the aim; synthesis (14.1 minutes, one thread) and global
+  both over the aim, as was CI's run for the landing of ba7cbb0 (35.9
+  minutes, 2,153 s); synthesis (14.1 minutes, one thread) and global
   placement (19.9) run one after the other, and the 19.9 minutes of
-  d8193ab's landing were not repeated.
-- The release's timing views miss the block on its outputs. `make
+  d8193ab's landing were not repeated. The placer's routability mode
+  takes 864 of its 1,247 iterations and ends without reaching its
+  target (it reverts to its least congested snapshot, with 0.19% of
+  inflation); without it the placer stopped after 447 iterations with
+  a detailed-placement wirelength 0.6% longer (a probe beside run R21,
+  run record R21, section 7), but its congestion at global route was not measured,
+  so the flow keeps the mode.
+- Release 1.0's timing views miss the block on its outputs. `make
   handoff` built every view from R17's database, and `make handoff-check`
   read them back (run record R17, section 5; R16 gave the same). The LEF
   check passes, and the SDC of each mode reads clean with the netlist and
@@ -145,20 +167,19 @@ from a report, a review or a failing test (run record R09).
   outputs differ by more than 1 ps on 171 arcs at SS and 168 at FF, up to
   26.0 ps early at SS (32.5 ps at FF) on `scan_out[3]`. The views lump
   each output's net into one capacitance on its driver and leave out the
-  wire's resistance, and in the release the scan outputs are driven from
-  up to 231 um away and the other outputs from up to 51 um. Main's flow
-  puts each output's buffer beside its pin (run R18); run R20 routed and
-  signed it off, and its views pass `make handoff-check`, every output
-  within 0.9 ps at SS and FF, with `make handoff-check-faults` catching
-  its three broken views (run record R20). R20 started from R17's
-  placement, so no run from an empty build folder and no release holds
-  that flow yet. Nor can a view carry an output's earliest change: hold
-  on the outputs taken from a view is optimistic by up to 182.8 ps at SS
-  and 121.4 ps at FF in R20's views, so hold on outputs at the chip
-  needs the netlist and SPEF.
+  wire's resistance, and in Release 1.0 the scan outputs are driven from
+  up to 231 um away and the other outputs from up to 51 um. Release 1.1
+  puts each output's buffer beside its pin (run R18), and its views pass
+  `make handoff-check`, every output within 0.9 ps at SS and FF, with
+  `make handoff-check-faults` catching its three broken views (run
+  records R20 and R21). Neither release's views can carry an output's
+  earliest change: hold on the outputs taken from a view is optimistic by
+  up to 182.8 ps at SS and 121.4 ps at FF in Release 1.1's views (172.7
+  and 109.5 ps in Release 1.0's), so hold on outputs at the chip needs
+  the netlist and SPEF.
 - The hand-off GDS leaves out the flow's 4 placement-blockage shapes on
   layer 31/0, which the kit's layer table does not name (run records
-  R10 hand-off views and R20).
+  R10 hand-off views, R20 and R21).
 
 ## Use
 
