@@ -233,15 +233,20 @@ early: $(PLACED_ODB)
 
 # CI's flow stops at global placement (the flow's 3_3_place_gp), in a flow
 # variant of its own, so that the full build's placement files are left
-# alone. The buffers that timing-driven placement keeps get their supply
-# pins there, by the same hook that the full flow runs after detailed
-# placement.
+# alone. The hook that the full flow runs after detailed placement connects
+# the supply pins there as well.
 GP_VARIANT = $(FLOW_VARIANT)_gp
 GP_RESULTS = $(WORK)/results/asap7/icov/$(GP_VARIANT)
 GP_STEPS   = 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp
 
+# CI's placer runs without its timing and routability modes. CI judges the
+# constraints, taps, macros, supplies and floorplan, none of which depends on
+# placement quality, and the two modes took most of 18 minutes of the
+# placer (run R22).
+GP_SETTINGS = GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
+
 $(STAMPS)/place_gp.sha: FORCE
-	$(call write_stamp,$(call config_section,Placement); cat flow/supply_connect.tcl)
+	$(call write_stamp,$(call config_section,Placement); cat flow/supply_connect.tcl; echo $(GP_SETTINGS))
 
 .PHONY: global-place ci ci-test ci-checks
 
@@ -252,7 +257,7 @@ $(BUILD_DIR)/global_placed.odb: $(BUILD_DIR)/floorplan.odb $(STAMPS)/place_gp.sh
 	mkdir -p $(GP_RESULTS)
 	cp $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(GP_RESULTS)/
 	for step in $(GP_STEPS); do \
-		$(ORFS) FLOW_VARIANT=$(GP_VARIANT) POST_GLOBAL_PLACE_TCL=$(CURDIR)/flow/supply_connect.tcl do-$$step || exit 1; \
+		$(GP_SETTINGS) $(ORFS) FLOW_VARIANT=$(GP_VARIANT) POST_GLOBAL_PLACE_TCL=$(CURDIR)/flow/supply_connect.tcl do-$$step || exit 1; \
 	done
 	cp $(GP_RESULTS)/3_3_place_gp.odb $@
 
