@@ -182,10 +182,10 @@ table says otherwise, and the run or check in the last column covers it.
    L9    Path groups ``broadcast`` and ``stall``  medium   Leaf-ordered chains and the routed ECO       ``make path-groups`` in R13 and R15
          not shown non-negative at SS and FF
          routed
-   L10   CI took 57 minutes against 20           medium   CI stops at global placement and runs its    Run record R14; open: 41.2 minutes
-                                                          parts side by side with pinned threads       from a fresh clone of ba9eacd alone
-                                                                                                       on the machine, 35.9 minutes in CI's
-                                                                                                       run for ba7cbb0 (README)
+   L10   CI took 57 minutes against 20           medium   CI stops at global placement and runs its    Run records R14 and R22: 17.5
+                                                          parts side by side with pinned threads; its  minutes from a fresh clone of 55e36fa
+                                                          placer runs without its timing and           alone on the machine (41.2 before,
+                                                          routability modes                            from ba9eacd)
    L11   ``make signoff`` never ran to its end   high     Run R13 from a clean checkout, no stage by   Run records R13, R15, R16, R17 and
                                                           hand; the ECO retries after DRT-1231; R16    R21 (SIGNOFF PASS, every own check
                                                           ran to its end with every check passing,     passed)

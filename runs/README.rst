@@ -103,4 +103,9 @@ section 6), and the command's check ``record`` holds later runs to it.
                        PASS, R20's
                        databases and
                        figures
+   R22   b8f8ac5       global placement   \-         \-         \-     \-                \-     \-
+         (frozen)      (CI without the
+                       placer's timing
+                       and routability
+                       modes, 17.5 min)
    ===== ============= ================== ========== ========== ====== ================= ====== ==================

@@ -27,7 +27,8 @@ Release 1.0 (commit a99016a, tagged `v1.0`, release run R17) stays
 signed off as well, without the output buffers; its timing views miss
 the block on 171 outputs at SS and 168 at FF by more than 1 ps (open
 items). The table gives both releases. The commits after ba7cbb0
-change only records and documents; `signoff/pending` is empty.
+change records, documents and CI's placement (run R22), and none of
+them changes a stage of `make signoff`. `signoff/pending` is empty.
 
 | Target | Limit | Release 1.0: R17 (a99016a) | Release 1.1: R21 (ba7cbb0) |
 |---|---|---|---|
@@ -58,17 +59,15 @@ change only records and documents; `signoff/pending` is empty.
 | Four-state reset simulation | no control output X after reset | passed on the routed block's netlist | passed |
 | Timing views against the netlist and SPEF (`make handoff-check`) | (none given; the own check allows 1.0 ps) | fail: 171 outputs at SS and 168 at FF early by more than 1 ps, up to 26.0 and 32.5 ps | pass: inputs within 0.0 ps, outputs within 0.9 ps at SS and FF |
 
-CI, against the 20 minutes aimed at, is **not met**: `.ci/run` from a
-fresh clone of commit ba9eacd with an empty HOME, alone on the 15 cores,
-passed in 41.2 minutes (2,471 s): synthesis 14.1 minutes, floorplan 3.4,
-global placement 19.9 (its placer 1,064 s), then the early run and the
-checks of the placed design 3.7. CI's own run of `.ci/run` passed in
-19.9 minutes (1,194 s) for the landing of commit d8193ab, in 46.6
-minutes (2,793 s) for that of commit 1891e40, whose CI work is that of
-d8193ab, and in 35.9 minutes (2,153 s) for that of commit ba7cbb0; the
-cause of the difference between those runs was not traced.
-`.ci/run` from a fresh clone of commit c957afe at `CI_CORES=3`, beside
-the release run R17, passed in 45.6 minutes (2,738 s).
+CI meets the 20 minutes aimed at since commit 55e36fa, whose CI places
+the block without the placer's timing and routability modes (run R22):
+`.ci/run` from a fresh clone of that commit with an empty HOME, alone on
+the 15 cores, passed in 17.5 minutes (1,052 s), with synthesis 10.2
+minutes, floorplan 2.0, global placement 3.0, and the early run and the
+checks of the placed design 2.4. Before it, with both modes, `.ci/run`
+from a fresh clone of commit ba9eacd took 41.2 minutes (2,471 s, global
+placement 19.9), and CI's own runs for the landings of commits ba7cbb0
+and 544da5e 35.9 and 32.3 minutes (2,153 and 1,938 s).
 
 ## Release 1.1
 
@@ -139,26 +138,19 @@ from a report, a review or a failing test (run record R09).
   checks, sections 2 and 3).
 - The flow runs ABC with its speed script despite `SYNTH_ARGS = -noabc`, and
   ABC relaxes every cone towards the slowest one (run record R07).
-- `make ci` stops at global placement and runs the tests beside the flow.
-  CI's own run of `.ci/run` for commit d8193ab passed in 19.9 minutes
-  (1,194 s), against the 20 aimed at (8e59723: 20.2 minutes). From a
-  fresh clone on this machine it took 23.2 minutes on the 15 cores
-  (da1d0c4), 23.8 minutes beside a whole sign-off run (d257fc4), 42.3
-  minutes at `CI_CORES=4` (d4e7055) and 45.6 minutes at `CI_CORES=3`
-  (c957afe) beside release runs, and 28.6 minutes with 4 threads beside
-  run R13 (run record R14). CI's own run for the landing of commit
-  1891e40 took 46.6 minutes (2,793 s, passed), and `.ci/run` from a
-  fresh clone of ba9eacd alone on the machine 41.2 minutes (2,471 s),
-  both over the aim, as was CI's run for the landing of ba7cbb0 (35.9
-  minutes, 2,153 s); synthesis (14.1 minutes, one thread) and global
-  placement (19.9) run one after the other, and the 19.9 minutes of
-  d8193ab's landing were not repeated. The placer's routability mode
-  takes 864 of its 1,247 iterations and ends without reaching its
-  target (it reverts to its least congested snapshot, with 0.19% of
-  inflation); without it the placer stopped after 447 iterations with
-  a detailed-placement wirelength 0.6% longer (a probe beside run R21,
-  run record R21, section 7), but its congestion at global route was not measured,
-  so the flow keeps the mode.
+- CI's placement is not the flow's. `make ci` stops at global
+  placement and runs the placer without its timing and routability
+  modes, which took about 15 of its 18 minutes, so CI's placed database
+  has none of the timing mode's buffers and CI's SLVT share (6.45%) is
+  that of synthesis (run record R22). The early run gave the same
+  figures on both placements. Synthesis is now more than half of CI
+  (10.2 of 17.5 minutes from a fresh clone of 55e36fa), and Yosys alone
+  has taken from 505 s (R14) to 671 s (R21) on this machine, so CI's
+  margin under the 20 minutes is small. The full flow keeps both modes:
+  without its routability mode the placer stopped after 447 iterations
+  with a detailed-placement wirelength 0.6% longer (a probe beside run
+  R21, run record R21, section 7), but its congestion at global route
+  was not measured.
 - Release 1.0's timing views miss the block on its outputs. `make
   handoff` built every view from R17's database, and `make handoff-check`
   read them back (run record R17, section 5; R16 gave the same). The LEF
@@ -193,7 +185,7 @@ needs about 48 GB, so a machine of 47 GB needs a swap file.
 |---|---|
 | `make test` | Model tests, vector check, and `signoff run --only lock,design,bench,coverage,mutants` |
 | `make synth floorplan place` | The flow to a placed database under `build/icov/` |
-| `make global-place` | The flow to global placement as CI runs it, in flow variant `base_gp`, to `build/icov/global_placed.odb` |
+| `make global-place` | The flow to global placement as CI runs it, without the placer's timing and routability modes, in flow variant `base_gp`, to `build/icov/global_placed.odb` |
 | `make cts route finish` | Scan chains and clock tree, routing, and the final database with its GDS |
 | `make eco` | The routed ECO stage in flow variant `base_eco`: a faster threshold voltage for drivers near their slew limit and for cells on paths short of the setup margin (no wire changes), setup and hold repair with routing of the change (off while `ECO_REPAIR = 0`), fill, net names, final report and GDS |
 | `make signoff` | The whole `signoff run` on the block after its ECO, then every own check; fails at the end on any miss |
