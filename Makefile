@@ -379,7 +379,9 @@ picture-final: $(FINAL_ODB)
 # Views for chip integration. The timing views are written from the
 # constraints without their driving cells, because a view would otherwise
 # count the clock port's driver into every arc, and each corner in a session
-# of its own, so that no view carries another corner's delays.
+# of its own, so that no view carries another corner's delays. Each corner
+# has a late view and an early one (_min), whose outputs hold the earliest
+# clock-to-output.
 HANDOFF_DIR    = $(BUILD_DIR)/handoff
 LIBERTY_COPIES = $(BUILD_DIR)/handoff-liberty
 HANDOFF_LOGS   = $(BUILD_DIR)/handoff-logs
@@ -437,7 +439,8 @@ handoff-check:
 
 # Each fault must fail its check, for the reason given: the abstract with
 # its bounding box for an outline, a timing view with one setup arc turned
-# into a hold arc, and constraints naming a port that does not exist.
+# into a hold arc, an early view that holds the late delays, and
+# constraints naming a port that does not exist.
 FAULTS = $(HANDOFF_LOGS)/faults
 
 handoff-check-faults:
@@ -447,13 +450,21 @@ handoff-check-faults:
 	! ICOV_LEF=$(FAULTS)/icov.lef ICOV_GDS=$(HANDOFF_DIR)/icov.gds ICOV_NOTCH="$(NOTCH)" \
 	ICOV_LAYOUT_TECH=$(KLAYOUT_TECH)/asap7.lyt $(PYTHON_EXE) scripts/handoff_check_lef.py > $(FAULTS)/lef.log 2>&1
 	grep -E "^error: the OVERLAP outline of the LEF is not the L" $(FAULTS)/lef.log
-	ln -s $(abspath $(HANDOFF_DIR))/icov.v $(abspath $(HANDOFF_DIR))/icov_SS.spef $(FAULTS)/views/
+	ln -s $(abspath $(HANDOFF_DIR))/icov.v $(abspath $(HANDOFF_DIR))/icov_SS.spef $(abspath $(HANDOFF_DIR))/icov_SS_min.lib $(FAULTS)/views/
 	sed '0,/timing_type : setup_rising;/ s//timing_type : hold_rising;/' $(HANDOFF_DIR)/icov_SS.lib > $(FAULTS)/views/icov_SS.lib
 	ICOV_VIEW=model ICOV_CORNER_TAG=SS ICOV_HANDOFF=$(FAULTS)/views ICOV_SLACKS=$(FAULTS)/model_SS.tsv \
 	sta -no_init -no_splash -threads $(NUM_CORES) -exit scripts/handoff_check_liberty.tcl > $(FAULTS)/model_SS.log 2>&1
 	! ICOV_CORNER_TAG=SS ICOV_BLOCK_SLACKS=$(HANDOFF_LOGS)/block_SS.tsv ICOV_MODEL_SLACKS=$(FAULTS)/model_SS.tsv \
 	python3 scripts/handoff_compare.py > $(FAULTS)/liberty.log 2>&1
 	grep -E "^error: \S+ setup: block -?[0-9.]+, view none" $(FAULTS)/liberty.log
+	mkdir -p $(FAULTS)/early
+	ln -s $(abspath $(HANDOFF_DIR))/icov.v $(abspath $(HANDOFF_DIR))/icov_SS.spef $(abspath $(HANDOFF_DIR))/icov_SS.lib $(FAULTS)/early/
+	sed 's/^library (icov_SS)/library (icov_SS_min)/' $(HANDOFF_DIR)/icov_SS.lib > $(FAULTS)/early/icov_SS_min.lib
+	ICOV_VIEW=model ICOV_CORNER_TAG=SS ICOV_HANDOFF=$(FAULTS)/early ICOV_SLACKS=$(FAULTS)/early_SS.tsv \
+	sta -no_init -no_splash -threads $(NUM_CORES) -exit scripts/handoff_check_liberty.tcl > $(FAULTS)/early_SS.log 2>&1
+	! ICOV_CORNER_TAG=SS ICOV_BLOCK_SLACKS=$(HANDOFF_LOGS)/block_SS.tsv ICOV_MODEL_SLACKS=$(FAULTS)/early_SS.tsv \
+	python3 scripts/handoff_compare.py > $(FAULTS)/early.log 2>&1
+	grep -E "^error: \S+ hold: block -?[0-9.]+ ps, view -?[0-9.]+ ps" $(FAULTS)/early.log
 	{ cat $(HANDOFF_DIR)/icov_func.sdc; echo "set_false_path -to [get_ports no_such_port]"; } > $(FAULTS)/views/icov_func.sdc
 	! ICOV_MODE=func ICOV_HANDOFF=$(FAULTS)/views ICOV_LIBERTY_COPIES=$(LIBERTY_COPIES) \
 	sta -no_init -no_splash -threads $(NUM_CORES) -exit scripts/handoff_check_sdc.tcl > $(FAULTS)/sdc.log 2>&1

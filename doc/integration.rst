@@ -29,8 +29,12 @@ handoff-check`` reads back.
                              pins on M8 and M9, obstructions on M1 to M7
    ``icov.v``                The final netlist
    ``icov_SS.lib``,          Liberty timing view of mode ``func`` at each
-   ``icov_TT.lib``,          corner, each written with only that corner loaded
-   ``icov_FF.lib``
+   ``icov_TT.lib``,          corner, each written with only that corner
+   ``icov_FF.lib``           loaded, with the latest clock-to-output
+   ``icov_SS_min.lib``,      Early view of each corner: the same view with
+   ``icov_TT_min.lib``,      the earliest clock-to-output, for
+   ``icov_FF_min.lib``       ``read_liberty -min`` (main since run R23;
+                             Release 1.0 and 1.1 have none)
    ``icov_SS.spef``,         The sign-off extraction at each corner
    ``icov_TT.spef``,
    ``icov_FF.spef``
@@ -44,7 +48,10 @@ a clean clone of the release commit that ended with SIGNOFF PASS, and
 read back (run record R21, section 5). The LEF check passes, the SDC of
 each mode reads clean with the netlist and SPEF, and the timing views
 agree with the netlist and SPEF within 0.1 ps on every input arc and
-within 0.9 ps on every output's clock-to-output at SS and FF. Each
+within 0.9 ps on every output's clock-to-output at SS and FF. Main's
+``make handoff`` also writes an early view for each corner, which
+Release 1.1 lacks. Built from the same database, it agrees with the
+netlist on every output's hold within 0.9 ps (run R23, section 7.2). Each
 output's buffer stands beside its pin, at most 2.9 um away (run record
 R20, section 5). Release 1.0's views, from run R17's database, differ on
 the outputs by more than 1 ps on 171 arcs at SS and 168 at FF, up to
@@ -315,10 +322,17 @@ load is on each output.
 Each timing view holds, for every input, a setup and a hold arc to its clock
 pin and, for every output, a clock-to-output arc as a table over the total
 capacitance of the output's net, the pin's own capacitance included. The
-largest arc of each kind in run R21's views, those of Release 1.1, is given in
-the following table, in ps from the clock pin, with the clock-to-output at
-the load of section 7.1 plus the pin's own capacitance, as OpenSTA reads
-it. ``scripts/view_arcs.py`` generated the table from the three views.
+late view (``icov_SS.lib``) gives each output its latest path, and the
+early view (``icov_SS_min.lib``) its earliest, with every other arc the
+same. A chip reads both for each corner, for example ``read_liberty -max
+icov_FF.lib`` and ``read_liberty -min icov_FF_min.lib``, so that hold on
+the outputs uses the early view. The largest arc of each kind in the
+views of run R23, built from run R20's database, is given in the
+following table, with the smallest clock-to-output of the early views,
+in ps from the clock pin, at the load of section 7.1 plus the pin's own
+capacitance, as OpenSTA reads it. The late views are Release 1.1's (run
+R21), byte for byte. ``scripts/view_arcs.py`` generated the table from
+the six views.
 
 .. table::
 
@@ -333,10 +347,15 @@ it. ``scripts/view_arcs.py`` generated the table from the three views.
    ``rst_n``            setup           -278.4         -213.1         -176.5
    ``reg_rst_n``        setup           -42.5          -30.0          -25.6
    ``s_axis_tready``    clock to output 737.4          521.0          399.2
+                        earliest        518.9          382.0          302.7
    Covariance outputs   clock to output 682.7          508.8          415.6
+                        earliest        432.4          325.8          263.8
    Register outputs     clock to output 224.4          156.6          118.9
+                        earliest        175.8          125.9          96.4
    ``scan_out[0:14]``   clock to output 656.1          490.5          393.1
+                        earliest        486.7          356.4          281.7
    ``scan_out[15]``     clock to output 269.5          184.3          135.3
+                        earliest        255.0          175.8          130.5
    ``clk`` pin          clock tree path 253.4 to 368.9 199.2 to 283.9 168.1 to 236.1
    ``reg_clk`` pin      clock tree path 53.4 to 65.6   40.1 to 47.0   32.4 to 37.2
    ==================== =============== ============== ============== ==============
@@ -344,8 +363,9 @@ it. ``scripts/view_arcs.py`` generated the table from the three views.
 The views were written from the constraints without their driving cells and
 carry no derate, so the chip applies its own. ``scan_en`` has no arc, because
 mode ``func`` holds it at 0, and mode ``shift`` has no view. The views have
-these limits, which ``make handoff-check`` measured on run R21 against the
-netlist with its SPEF, each port timed from zero against its own clock:
+these limits, which ``make handoff-check`` measured on runs R21 and R23
+against the netlist with its SPEF, each port timed from zero against its
+own clock:
 
 * The input setup and hold arcs agree with the netlist within 0.1 ps at
   SS and FF.
@@ -362,11 +382,15 @@ netlist with its SPEF, each port timed from zero against its own clock:
   105.7 ps and brought the slew at the port to 352 ps (run records R16,
   section 8, and R17, section 5). A chip that takes Release 1.0 should
   time its outputs with the netlist and SPEF.
-* A view holds one clock-to-output table per output, so the earliest change
-  of an output is not in it. Hold at the chip on the outputs, taken from the
-  FF view, is optimistic by up to 121.4 ps (182.8 ps at SS) in R21's views
-  (Release 1.0's: 109.5 and 172.7 ps). The chip should time hold on these ports with
-  the netlist and SPEF, or add that margin.
+* The early views of run R23 agree with the netlist on every output's
+  hold within 0.8 ps at SS and 0.9 ps at FF. They were computed without
+  the constraints' derates, like the late views.
+* Release 1.0 and 1.1 have no early view. Hold at the chip on the outputs,
+  taken from their late views alone, is optimistic by up to 121.4 ps at
+  FF (182.8 ps at SS) in Release 1.1's views (Release 1.0's: 109.5 and
+  172.7 ps). A chip that takes either release should time hold on these
+  ports with the netlist and SPEF, or with the early views of main, which
+  were built from the same database as Release 1.1's (run R23).
 
 8. Scan
 =======

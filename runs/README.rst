@@ -17,7 +17,9 @@ after the tree. The DRC column is the router's marker count after its last
 pass.
 
 The views for chip integration were first written and read back on R10's
-database, and have a record of their own (R10 hand-off views).
+database, and have a record of their own (R10 hand-off views). Run R23
+wrote them again on R20's database with an early (minimum-delay) Liberty
+view at each corner beside the late one.
 
 ``signoff.csv`` in this folder is generated: ``signoff run --record``
 wrote it from a second whole run on R16's database (run record R16,
@@ -108,4 +110,8 @@ section 6), and the command's check ``record`` holds later runs to it.
                        placer's timing
                        and routability
                        modes, 17.5 min)
+   R23   b8f8ac5       hand-off views of  \-         \-         \-     \-                \-     \-
+         (frozen)      R20's database
+                       with early timing
+                       views; views pass
    ===== ============= ================== ========== ========== ====== ================= ====== ==================

@@ -3,7 +3,7 @@
 # ============================================================================
 
 # Environment: ICOV_VIEW (block: the netlist with its SPEF; model: the
-# Liberty view in a one-instance wrapper), ICOV_CORNER_TAG (SS, TT or FF),
+# late and early Liberty views in a one-instance wrapper), ICOV_CORNER_TAG (SS, TT or FF),
 # ICOV_HANDOFF (the hand-off folder), ICOV_SLACKS (table written),
 # ICOV_LIBERTY_COPIES (a folder for Liberty copies, block only).
 
@@ -21,7 +21,7 @@ set view    $::env(ICOV_VIEW)
 set corner  $::env(ICOV_CORNER_TAG)
 set handoff $::env(ICOV_HANDOFF)
 set netlist $handoff/icov.v
-foreach path [list $netlist $handoff/icov_$corner.lib $handoff/icov_$corner.spef] {
+foreach path [list $netlist $handoff/icov_$corner.lib $handoff/icov_${corner}_min.lib $handoff/icov_$corner.spef] {
     if {![file readable $path]} {
         fail "cannot read $path"
     }
@@ -53,7 +53,8 @@ if {$view eq "block"} {
     link_design icov
     read_spef $handoff/icov_$corner.spef
 } elseif {$view eq "model"} {
-    read_liberty $handoff/icov_$corner.lib
+    read_liberty -max $handoff/icov_$corner.lib
+    read_liberty -min $handoff/icov_${corner}_min.lib
     set wrapper [file rootname $::env(ICOV_SLACKS)]_wrapper.v
     set file [open $wrapper w]
     puts $file "module icov_top ([join [lmap port $ports { lindex $port 1 }] {, }]);"

@@ -6,9 +6,9 @@ import csv
 import os
 import sys
 
-# A view built from one late path per port cannot carry the earliest change
-# of an output, so output hold is listed, not judged. The resets have no
-# hold relation in the constraints that the view was written from.
+# Output setup is judged on the late view and output hold on the early one.
+# The resets have no hold relation in the constraints that the views were
+# written from.
 TOLERANCE_PS = 1.0
 RESETS = {"rst_n", "reg_rst_n"}
 
@@ -47,16 +47,16 @@ for port in sorted(block):
         row["view"] = min(row["view"], theirs)
         if abs(difference) > abs(row["difference"]):
             row["difference"], row["port"] = difference, port
-        if kind != "output hold" and abs(difference) > TOLERANCE_PS:
+        if abs(difference) > TOLERANCE_PS:
             differing.append(f"{port} {check}: block {ours:.1f} ps, view {theirs:.1f} ps")
 
-print(f"icov_{corner}.lib against the netlist and SPEF at {corner}, each port from zero on its own clock, ps")
+print(f"icov_{corner}.lib and icov_{corner}_min.lib against the netlist and SPEF at {corner}, each port from zero on its own clock, ps")
 print(f"{'arc':<14} {'ports':>5} {'worst block':>12} {'worst view':>11} {'largest view - block':>21}  port")
 for kind in ("input setup", "input hold", "output setup", "output hold"):
     if kind in rows:
         row = rows[kind]
         print(f"{kind:<14} {row['ports']:>5} {row['block']:>12.1f} {row['view']:>11.1f} {row['difference']:>21.1f}  {row['port']}")
-print(f"judged within {TOLERANCE_PS} ps: input setup and hold, output setup; output hold is the view's late clock-to-output")
+print(f"judged within {TOLERANCE_PS} ps: every arc")
 for failure in missing[:10] + differing[:10]:
     print(f"error: {failure}")
 if missing or differing:

@@ -20,6 +20,7 @@ file mkdir $out
 set corner_name [dict get {slow SS typical TT fast FF} $::env(ICOV_CORNER)]
 write_timing_model -library_name icov_$corner_name -cell_name icov $out/icov_$corner_name.lib
 puts "hand-off: $out/icov_$corner_name.lib ($parasitics)"
+source [file join [file dirname [info script]] handoff_early_view.tcl]
 
 # ----------------------------------------------------------------------------
 # Abstract, once

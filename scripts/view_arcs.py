@@ -3,10 +3,11 @@
 # ============================================================================
 #
 # Usage: python3 scripts/view_arcs.py HANDOFF_DIR
-# Reads icov_SS.lib, icov_TT.lib and icov_FF.lib (written by make handoff)
-# and prints the reStructuredText table of section 7.2 of
-# doc/integration.rst: for each group of ports the largest setup and hold
-# arc, the largest clock-to-output at the budgeted load plus the pin's own
+# Reads icov_SS.lib, icov_TT.lib and icov_FF.lib and their early views
+# icov_*_min.lib (written by make handoff) and prints the reStructuredText
+# table of section 7.2 of doc/integration.rst: for each group of ports the
+# largest setup and hold arc, the largest clock-to-output of the late view
+# and the smallest of the early one at the budgeted load plus the pin's own
 # capacitance (the total net capacitance that indexes the view's tables,
 # as OpenSTA looks it up), and the clock pins' tree paths. Values in ps.
 # A view without a pin of a group, or a pin without its arc, stops it.
@@ -128,18 +129,37 @@ def largest(pins, pattern, kind, load, path):
     return f"{found['min']:.1f} to {found['max']:.1f}"
 
 
+def earliest(pins, pattern, load, path):
+    """The smallest clock-to-output of the group at its load, from an early view."""
+    names = [name for name in pins if re.fullmatch(pattern, name)]
+    if not names:
+        sys.exit(f"view_arcs: no pin matches {pattern} in {path}")
+    values = [lookup(*tables[table], load + pins[name]["capacitance"])
+              for name in names for arc, tables in pins[name]["arcs"] if arc == "rising_edge"
+              for table in ("cell_rise", "cell_fall") if table in tables]
+    if not values:
+        sys.exit(f"view_arcs: no clock-to-output on {pattern} in {path}")
+    return f"{min(values):.1f}"
+
+
 def main():
     if len(sys.argv) != 2:
         sys.exit("usage: view_arcs.py HANDOFF_DIR")
     views = {}
+    early = {}
     for corner in CORNERS:
         path = f"{sys.argv[1]}/icov_{corner}.lib"
         views[corner] = (parse(path), path)
+        path = f"{sys.argv[1]}/icov_{corner}_min.lib"
+        early[corner] = (parse(path), path)
     arc_names = {"input": "setup, hold", "reset": "setup", "output": "clock to output", "clock": "clock tree path"}
     rows = []
     for label, kind, pattern, load in GROUPS:
         rows.append((label, arc_names[kind], *(largest(pins, pattern, kind, load, path)
                                                for pins, path in (views[c] for c in CORNERS))))
+        if kind == "output":
+            rows.append(("", "earliest", *(earliest(pins, pattern, load, path)
+                                           for pins, path in (early[c] for c in CORNERS))))
     widths = [max(len(row[i]) for row in rows + [("Ports", "Arc", *CORNERS)]) for i in range(5)]
     rule = "   " + " ".join("=" * width for width in widths)
     print(".. table::")

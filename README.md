@@ -27,8 +27,9 @@ Release 1.0 (commit a99016a, tagged `v1.0`, release run R17) stays
 signed off as well, without the output buffers; its timing views miss
 the block on 171 outputs at SS and 168 at FF by more than 1 ps (open
 items). The table gives both releases. The commits after ba7cbb0
-change records, documents and CI's placement (run R22), and none of
-them changes a stage of `make signoff`. `signoff/pending` is empty.
+change records, documents, CI's placement (run R22) and the hand-off
+views, which gain an early timing view per corner (run R23), and none
+of them changes a stage of `make signoff`. `signoff/pending` is empty.
 
 | Target | Limit | Release 1.0: R17 (a99016a) | Release 1.1: R21 (ba7cbb0) |
 |---|---|---|---|
@@ -125,7 +126,8 @@ from a report, a review or a failing test (run record R09).
   `scan_in[6]` +8.4 ps in R16; `scan_in[6]` +7.2 ps in R20 and R21), where R15's
   tree stage and sign-off differed by 22 ps on `scan_in[0]`. The reference register of the input
   delays explains about 1 ps of that difference (run record R16,
-  section 2); the rest was not traced.
+  section 2), and the timer's early launch from that register 17 ps
+  (next item).
 - Detailed routing needs about 47 GB a pass at this size, at 8 or 12
   threads alike, so a machine of 48 GB needs a swap file (run record R13,
   section 4.1).
@@ -164,11 +166,21 @@ from a report, a review or a failing test (run record R09).
   puts each output's buffer beside its pin (run R18), and its views pass
   `make handoff-check`, every output within 0.9 ps at SS and FF, with
   `make handoff-check-faults` catching its three broken views (run
-  records R20 and R21). Neither release's views can carry an output's
-  earliest change: hold on the outputs taken from a view is optimistic by
-  up to 182.8 ps at SS and 121.4 ps at FF in Release 1.1's views (172.7
-  and 109.5 ps in Release 1.0's), so hold on outputs at the chip needs
-  the netlist and SPEF.
+  records R20 and R21). Neither release's views carry an output's
+  earliest change: hold on the outputs taken from their views is
+  optimistic by up to 182.8 ps at SS and 121.4 ps at FF in Release 1.1's
+  views (172.7 and 109.5 ps in Release 1.0's), so hold on outputs at the
+  chip needs the netlist and SPEF. Main's `make handoff` now adds an
+  early view for each corner (`icov_SS_min.lib` and so on), and on the
+  database of Release 1.1 its output hold agrees with the netlist within
+  0.8 ps at SS and 0.9 ps at FF (run R23); no release carries it yet.
+- The flow's timer sees input-port hold at FF about 29 ps worse than
+  sign-off (-22.1 ps on `scan_in[12]` in one session at FF, against
+  sign-off's +7.2 ps on `scan_in[6]`). It launches an input delay from
+  its reference register's early clock arrival (198.8 ps), sign-off from
+  the mean arrival (215.8 ps), which is 17.0 ps of that; the rest was not
+  traced (run record R23, section 4). The flow is pessimistic there, so
+  it does not hide a miss.
 - The hand-off GDS leaves out the flow's 4 placement-blockage shapes on
   layer 31/0, which the kit's layer table does not name (run records
   R10 hand-off views, R20 and R21).
@@ -189,8 +201,8 @@ needs about 48 GB, so a machine of 47 GB needs a swap file.
 | `make cts route finish` | Scan chains and clock tree, routing, and the final database with its GDS |
 | `make eco` | The routed ECO stage in flow variant `base_eco`: a faster threshold voltage for drivers near their slew limit and for cells on paths short of the setup margin (no wire changes), setup and hold repair with routing of the change (off while `ECO_REPAIR = 0`), fill, net names, final report and GDS |
 | `make signoff` | The whole `signoff run` on the block after its ECO, then every own check; fails at the end on any miss |
-| `make handoff` | For the chip: GDS and LEF abstract of the L, a Liberty timing view and SPEF at SS, TT and FF, the netlist, and one SDC for each mode with its clock references resolved, under `build/icov/handoff/` |
-| `make handoff-check` | Reads each view back: the LEF against the GDS, the timing views against the netlist and SPEF at SS and FF, and the netlist, SPEF and each SDC in OpenSTA |
+| `make handoff` | For the chip: GDS and LEF abstract of the L, a late and an early Liberty timing view and SPEF at SS, TT and FF, the netlist, and one SDC for each mode with its clock references resolved, under `build/icov/handoff/` |
+| `make handoff-check` | Reads each view back: the LEF against the GDS, the late and early timing views against the netlist and SPEF at SS and FF, and the netlist, SPEF and each SDC in OpenSTA |
 | `make handoff-check-faults` | The same checks on broken views, which must fail |
 | `make picture-final` | The layout picture of the final block: cells coloured by unit, macros and pins |
 | `make clock-report`, `make path-groups` | Insertion delay and skew by sink group, and the slack of `broadcast` and `stall`, at SS and FF |
