@@ -114,4 +114,10 @@ section 6), and the command's check ``record`` holds later runs to it.
          (frozen)      R20's database
                        with early timing
                        views; views pass
+   R24   b8f8ac5       make signoff of    \-         \-         \-     0 at global route 0      \-
+         (frozen)      d336542 on a new
+                       machine: R21's
+                       databases; views
+                       pass; sign-off
+                       run cut off
    ===== ============= ================== ========== ========== ====== ================= ====== ==================
