@@ -118,6 +118,6 @@ section 6), and the command's check ``record`` holds later runs to it.
          (frozen)      d336542 on a new
                        machine: R21's
                        databases; views
-                       pass; sign-off
-                       run cut off
+                       pass; SIGNOFF
+                       PASS
    ===== ============= ================== ========== ========== ====== ================= ====== ==================

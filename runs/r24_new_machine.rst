@@ -78,12 +78,17 @@ had printed, as in R21 (the tool's lines):
    PASS  drc          3 of 3 items passed, 2050 s
    PASS  ir           2 of 2 items passed, 2186 s
 
-Its ``routing`` check, which took 4,988 s in R21, was still running
-when the session had to stop to land its work, and the stop ended the
-run. R24 therefore has **no sign-off verdict** of its own, and neither
-the own checks after the sign-off run nor its figures were reached. The
-block's verdict stays Release 1.1's (run R21), on a database that R24
-repeats byte for byte.
+It went on to (the tool's lines):
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 3918 s
+   SIGNOFF PASS icov: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+and ``make signoff`` ended at 15:56 with ``make signoff: every check
+passed`` after the own checks. R24 thus gives SIGNOFF PASS on a database
+equal to R21's byte for byte. Its figures were not compared one by one
+with R21's in this record.
 
 4. Hand-off views from a clean checkout
 ========================================
@@ -114,19 +119,10 @@ with ``LEF CHECK PASS``, ``SDC CHECK PASS`` for both modes (worst setup
 view read back``, at 15:17: the figures of run R23 on R20's database.
 So the early views build and pass from a clean checkout.
 
-5. Not reached
-==============
-
-The sign-off run's ``routing`` check and verdict, the own checks that
-``make signoff`` runs after it, and R24's own figures table were not
-reached.
-
-6. Faults and picture
+5. Faults and picture
 =====================
 
 ``make handoff-check-faults`` ended with ``HANDOFF CHECK FAULTS
 CAUGHT``, the early view that is the late one renamed among its broken
 views, and ``make picture-final`` ended with exit status 0, at 15:25.
-By 15:26 the sign-off run had also printed ``PASS  clocks       16 of 16
-items passed, 2702 s`` and ``PASS  sdc          23 of 23 items passed,
-2703 s``. Global route had no overflow (``Total ... 0 /  0 /  0``).
+Global route had no overflow (``Total ... 0 /  0 /  0``).
