@@ -33,8 +33,8 @@ handoff-check`` reads back.
    ``icov_FF.lib``           loaded, with the latest clock-to-output
    ``icov_SS_min.lib``,      Early view of each corner: the same view with
    ``icov_TT_min.lib``,      the earliest clock-to-output, for
-   ``icov_FF_min.lib``       ``read_liberty -min`` (main since run R23;
-                             Release 1.0 and 1.1 have none)
+   ``icov_FF_min.lib``       ``read_liberty -min`` (since run R23, in
+                             Release 1.2; Release 1.0 and 1.1 have none)
    ``icov_SS.spef``,         The sign-off extraction at each corner
    ``icov_TT.spef``,
    ``icov_FF.spef``
@@ -43,23 +43,27 @@ handoff-check`` reads back.
                              they read with the netlist alone
    ========================= ==================================================
 
-The views of Release 1.1 were built from run R21, ``make signoff`` from
+The views of Release 1.2 were built from run R25, ``make signoff`` from
 a clean clone of the release commit that ended with SIGNOFF PASS, and
-read back (run record R21, section 5). The LEF check passes, the SDC of
-each mode reads clean with the netlist and SPEF, and the timing views
-agree with the netlist and SPEF within 0.1 ps on every input arc and
-within 0.9 ps on every output's clock-to-output at SS and FF. Main's
-``make handoff`` also writes an early view for each corner, which
-Release 1.1 lacks. Built from the same database, it agrees with the
-netlist on every output's hold within 0.9 ps (run R23, section 7.2). Each
+read back (run record R25, section 6, which gives each view's SHA-1).
+The LEF check passes, the SDC of each mode reads clean with the netlist
+and SPEF, and the timing views agree with the netlist and SPEF within
+0.1 ps on every input arc, within 0.9 ps on every output's
+clock-to-output and, in the early views, within 0.8 ps at SS and 0.9 ps
+at FF on every output's hold. Run R25 repeats the databases of run R21,
+the release run of Release 1.1, byte for byte, so Release 1.1's views
+come from the same block and lack only the early views. Each
 output's buffer stands beside its pin, at most 2.9 um away (run record
 R20, section 5). Release 1.0's views, from run R17's database, differ on
 the outputs by more than 1 ps on 171 arcs at SS and 168 at FF, up to
 26.0 ps early on ``scan_out[3]``, because their output drivers stood up
 to 231 um from the pins (run record R17, section 5, and section 7.2
 below); a chip that takes Release 1.0 should time its outputs with the
-netlist and SPEF. The tables below are Release 1.1's, and every figure
-names its run. Run R10 is the first routed block of the frozen RTL. Its
+netlist and SPEF. The tables below are Release 1.2's, and every figure
+names its run. A figure of run R21 holds for Release 1.2 as well: run R25
+gave R21's databases byte for byte, and the sign-off and own-check
+figures that its record lists (section 4) were compared and are equal;
+the others were not recomputed from R25. Run R10 is the first routed block of the frozen RTL. Its
 grid was cut off from its M8 and M9 pins (fixed on main since), so its
 supply pins show only the form of the abstract, not a working grid. The run record of the R10 hand-off views
 gives what the checks found on them.
@@ -332,7 +336,8 @@ following table, with the smallest clock-to-output of the early views,
 in ps from the clock pin, at the load of section 7.1 plus the pin's own
 capacitance, as OpenSTA reads it. The late views are Release 1.1's (run
 R21), byte for byte. ``scripts/view_arcs.py`` generated the table from
-the six views.
+the six views, and printed it unchanged from Release 1.2's views (run
+R25).
 
 .. table::
 
@@ -363,7 +368,7 @@ the six views.
 The views were written from the constraints without their driving cells and
 carry no derate, so the chip applies its own. ``scan_en`` has no arc, because
 mode ``func`` holds it at 0, and mode ``shift`` has no view. The views have
-these limits, which ``make handoff-check`` measured on runs R21 and R23
+these limits, which ``make handoff-check`` measured on runs R21, R23 and R25
 against the netlist with its SPEF, each port timed from zero against its
 own clock:
 
@@ -382,15 +387,16 @@ own clock:
   105.7 ps and brought the slew at the port to 352 ps (run records R16,
   section 8, and R17, section 5). A chip that takes Release 1.0 should
   time its outputs with the netlist and SPEF.
-* The early views of run R23 agree with the netlist on every output's
-  hold within 0.8 ps at SS and 0.9 ps at FF. They were computed without
-  the constraints' derates, like the late views.
+* The early views of runs R23 and R25 (Release 1.2) agree with the
+  netlist on every output's hold within 0.8 ps at SS and 0.9 ps at FF.
+  They were computed without the constraints' derates, like the late
+  views.
 * Release 1.0 and 1.1 have no early view. Hold at the chip on the outputs,
   taken from their late views alone, is optimistic by up to 121.4 ps at
   FF (182.8 ps at SS) in Release 1.1's views (Release 1.0's: 109.5 and
   172.7 ps). A chip that takes either release should time hold on these
-  ports with the netlist and SPEF, or with the early views of main, which
-  were built from the same database as Release 1.1's (run R23).
+  ports with the netlist and SPEF, or take Release 1.2, whose block is
+  Release 1.1's (run R25).
 
 8. Scan
 =======

@@ -12,7 +12,7 @@ estimated from placement and ideal clocks for a placed run, and from the
 global route with the clock tree for runs R06 and R09. Run R10's slack is
 the sign-off command's, with its own extraction, R11's is the flow's
 after repair at the tree, with placement estimates, and R12's comes from
-the global route. R13's, R15's, R16's, R17's, R20's and R21's figures are the sign-off command's. Hold is timed only
+the global route. R13's, R15's, R16's, R17's, R20's, R21's and R25's figures are the sign-off command's. Hold is timed only
 after the tree. The DRC column is the router's marker count after its last
 pass.
 
@@ -120,4 +120,13 @@ section 6), and the command's check ``record`` holds later runs to it.
                        databases; views
                        pass; SIGNOFF
                        PASS
+   R25   b8f8ac5       make signoff from  +7.0       0.00       +7.2   0 at global route 0      24,086
+         (frozen)      a clean clone of   (signoff)  (signoff)  at FF
+                       release commit
+                       8e4dda0 (Release
+                       1.2); SIGNOFF
+                       PASS, R21's
+                       databases and
+                       figures; views
+                       pass
    ===== ============= ================== ========== ========== ====== ================= ====== ==================

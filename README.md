@@ -8,35 +8,34 @@ correlator lanes, estimates their channels, and sends a 4 x 4 Hermitian
 covariance per PRB on a second stream. It is one flat ASAP7 macro with six
 SRAM macros, at 943 ps (1.06 GHz) at SS.
 
-![Routed layout of the release run R21 of Release 1.1 from its database: standard cells coloured by unit, the six SRAM macros and the signal pins, with the legend in the north-east notch](runs/r21_final.png)
+![Routed layout of the release runs R21 and R25 of Releases 1.1 and 1.2, which drew it byte for byte from their databases: standard cells coloured by unit, the six SRAM macros and the signal pins, with the legend in the north-east notch](runs/r21_final.png)
 
 ## Targets and results
 
-Status: **signed off.** Release 1.1 is commit ba7cbb0, tagged `v1.1`.
-Its release run R21 is `make signoff` at 12 threads from a fresh clone of
+Status: **signed off.** Release 1.2 is commit 8e4dda0, tagged `v1.2`.
+Its release run R25 is `make signoff` at 12 threads from a fresh clone of
 that commit, with an empty build folder and an empty HOME, no stage run
 by hand: its whole `signoff run` gave **SIGNOFF PASS** (29 checks
 passed; rebuilt, frozen, antenna, levels and faults not applicable),
 every own check passed, and `signoff run --release` on its database
-passed the release bars. Release 1.1 carries main's flow with each
-output's buffer beside its pin, and its timing views pass `make
-handoff-check`. R21 gave run R20's databases, byte for byte from the
-tree stage on, and its figures (run record R21).
+passed the release bars. Release 1.2 carries Release 1.1's flow, and its
+hand-off views add an early (minimum-delay) timing view per corner (run
+R23), so that the chip can time hold on the block's outputs from the
+views; every view passes `make handoff-check`. R25 gave run R21's
+databases byte for byte, on a replaced machine, and every figure of the
+table below equal at the decimals shown (run record R25, section 4).
+`signoff/pending` is empty.
 
-Release 1.0 (commit a99016a, tagged `v1.0`, release run R17) stays
-signed off as well, without the output buffers; its timing views miss
-the block on 171 outputs at SS and 168 at FF by more than 1 ps (open
-items). The table gives both releases. The commits after ba7cbb0
-change records, documents, CI's placement (run R22) and the hand-off
-views, which gain an early timing view per corner (run R23), and none
-of them changes a stage of `make signoff`. `signoff/pending` is empty.
-On a replaced machine, run R24 (`make signoff` from a fresh clone of
-d336542) repeated every database of R21 byte for byte, and its early and
-late views passed `make handoff-check` from that clean checkout, and its
-whole `signoff run` gave SIGNOFF PASS (29 checks) with every own check
-passing (run record R24).
+Releases 1.1 (commit ba7cbb0, tagged `v1.1`, release run R21) and 1.0
+(commit a99016a, tagged `v1.0`, release run R17) stay signed off as
+well. Release 1.1 is Release 1.2's block without the early views.
+Release 1.0 has no output buffers beside the pins, and its timing views
+miss the block on 171 outputs at SS and 168 at FF by more than 1 ps
+(open items). Run R24 (`make signoff` from a fresh clone of d336542,
+whose stages equal 8e4dda0's) also gave R21's databases and SIGNOFF PASS
+on an earlier replaced machine (run record R24).
 
-| Target | Limit | Release 1.0: R17 (a99016a) | Release 1.1: R21 (ba7cbb0) |
+| Target | Limit | Release 1.0: R17 (a99016a) | Releases 1.1 and 1.2: R21 (ba7cbb0) and R25 (8e4dda0), equal |
 |---|---|---|---|
 | Core clock at SS, mode `func` | 943 ps | setup +8.1 ps (sign-off, own extraction, 5% OCV); TT +170.5 ps, FF +240.5 ps | +7.0 ps; TT +167.5 ps, FF +231.7 ps |
 | Hold at SS, TT and FF | non-negative | +31.1, +19.0 and +8.3 ps (worst at FF: `m_axis_tready` to `u_egress.beat_q`) | +30.5, +19.0 and +7.2 ps (worst at FF: `scan_in[6]` to a correlator lane's scan input) |
@@ -63,7 +62,7 @@ passing (run record R24).
 | SLVT share | at most 32% of cells | 6.19% of 162,098 cells | 6.20% of 162,128 |
 | Scan shift through 16 chains | every bit | passed on the routed block, 16 chains, 22,036 flops | passed, 16 chains, 22,036 flops |
 | Four-state reset simulation | no control output X after reset | passed on the routed block's netlist | passed |
-| Timing views against the netlist and SPEF (`make handoff-check`) | (none given; the own check allows 1.0 ps) | fail: 171 outputs at SS and 168 at FF early by more than 1 ps, up to 26.0 and 32.5 ps | pass: inputs within 0.0 ps, outputs within 0.9 ps at SS and FF |
+| Timing views against the netlist and SPEF (`make handoff-check`) | (none given; the own check allows 1.0 ps) | fail: 171 outputs at SS and 168 at FF early by more than 1 ps, up to 26.0 and 32.5 ps | pass: inputs within 0.0 ps, outputs within 0.9 ps at SS and FF; Release 1.2's early views: output hold within 0.8 ps at SS and 0.9 ps at FF (R25) |
 
 CI meets the 20 minutes aimed at since commit 55e36fa, whose CI places
 the block without the placer's timing and routability modes (run R22):
@@ -74,6 +73,25 @@ checks of the placed design 2.4. Before it, with both modes, `.ci/run`
 from a fresh clone of commit ba9eacd took 41.2 minutes (2,471 s, global
 placement 19.9), and CI's own runs for the landings of commits ba7cbb0
 and 544da5e 35.9 and 32.3 minutes (2,153 and 1,938 s).
+
+## Release 1.2
+
+Release 1.2 is commit 8e4dda0, tagged `v1.2`, and is **signed off**: run
+R25, `make signoff` at 12 threads from a fresh clone of that commit with
+an empty build folder and HOME, gave **SIGNOFF PASS** (29 checks passed)
+and every own check passed, and `signoff run --release` on its database,
+run beside R25's own sign-off run in the same clone, passed the release
+bars, its report equal to the sign-off run's in every verdict, figure
+and input hash (run record R25). Its figures are those of the table and
+equal run R21's, whose databases it repeats. Its hand-off views come
+from R25's database: `make handoff` built every view, the early timing
+view of each corner (`icov_SS_min.lib`, `icov_TT_min.lib`,
+`icov_FF_min.lib`) among them, `make handoff-check` read each back and
+passed, with every output within 0.9 ps of the netlist and SPEF on
+clock-to-output and within 0.8 ps at SS and 0.9 ps at FF on hold, and
+`make handoff-check-faults` caught its broken views. The record gives
+each view's SHA-1. Against Release 1.1 it adds the early views (run
+R23), which the integration notes describe; the block is the same.
 
 ## Release 1.1
 
@@ -121,7 +139,8 @@ from a report, a review or a failing test (run record R09).
 ## Open items
 
 - Nothing is open in sign-off. The margins are small: setup +7.0 ps at SS
-  and hold +7.2 ps at FF in Release 1.1 (runs R20 and R21), +8.1 and
+  and hold +7.2 ps at FF in Releases 1.1 and 1.2 (runs R20, R21 and
+  R25), +8.1 and
   +8.3 ps in Release 1.0 (runs R16 and R17).
   The routed ECO repairs setup and slew only by threshold voltage, which
   keeps every wire; its hold repair stays off after R13's three DRT-1231
@@ -135,7 +154,11 @@ from a report, a review or a failing test (run record R09).
   (next item).
 - Detailed routing needs about 47 GB a pass at this size, at 8 or 12
   threads alike, so a machine of 48 GB needs a swap file (run record R13,
-  section 4.1).
+  section 4.1; peak 47,757 MB in R25). The router's own count rises from
+  5.1 GB before its first pass to 21.9 GB at 10% of it and stays above
+  43 GB through its last pass (run record R25, section 2); what holds
+  that memory was not found, and no setting of the flow was found that
+  lowers it.
 - The design is about three times the plan's 50,000 cells (run record R01);
   11 lanes is the count nearest the target and is the planned size.
 - At 11 lanes a subband whose last correlation batch has 9 or 10 eligible
@@ -171,14 +194,15 @@ from a report, a review or a failing test (run record R09).
   puts each output's buffer beside its pin (run R18), and its views pass
   `make handoff-check`, every output within 0.9 ps at SS and FF, with
   `make handoff-check-faults` catching its three broken views (run
-  records R20 and R21). Neither release's views carry an output's
-  earliest change: hold on the outputs taken from their views is
-  optimistic by up to 182.8 ps at SS and 121.4 ps at FF in Release 1.1's
-  views (172.7 and 109.5 ps in Release 1.0's), so hold on outputs at the
-  chip needs the netlist and SPEF. Main's `make handoff` now adds an
-  early view for each corner (`icov_SS_min.lib` and so on), and on the
-  database of Release 1.1 its output hold agrees with the netlist within
-  0.8 ps at SS and 0.9 ps at FF (run R23); no release carries it yet.
+  records R20 and R21). Neither Release 1.0's nor 1.1's views carry an
+  output's earliest change: hold on the outputs taken from their views
+  is optimistic by up to 182.8 ps at SS and 121.4 ps at FF in Release
+  1.1's views (172.7 and 109.5 ps in Release 1.0's), so a chip that
+  takes either of them needs the netlist and SPEF for hold on the
+  outputs. `make handoff` adds an early view for each corner
+  (`icov_SS_min.lib` and so on) since run R23, and Release 1.2 carries
+  them: from its release run R25 its output hold agrees with the netlist
+  within 0.8 ps at SS and 0.9 ps at FF.
 - The flow's timer sees input-port hold at FF about 29 ps worse than
   sign-off (-22.1 ps on `scan_in[12]` in one session at FF, against
   sign-off's +7.2 ps on `scan_in[6]`). It launches an input delay from
