@@ -22,8 +22,10 @@ wrote them again on R20's database with an early (minimum-delay) Liberty
 view at each corner beside the late one.
 
 ``signoff.csv`` in this folder is generated: ``signoff run --record``
-wrote it from a second whole run on R16's database (run record R16,
-section 6), and the command's check ``record`` holds later runs to it.
+wrote it from a whole run of its own on R25's database, the release run
+of Release 1.2 (run record R25, section 7), and the command's check
+``record`` holds later runs to it. Before that it held the figures of a
+second whole run on R16's database (run record R16, section 6).
 
 .. table::
 

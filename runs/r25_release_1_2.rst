@@ -254,7 +254,33 @@ this run (the three SPEF files are one extraction, the same file):
 The views of runs R21, R23 and R24 were not hashed, so these are not
 compared with theirs file by file.
 
-7. Verdict and what was not run
+7. The record
+=============
+
+``runs/signoff.csv`` held run R16's figures, within whose 2% R21 and R25
+passed the check ``record``. Since the command will not write the record
+from a release run (section 5), ``signoff run signoff/icov.toml -D
+variant=base_eco --record --out build/signoff/icov-record`` ran in R25's
+clone on R25's database from 19:52 to 20:26, alone after ``make
+signoff``, at a lower priority. It ended (the tool's lines):
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 2011 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS icov: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``python3 scripts/compare_reports.py`` found its report equal to R25's
+sign-off report but for the check ``record`` (``pass -> n/a``), and the
+new ``runs/signoff.csv`` equal to R25's sign-off report in each of its 15
+figures (``REPORTS EQUAL: every recorded figure``). Against R16's record
+it changes setup slack from 0.00812 to 0.007002 ns, hold slack from
+0.008326 to 0.007152 ns, cell area from 24,081.1 to 24,086.5 um2, power
+from 95.777 to 95.7932 mW and wire from 870,064 to 870,085 um; the other
+ten figures are the same. The file is committed after the release
+commit, so Release 1.2 itself carries R16's record.
+
+8. Verdict and what was not run
 ===============================
 
 Release 1.2, commit 8e4dda0, is signed off: ``make signoff`` from a clean

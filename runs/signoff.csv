@@ -1,16 +1,16 @@
 name,figure,value
 icov,bench_carrier_cycles,33860
 icov,bench_subband_cycles,960
-icov,cell_area_um2,24081.1
+icov,cell_area_um2,24086.5
 icov,core_area_um2,66486.7
 icov,die_area_um2,68797.1
 icov,excepted_endpoints,1456
 icov,exceptions,16
-icov,hold_slack_ns,0.008326
+icov,hold_slack_ns,0.007152
 icov,max_delays_ns,0.943
 icov,period_ns,0.943
-icov,power_mw,95.777
-icov,setup_slack_ns,0.00812
+icov,power_mw,95.7932
+icov,setup_slack_ns,0.007002
 icov,synth_cells,157236
 icov,timed_endpoints,93460
-icov,wire_length_um,870064
+icov,wire_length_um,870085
