@@ -280,7 +280,24 @@ from 95.777 to 95.7932 mW and wire from 870,064 to 870,085 um; the other
 ten figures are the same. The file is committed after the release
 commit, so Release 1.2 itself carries R16's record.
 
-8. Verdict and what was not run
+8. CI on this machine
+=====================
+
+After the record run, ``.ci/run`` ran alone from a fresh clone of main
+at commit 891ffd8 (the new record included), with HOME set to an empty
+folder, and passed in 736 s (12.3 minutes), from 20:27 to 20:39: Yosys
+took 6 min 46 s (its own log), the database of synthesis was written at
+20:34, that of the floorplan at 20:35 and that of global placement at
+20:37. The model tests passed (64), and both of CI's sign-off runs, the
+one of ``--only lock,design,bench,coverage,mutants`` and the early run on
+the placed database, ended ``SIGNOFF PARTIAL`` with 5 checks passed and
+none failed, which is what CI runs for; neither runs the check
+``record``, so the new record does not change CI. CI's own run for
+the landing of commit 8e4dda0, on the machine before this one, had
+taken 1,716 s (28.6 minutes, over the 20 aimed at; its stages were not
+seen).
+
+9. Verdict and what was not run
 ===============================
 
 Release 1.2, commit 8e4dda0, is signed off: ``make signoff`` from a clean

@@ -64,15 +64,20 @@ on an earlier replaced machine (run record R24).
 | Four-state reset simulation | no control output X after reset | passed on the routed block's netlist | passed |
 | Timing views against the netlist and SPEF (`make handoff-check`) | (none given; the own check allows 1.0 ps) | fail: 171 outputs at SS and 168 at FF early by more than 1 ps, up to 26.0 and 32.5 ps | pass: inputs within 0.0 ps, outputs within 0.9 ps at SS and FF; Release 1.2's early views: output hold within 0.8 ps at SS and 0.9 ps at FF (R25) |
 
-CI meets the 20 minutes aimed at since commit 55e36fa, whose CI places
-the block without the placer's timing and routability modes (run R22):
-`.ci/run` from a fresh clone of that commit with an empty HOME, alone on
-the 15 cores, passed in 17.5 minutes (1,052 s), with synthesis 10.2
-minutes, floorplan 2.0, global placement 3.0, and the early run and the
-checks of the placed design 2.4. Before it, with both modes, `.ci/run`
-from a fresh clone of commit ba9eacd took 41.2 minutes (2,471 s, global
-placement 19.9), and CI's own runs for the landings of commits ba7cbb0
-and 544da5e 35.9 and 32.3 minutes (2,153 and 1,938 s).
+CI met the 20 minutes aimed at in three of the four runs timed since
+commit 55e36fa, whose CI places the block without the placer's timing
+and routability modes (run R22). `.ci/run` from a fresh clone of that
+commit with an empty HOME, alone on the 15 cores, passed in 17.5 minutes
+(1,052 s), with synthesis 10.2 minutes, floorplan 2.0, global placement
+3.0, and the early run and the checks of the placed design 2.4. CI's own
+run for the landing of commit 8e4dda0 passed in 28.6 minutes (1,716 s),
+over the aim; its stages were not seen. On the machine of run R25,
+`.ci/run` from a fresh clone of commit 891ffd8, alone, passed in 12.3
+minutes (736 s), Yosys 6.8 minutes of it (run record R25, section 8).
+Before 55e36fa, with both modes, `.ci/run` from a fresh clone of commit
+ba9eacd took 41.2 minutes (2,471 s, global placement 19.9), and CI's own
+runs for the landings of commits ba7cbb0 and 544da5e 35.9 and 32.3
+minutes (2,153 and 1,938 s).
 
 ## Release 1.2
 
@@ -173,10 +178,11 @@ from a report, a review or a failing test (run record R09).
   modes, which took about 15 of its 18 minutes, so CI's placed database
   has none of the timing mode's buffers and CI's SLVT share (6.45%) is
   that of synthesis (run record R22). The early run gave the same
-  figures on both placements. Synthesis is now more than half of CI
+  figures on both placements. Synthesis is more than half of CI
   (10.2 of 17.5 minutes from a fresh clone of 55e36fa), and Yosys alone
-  has taken from 505 s (R14) to 671 s (R21) on this machine, so CI's
-  margin under the 20 minutes is small. The full flow keeps both modes:
+  has taken from 505 s (R14) to 671 s (R21) on one machine and 406 s on
+  R25's, so CI's time follows the machine: CI's own run for the landing
+  of 8e4dda0 took 28.6 minutes, over the 20 aimed at. The full flow keeps both modes:
   without its routability mode the placer stopped after 447 iterations
   with a detailed-placement wirelength 0.6% longer (a probe beside run
   R21, run record R21, section 7), but its congestion at global route
