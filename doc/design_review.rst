@@ -185,12 +185,16 @@ table says otherwise, and the run or check in the last column covers it.
    L10   CI took 57 minutes against 20           medium   CI stops at global placement and runs its    Run records R14 and R22: 17.5
                                                           parts side by side with pinned threads; its  minutes from a fresh clone of 55e36fa
                                                           placer runs without its timing and           alone on the machine (41.2 before,
-                                                          routability modes                            from ba9eacd)
-   L11   ``make signoff`` never ran to its end   high     Run R13 from a clean checkout, no stage by   Run records R13, R15, R16, R17 and
-                                                          hand; the ECO retries after DRT-1231; R16    R21 (SIGNOFF PASS, every own check
-                                                          ran to its end with every check passing,     passed)
-                                                          and R17 and R21 from clean clones of the
-                                                          release commits
+                                                          routability modes                            from ba9eacd); CI's own run for the
+                                                                                                       landing of 8e4dda0 28.6 minutes, over
+                                                                                                       the aim; 12.3 minutes from a fresh
+                                                                                                       clone of 891ffd8 alone on R25's
+                                                                                                       machine (run record R25, section 8)
+   L11   ``make signoff`` never ran to its end   high     Run R13 from a clean checkout, no stage by   Run records R13 and R15 (run to their
+                                                          hand; the ECO retries after DRT-1231; R16    end, SIGNOFF OPEN), R16, R17, R21,
+                                                          ran to its end with every check passing,     R24 and R25 (SIGNOFF PASS, every own
+                                                          and R17 and R21 from clean clones of the     check passed; R25 is Release 1.2's
+                                                          release commits                              release run)
    L12   The README picture showed mostly the    low      Picture drawn from the database: cells by    ``make picture-final``
          M8 and M9 straps                                 unit, macros and pins, no grid
    ===== ======================================= ======== ============================================ ======================================
