@@ -297,8 +297,35 @@ the landing of commit 8e4dda0, on the machine before this one, had
 taken 1,716 s (28.6 minutes, over the 20 aimed at; its stages were not
 seen).
 
-9. Verdict and what was not run
-===============================
+9. A probe of the router's memory
+=================================
+
+The router's own count in R25 (section 2) rose from 5,081 MB before pass
+0 to 21,911 MB at 10% of it and stayed above 43 GB through pass 6, which
+had 1 marker to repair. Memory that stays while later passes route
+only a few small regions could be data the router keeps, or memory that
+glibc's per-thread arenas keep after it is freed; run record R13,
+section 4.1, had changed glibc's mmap threshold, not its arenas. A probe
+ran the router's step alone (the flow's ``do-5_2_route`` at 12 threads)
+on a copy of R25's global route, with ``MALLOC_ARENA_MAX=2``, from 21:06.
+Against R25 (the router's lines):
+
+.. code-block:: text
+
+   R25, pin access:    cpu time = 01:00:17, elapsed time = 00:05:04, memory = 2316.18 (MB)
+   Probe, pin access:  cpu time = 04:31:57, elapsed time = 00:43:53, memory = 2312.72 (MB)
+   R25, pass 0:        Completing 10% with 0 violations.
+                       elapsed time = 00:01:10, memory = 21910.86 (MB).
+   Probe, pass 0:      Completing 10% with 0 violations.
+                       elapsed time = 00:07:17, memory = 21695.07 (MB).
+
+With two arenas the router needed the same memory, within 1%, and ran
+six to nine times slower, so the arenas do not hold the memory and are no
+fix. The probe was stopped at 22:01, between 10% and 20% of pass 0. What holds
+the memory was not found; the README keeps the swap file.
+
+10. Verdict and what was not run
+================================
 
 Release 1.2, commit 8e4dda0, is signed off: ``make signoff`` from a clean
 clone of it gave SIGNOFF PASS with every own check passing, ``signoff run
@@ -312,4 +339,5 @@ Not run:
 - The routed ECO's setup and hold repair with routing of the change
   (``ECO_REPAIR = 0``), as in R16, R17, R20, R21 and R24.
 - ``make signoff`` at another thread count.
-- Detailed routing without the swap file.
+- Detailed routing without the swap file, and the probe of section 9
+  past 10% of pass 0.

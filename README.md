@@ -161,9 +161,11 @@ from a report, a review or a failing test (run record R09).
   threads alike, so a machine of 48 GB needs a swap file (run record R13,
   section 4.1; peak 47,757 MB in R25). The router's own count rises from
   5.1 GB before its first pass to 21.9 GB at 10% of it and stays above
-  43 GB through its last pass (run record R25, section 2); what holds
-  that memory was not found, and no setting of the flow was found that
-  lowers it.
+  43 GB through its last pass (run record R25, section 2). glibc's
+  per-thread arenas do not hold it: with two arenas the router needed
+  the same memory at 10% of its first pass and ran six to nine times
+  slower (run record R25, section 9). What holds that memory was not
+  found, and no setting of the flow was found that lowers it.
 - The design is about three times the plan's 50,000 cells (run record R01);
   11 lanes is the count nearest the target and is the planned size.
 - At 11 lanes a subband whose last correlation batch has 9 or 10 eligible
