@@ -131,4 +131,12 @@ second whole run on R16's database (run record R16, section 6).
                        databases and
                        figures; views
                        pass
+   R26   b8f8ac5       router's first     \-         \-         \-     \-                \-     \-
+         (frozen)      pass on R25's
+                       global route with
+                       two malloc arenas,
+                       stopped: same
+                       memory, 6 to 9
+                       times slower (R25
+                       record, section 9)
    ===== ============= ================== ========== ========== ====== ================= ====== ==================

@@ -297,16 +297,16 @@ the landing of commit 8e4dda0, on the machine before this one, had
 taken 1,716 s (28.6 minutes, over the 20 aimed at; its stages were not
 seen).
 
-9. A probe of the router's memory
-=================================
+9. Run R26: a probe of the router's memory
+==========================================
 
 The router's own count in R25 (section 2) rose from 5,081 MB before pass
 0 to 21,911 MB at 10% of it and stayed above 43 GB through pass 6, which
 had 1 marker to repair. Memory that stays while later passes route
 only a few small regions could be data the router keeps, or memory that
 glibc's per-thread arenas keep after it is freed; run record R13,
-section 4.1, had changed glibc's mmap threshold, not its arenas. A probe
-ran the router's step alone (the flow's ``do-5_2_route`` at 12 threads)
+section 4.1, had changed glibc's mmap threshold, not its arenas. Run
+R26, a probe, ran the router's step alone (the flow's ``do-5_2_route`` at 12 threads)
 on a copy of R25's global route, with ``MALLOC_ARENA_MAX=2``, from 21:06.
 Against R25 (the router's lines):
 

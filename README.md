@@ -164,7 +164,7 @@ from a report, a review or a failing test (run record R09).
   43 GB through its last pass (run record R25, section 2). glibc's
   per-thread arenas do not hold it: with two arenas the router needed
   the same memory at 10% of its first pass and ran six to nine times
-  slower (run record R25, section 9). What holds that memory was not
+  slower (run R26, run record R25, section 9). What holds that memory was not
   found, and no setting of the flow was found that lowers it.
 - The design is about three times the plan's 50,000 cells (run record R01);
   11 lanes is the count nearest the target and is the planned size.
