@@ -24,7 +24,10 @@ R23), so that the chip can time hold on the block's outputs from the
 views; every view passes `make handoff-check`. R25 gave run R21's
 databases byte for byte, on a replaced machine, and every figure of the
 table below equal at the decimals shown (run record R25, section 4).
-`signoff/pending` is empty.
+`signoff/pending` is empty. The commits after 8e4dda0 change records,
+documents and `runs/signoff.csv`, which a `--record` run on R25's
+database rewrote with R25's figures (run record R25, section 7); none
+changes a stage of `make signoff`.
 
 Releases 1.1 (commit ba7cbb0, tagged `v1.1`, release run R21) and 1.0
 (commit a99016a, tagged `v1.0`, release run R17) stay signed off as
