@@ -71,7 +71,7 @@ $(STAMPS)/cts.sha: FORCE
 	$(call write_stamp,$(call config_section,Scan chains and clock tree); cat flow/cts_pre.tcl flow/cts_post.tcl flow/gate_clone.tcl flow/scan_stitch.tcl flow/port_buffers.tcl flow/port_skew.tcl)
 
 $(STAMPS)/route.sha: FORCE
-	$(call write_stamp,$(call config_section,Routing); cat flow/grt_pre.tcl)
+	$(call write_stamp,$(call config_section,Routing); cat flow/grt_pre.tcl flow/detail_route.tcl)
 
 $(STAMPS)/finish.sha: FORCE
 	$(call write_stamp,$(call config_section,Reports); cat flow/layer_rc.tcl)
@@ -123,9 +123,14 @@ $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/placed.odb $(STAMPS)/cts.sha
 	$(ORFS) do-cts
 	cp $(RESULTS)/4_cts.odb $@
 
+# The flow's route stage, with flow/detail_route.tcl in place of the flow's
+# own detailed-routing step.
 $(BUILD_DIR)/routed.odb: $(BUILD_DIR)/cts.odb $(STAMPS)/route.sha
 	$(ORFS) clean_route
-	$(ORFS) do-route
+	$(ORFS) do-grt
+	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route run
+	test -f $(RESULTS)/5_2_route.odb
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(RESULTS)/5_route.odb $@
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/routed.odb $(STAMPS)/finish.sha

@@ -134,11 +134,17 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 # hold there (-5.9 ps at SS), against 2,196 in run R09.
 export PRE_GLOBAL_ROUTE_TCL = $(ICOV_FLOW)/grt_pre.tcl
 
-# The router runs until its markers are gone, or for 30 passes. A pass over
-# the whole block needs about 47 GB at this size, at 8 or 12 threads alike
-# and with glibc's mmap threshold fixed (run R13's trial), so the build
-# needs a swap file on a 48 GB machine.
+# The router runs until its markers are gone, or for 30 passes.
 export DETAILED_ROUTE_END_ITERATION = 30
+
+# flow/detail_route.tcl drives the router's first three passes, which rip
+# up every net, in clips of this many global routing cells a side instead
+# of the router's 7. The router keeps every clip of a batch, up to 1,024,
+# until the batch is written back, so with 7 the block's 4,368 clips a pass
+# took the memory to about 47 GB at 8 or 12 threads alike (runs R13 and
+# R25), and with 14 (1,092 clips, 273 a batch) the first pass needed 25 GB
+# (run R27). 0 runs the router's own command unchanged.
+export ROUTE_CLIP_SIZE = 14
 export MAX_REPAIR_ANTENNAS_ITER_DRT  = 3
 export SKIP_REPORT_METRICS  = 1
 
