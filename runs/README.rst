@@ -139,4 +139,14 @@ second whole run on R16's database (run record R16, section 6).
                        memory, 6 to 9
                        times slower (R25
                        record, section 9)
+   R27   b8f8ac5       router's first     \-         \-         \-     \-                \-     \-
+         (frozen)      pass alone on
+                       R25's global route
+                       in clips of 3 and
+                       of 14 cells: peak
+                       43.0 and 26.2 GB
+                       against R25's
+                       47.8; memory held
+                       a batch of clips
+                       at a time
    ===== ============= ================== ========== ========== ====== ================= ====== ==================
