@@ -124,7 +124,7 @@ if {$clip == 0} {
             error "detail_route: pass $pass stopped: $message"
         }
         # Each step must be the router's next pass: its own count names it
-        if {![regexp {Start (\d+)(st|nd|rd|th) \S+ iteration} $output -> counted]
+        if {![regexp {Start (\d+)(st|nd|rd|th) [a-z ]*iteration} $output -> counted]
             && ![regexp {Skipping iteration (\d+)} $output -> counted]} {
             error "detail_route: pass $pass printed no pass number"
         }
