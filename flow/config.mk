@@ -142,8 +142,9 @@ export DETAILED_ROUTE_END_ITERATION = 30
 # of the router's 7. The router keeps every clip of a batch, up to 1,024,
 # until the batch is written back, so with 7 the block's 4,368 clips a pass
 # took the memory to about 47 GB at 8 or 12 threads alike (runs R13 and
-# R25), and with 14 (1,092 clips, 273 a batch) the first pass needed 25 GB
-# (run R27). 0 runs the router's own command unchanged.
+# R25), and with 14 (1,092 clips, 273 a batch) the first pass peaked at
+# 26.2 GB (run R27) and the whole route at 28.6 GB (run R28). 0 runs the
+# router's own command unchanged.
 export ROUTE_CLIP_SIZE = 14
 export MAX_REPAIR_ANTENNAS_ITER_DRT  = 3
 export SKIP_REPORT_METRICS  = 1

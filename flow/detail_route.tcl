@@ -14,8 +14,8 @@
 # written back. This block's 582 x 363 cells give 4,368 clips a pass, so a
 # batch holds 1,024 of them, and the memory rises to about 47 GB whatever
 # the thread count (run records R13, R25 and R27). With clips of 14 x 14
-# the block has 1,092 clips and a batch 273, and the first pass needed
-# 25 GB (run R27). Neither the batch size nor the clip size is an option of
+# the block has 1,092 clips and a batch 273, and the first pass peaked at
+# 26.2 GB (run R27). Neither the batch size nor the clip size is an option of
 # the router's command; only its single-step commands take the clip size.
 #
 # ROUTE_CLIP_SIZE = 0 runs the router's own command unchanged.
@@ -138,7 +138,7 @@ if {$clip == 0} {
         }
     }
     drt::step_end
-    puts "Took [expr {[clock seconds] - $start}] seconds: detailed routing in $pass passes, clips of $clip for passes 0 to 2"
+    puts "Took [expr {[clock seconds] - $start}] seconds: detailed routing through pass $pass, clips of $clip for passes 0 to 2"
 }
 
 # ----------------------------------------------------------------------------
