@@ -140,10 +140,13 @@ table says otherwise, and the run or check in the last column covers it.
    Ref   Failing case                            Severity Fix                                          Covered by
    ===== ======================================= ======== ============================================ ======================================
    L1    The router stopped after three passes   high     Pins on tracks, M2 and M3 kept freer at      Router log and sign-off ``routing``
-         with 1,815 markers and 102 shorts; a             global route, and up to 30 passes: R13's     in R13 (run record R13, section 4)
-         pass needed 47 GB                                router reached 0 markers at its 7th pass.
-                                                          The 47 GB stayed (no flow setting lowers
-                                                          it), and the README states the swap file
+         with 1,815 markers and 102 shorts; a             global route, and up to 30 passes: R13's     in R13 (run record R13, section 4);
+         pass needed 47 GB                                router reached 0 markers at its 7th pass.    run records R27 (cause) and R28
+                                                          The 47 GB is the 1,024 clips of a batch      (peak 28.6 GB, SIGNOFF PASS)
+                                                          that the router keeps (R27); the route
+                                                          stage drives its first three passes in
+                                                          clips of 14 (R28: 0 markers after 7
+                                                          passes, peak 28.6 GB, no swap used)
    L2    Setup at SS -32.8 ps routed, with the   high     Repair after global route switched back on   Sign-off ``slack`` in R13: setup
          flow's repair after global route                 (R13 meets setup); the routed ECO runs in    +7.6 ps at SS; in R16 +8.1 ps
          switched off and the ECO never run               ``make signoff`` and repairs setup by        (run record R16, section 5)

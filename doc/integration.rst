@@ -60,7 +60,9 @@ the outputs by more than 1 ps on 171 arcs at SS and 168 at FF, up to
 to 231 um from the pins (run record R17, section 5, and section 7.2
 below); a chip that takes Release 1.0 should time its outputs with the
 netlist and SPEF. The tables below are Release 1.2's, and every figure
-names its run. A figure of run R21 holds for Release 1.2 as well: run R25
+names its run. Main after Release 1.2 routes the same placement with
+other wires (run R28) and has no hand-off views of its own; these notes
+do not describe it. A figure of run R21 holds for Release 1.2 as well: run R25
 gave R21's databases byte for byte, and the sign-off and own-check
 figures that its record lists (section 4) were compared and are equal;
 the others were not recomputed from R25. Run R10 is the first routed block of the frozen RTL. Its

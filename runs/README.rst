@@ -12,7 +12,7 @@ estimated from placement and ideal clocks for a placed run, and from the
 global route with the clock tree for runs R06 and R09. Run R10's slack is
 the sign-off command's, with its own extraction, R11's is the flow's
 after repair at the tree, with placement estimates, and R12's comes from
-the global route. R13's, R15's, R16's, R17's, R20's, R21's and R25's figures are the sign-off command's. Hold is timed only
+the global route. R13's, R15's, R16's, R17's, R20's, R21's, R25's and R28's figures are the sign-off command's. Hold is timed only
 after the tree. The DRC column is the router's marker count after its last
 pass.
 
@@ -149,4 +149,12 @@ second whole run on R16's database (run record R16, section 6).
                        47.8; memory held
                        a batch of clips
                        at a time
+   R28   b8f8ac5       make signoff on    +9.7       0.00       +5.6   0 at global route 0      24,086
+         (frozen)      ac41392 from the   (signoff)  (signoff)  at FF
+                       route stage, first
+                       three router
+                       passes in clips of
+                       14: SIGNOFF PASS,
+                       router peak 28.6
+                       GB, no swap used
    ===== ============= ================== ========== ========== ====== ================= ====== ==================

@@ -8,7 +8,7 @@ correlator lanes, estimates their channels, and sends a 4 x 4 Hermitian
 covariance per PRB on a second stream. It is one flat ASAP7 macro with six
 SRAM macros, at 943 ps (1.06 GHz) at SS.
 
-![Routed layout of the release runs R21 and R25 of Releases 1.1 and 1.2, which drew it byte for byte from their databases: standard cells coloured by unit, the six SRAM macros and the signal pins, with the legend in the north-east notch](runs/r21_final.png)
+![Routed layout of the release runs R21 and R25 of Releases 1.1 and 1.2 and of run R28 on main, which drew it byte for byte from their databases (it shows no wires): standard cells coloured by unit, the six SRAM macros and the signal pins, with the legend in the north-east notch](runs/r21_final.png)
 
 ## Targets and results
 
@@ -24,10 +24,25 @@ R23), so that the chip can time hold on the block's outputs from the
 views; every view passes `make handoff-check`. R25 gave run R21's
 databases byte for byte, on a replaced machine, and every figure of the
 table below equal at the decimals shown (run record R25, section 4).
-`signoff/pending` is empty. The commits after 8e4dda0 change records,
-documents and `runs/signoff.csv`, which a `--record` run on R25's
-database rewrote with R25's figures (run record R25, section 7); none
-changes a stage of `make signoff`.
+`signoff/pending` is empty.
+
+Main has moved on from Release 1.2 in one stage: since commit bb4a5d0
+the route stage drives the router's first three passes in clips of 14 x
+14 global routing cells (`flow/detail_route.tcl`, `ROUTE_CLIP_SIZE`),
+which took the router's peak from 47.8 to 28.6 GB (runs R27 and R28).
+Run R28, `make signoff` at 12 threads on commit ac41392, restarted from
+the route stage on a copy of R25's build folder, gave **SIGNOFF PASS**
+(29 checks passed) with every own check passing; its figures are the
+table's last column. Commit 4c903f8 then changed only comments and one
+log line of the route stage's inputs; the content stamp counts them, so
+`make` on main redoes the route stage, which was not run again. Main is
+signed off by R28, but it is no release: `make signoff` from a clean
+clone of main, its hand-off views and `signoff run --release` were not
+run (run record R28, section 5). Of the other commits after 8e4dda0,
+the ones before bb4a5d0 change records, documents and
+`runs/signoff.csv`, which a `--record` run on R25's database rewrote
+with R25's figures (run record R25, section 7) and which R28's figures
+lie within.
 
 Releases 1.1 (commit ba7cbb0, tagged `v1.1`, release run R21) and 1.0
 (commit a99016a, tagged `v1.0`, release run R17) stay signed off as
@@ -38,34 +53,34 @@ miss the block on 171 outputs at SS and 168 at FF by more than 1 ps
 whose stages equal 8e4dda0's) also gave R21's databases and SIGNOFF PASS
 on an earlier replaced machine (run record R24).
 
-| Target | Limit | Release 1.0: R17 (a99016a) | Releases 1.1 and 1.2: R21 (ba7cbb0) and R25 (8e4dda0), equal |
-|---|---|---|---|
-| Core clock at SS, mode `func` | 943 ps | setup +8.1 ps (sign-off, own extraction, 5% OCV); TT +170.5 ps, FF +240.5 ps | +7.0 ps; TT +167.5 ps, FF +231.7 ps |
-| Hold at SS, TT and FF | non-negative | +31.1, +19.0 and +8.3 ps (worst at FF: `m_axis_tready` to `u_egress.beat_q`) | +30.5, +19.0 and +7.2 ps (worst at FF: `scan_in[6]` to a correlator lane's scan input) |
-| Mode `shift` | non-negative | setup +262.8 ps at SS; hold as in `func` | +258.3 ps; hold as in `func` |
-| Clock skew over flops and SRAMs at SS | (none given) | 89.2 ps (`make clock-report`), insertion 327.3 to 416.6 ps; 55.7 ps at FF | 86.2 ps, insertion 325.1 to 411.3 ps; 53.3 ps at FF |
-| Port register skew | 47.2 ps | 22.5 ps at SS, 17.2 at TT, 13.8 at FF, 0 of 555 port registers over | 21.5, 16.4 and 13.2 ps, 0 over |
-| Clock slew at TT | 60 ps | 47.5 ps | 47.2 ps |
-| Slew, capacitance, port buffers | Liberty and SDC limits, a buffer at every port | pass; worst slew 291.9 ps at SS against 320. 14 scan outputs' buffers stand 63 to 231 um from their pins (352 ps of slew at `scan_out[3]`, a port that sign-off gives no limit) | pass; worst slew 289.3 ps at SS; every output's driver within 2.9 um of its pin (median 2.6 um) |
-| Power at the workload | (none given) | 95.8 mW at TT, 27.1 mW of it the SRAMs' estimate | 95.8 mW, 27.0 mW of it the SRAMs' |
-| Static IR drop | 3% of the supply | 1.40% on VDD (9.8 mV), 1.30% on VSS, fed along the M9 pin straps | 1.40% and 1.30% |
-| Routing | no marker, open or short | 0 markers after 8 router passes; sign-off's own check passes | 0 markers after 7 passes; passes |
-| DRC | no class beyond a stock block's | 0 (66,787 stock markers) | 0 (66,916 stock markers) |
-| LVS and grid | clean | pass | pass |
-| Equivalence, rtl, crossings, antennas | pass | pass (the kit has no antenna rules) | pass |
-| Gate-level bench | every run bit-exact | 22 of 22 items | 22 of 22 |
-| Subband throughput (`bench_subband_cycles`) | at most 960 cycles | 960 | 960 |
-| Carrier of 273 PRBs (`bench_carrier_cycles`) | at most 35,333 cycles | 33,860 | 33,860 |
-| Bench on RTL | every run bit-exact | 11 of 11 runs, 15 of 15 items | 15 of 15 items |
-| Mutants | 85% of 30, and 70% of 20 in control | 93.3% and 85.0%; the survivors are discussed in the testbench description, section 6 | 93.3% and 85.0% |
-| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% |
-| Size | about 50,000 placed cells | 157,236 synthesized, 162,126 in the routed block without fill | 157,236 and 162,156 |
-| Outline | at most 68,800 um2 | 68,797 um2 (331.776 x 207.360 um box of the L), 50.4% of the L used (floorplan check) | 68,797 um2, 50.4% |
-| Path groups `broadcast` and `stall` at SS and FF | non-negative | SS: broadcast +404.9 ps setup, +31.1 ps hold; stall +55.8 and +69.9 ps. FF: broadcast +502.6 and +9.5 ps; stall +404.2 and +31.4 ps (sign-off's SPEF) | SS: broadcast +334.1 and +31.2 ps; stall +36.9 and +70.0 ps. FF: broadcast +472.2 and +9.1 ps; stall +395.5 and +31.5 ps |
-| SLVT share | at most 32% of cells | 6.19% of 162,098 cells | 6.20% of 162,128 |
-| Scan shift through 16 chains | every bit | passed on the routed block, 16 chains, 22,036 flops | passed, 16 chains, 22,036 flops |
-| Four-state reset simulation | no control output X after reset | passed on the routed block's netlist | passed |
-| Timing views against the netlist and SPEF (`make handoff-check`) | (none given; the own check allows 1.0 ps) | fail: 171 outputs at SS and 168 at FF early by more than 1 ps, up to 26.0 and 32.5 ps | pass: inputs within 0.0 ps, outputs within 0.9 ps at SS and FF; Release 1.2's early views: output hold within 0.8 ps at SS and 0.9 ps at FF (R25) |
+| Target | Limit | Release 1.0: R17 (a99016a) | Releases 1.1 and 1.2: R21 (ba7cbb0) and R25 (8e4dda0), equal | Main: R28 (ac41392) |
+|---|---|---|---|---|
+| Core clock at SS, mode `func` | 943 ps | setup +8.1 ps (sign-off, own extraction, 5% OCV); TT +170.5 ps, FF +240.5 ps | +7.0 ps; TT +167.5 ps, FF +231.7 ps | +9.7 ps; TT +165.7 ps, FF +229.3 ps |
+| Hold at SS, TT and FF | non-negative | +31.1, +19.0 and +8.3 ps (worst at FF: `m_axis_tready` to `u_egress.beat_q`) | +30.5, +19.0 and +7.2 ps (worst at FF: `scan_in[6]` to a correlator lane's scan input) | +28.3, +15.6 and +5.6 ps (worst at FF: between two registers of a correlator lane, `snapshot_q[6][8]` to `snapshot_q[5][8]`) |
+| Mode `shift` | non-negative | setup +262.8 ps at SS; hold as in `func` | +258.3 ps; hold as in `func` | +252.0 ps; hold as in `func` |
+| Clock skew over flops and SRAMs at SS | (none given) | 89.2 ps (`make clock-report`), insertion 327.3 to 416.6 ps; 55.7 ps at FF | 86.2 ps, insertion 325.1 to 411.3 ps; 53.3 ps at FF | 85.0 ps, insertion 325.5 to 410.5 ps; 51.7 ps at FF |
+| Port register skew | 47.2 ps | 22.5 ps at SS, 17.2 at TT, 13.8 at FF, 0 of 555 port registers over | 21.5, 16.4 and 13.2 ps, 0 over | 20.7 ps at SS, 0 over |
+| Clock slew at TT | 60 ps | 47.5 ps | 47.2 ps | 48.3 ps |
+| Slew, capacitance, port buffers | Liberty and SDC limits, a buffer at every port | pass; worst slew 291.9 ps at SS against 320. 14 scan outputs' buffers stand 63 to 231 um from their pins (352 ps of slew at `scan_out[3]`, a port that sign-off gives no limit) | pass; worst slew 289.3 ps at SS; every output's driver within 2.9 um of its pin (median 2.6 um) | pass; worst slew 297.3 ps at SS |
+| Power at the workload | (none given) | 95.8 mW at TT, 27.1 mW of it the SRAMs' estimate | 95.8 mW, 27.0 mW of it the SRAMs' | 95.8 mW, 27.0 mW of it the SRAMs' |
+| Static IR drop | 3% of the supply | 1.40% on VDD (9.8 mV), 1.30% on VSS, fed along the M9 pin straps | 1.40% and 1.30% | 1.40% and 1.30% |
+| Routing | no marker, open or short | 0 markers after 8 router passes; sign-off's own check passes | 0 markers after 7 passes; passes | 0 markers after 7 passes, router peak 28.6 GB; passes |
+| DRC | no class beyond a stock block's | 0 (66,787 stock markers) | 0 (66,916 stock markers) | 0 (66,580 stock markers) |
+| LVS and grid | clean | pass | pass | pass |
+| Equivalence, rtl, crossings, antennas | pass | pass (the kit has no antenna rules) | pass | pass |
+| Gate-level bench | every run bit-exact | 22 of 22 items | 22 of 22 | 22 of 22 |
+| Subband throughput (`bench_subband_cycles`) | at most 960 cycles | 960 | 960 | 960 |
+| Carrier of 273 PRBs (`bench_carrier_cycles`) | at most 35,333 cycles | 33,860 | 33,860 | 33,860 |
+| Bench on RTL | every run bit-exact | 11 of 11 runs, 15 of 15 items | 15 of 15 items | 15 of 15 items |
+| Mutants | 85% of 30, and 70% of 20 in control | 93.3% and 85.0%; the survivors are discussed in the testbench description, section 6 | 93.3% and 85.0% | 93.3% and 85.0% |
+| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% |
+| Size | about 50,000 placed cells | 157,236 synthesized, 162,126 in the routed block without fill | 157,236 and 162,156 | 157,236 and 162,156 |
+| Outline | at most 68,800 um2 | 68,797 um2 (331.776 x 207.360 um box of the L), 50.4% of the L used (floorplan check) | 68,797 um2, 50.4% | 68,797 um2, 50.4% |
+| Path groups `broadcast` and `stall` at SS and FF | non-negative | SS: broadcast +404.9 ps setup, +31.1 ps hold; stall +55.8 and +69.9 ps. FF: broadcast +502.6 and +9.5 ps; stall +404.2 and +31.4 ps (sign-off's SPEF) | SS: broadcast +334.1 and +31.2 ps; stall +36.9 and +70.0 ps. FF: broadcast +472.2 and +9.1 ps; stall +395.5 and +31.5 ps | SS: broadcast +334.2 and +34.0 ps; stall +33.4 and +70.7 ps. FF: broadcast +471.7 and +11.6 ps; stall +403.9 and +31.7 ps |
+| SLVT share | at most 32% of cells | 6.19% of 162,098 cells | 6.20% of 162,128 | 6.20% of 162,128 |
+| Scan shift through 16 chains | every bit | passed on the routed block, 16 chains, 22,036 flops | passed, 16 chains, 22,036 flops | passed, 16 chains, 22,036 flops |
+| Four-state reset simulation | no control output X after reset | passed on the routed block's netlist | passed | passed |
+| Timing views against the netlist and SPEF (`make handoff-check`) | (none given; the own check allows 1.0 ps) | fail: 171 outputs at SS and 168 at FF early by more than 1 ps, up to 26.0 and 32.5 ps | pass: inputs within 0.0 ps, outputs within 0.9 ps at SS and FF; Release 1.2's early views: output hold within 0.8 ps at SS and 0.9 ps at FF (R25) | not run on R28's database |
 
 CI met the 20 minutes aimed at in three of the four runs timed since
 commit 55e36fa, whose CI places the block without the placer's timing
@@ -149,7 +164,11 @@ from a report, a review or a failing test (run record R09).
 - Nothing is open in sign-off. The margins are small: setup +7.0 ps at SS
   and hold +7.2 ps at FF in Releases 1.1 and 1.2 (runs R20, R21 and
   R25), +8.1 and
-  +8.3 ps in Release 1.0 (runs R16 and R17).
+  +8.3 ps in Release 1.0 (runs R16 and R17), and +9.7 and +5.6 ps on
+  main (run R28), whose new wires moved the worst hold at FF onto a path
+  between two registers of a correlator lane. The sign-off command's
+  guide reports flat timing at a top reading hold inside a block 4 to 6
+  ps worse than the block alone; that was not timed here.
   The routed ECO repairs setup and slew only by threshold voltage, which
   keeps every wire; its hold repair stays off after R13's three DRT-1231
   stops (run record R13, section 5), so a hold miss that appears only
@@ -160,15 +179,19 @@ from a report, a review or a failing test (run record R09).
   delays explains about 1 ps of that difference (run record R16,
   section 2), and the timer's early launch from that register 17 ps
   (next item).
-- Detailed routing needs about 47 GB a pass at this size, at 8 or 12
-  threads alike, so a machine of 48 GB needs a swap file (run record R13,
-  section 4.1; peak 47,757 MB in R25). The router's own count rises from
-  5.1 GB before its first pass to 21.9 GB at 10% of it and stays above
-  43 GB through its last pass (run record R25, section 2). glibc's
-  per-thread arenas do not hold it: with two arenas the router needed
-  the same memory at 10% of its first pass and ran six to nine times
-  slower (run R26, run record R25, section 9). What holds that memory was not
-  found, and no setting of the flow was found that lowers it.
+- Memory of detailed routing: the router keeps every clip of a batch, up
+  to 1,024, until the batch is written back, so with its own clips of 7
+  x 7 cells this block's 4,368 clips a pass took it to about 47 GB
+  whatever the thread count (run records R13, R25 and R27). Since
+  commit bb4a5d0 the route stage gives its first three passes clips of
+  14 through the router's single-step commands, which its own script
+  calls meant for developing the router; run R28 routed to no marker in
+  7 passes with a peak of 28.6 GB and used no swap. That script does not
+  widen the clips of the marker-only passes after a congested pass, as
+  the router's own loop does, and its pass table is the router's public
+  source's, since the installed binary's could not be read (run record
+  R27, section 4). Releases 1.0 to 1.2 were routed with the router's own
+  command and needed the swap file.
 - The design is about three times the plan's 50,000 cells (run record R01);
   11 lanes is the count nearest the target and is the planned size.
 - At 11 lanes a subband whose last correlation batch has 9 or 10 eligible
@@ -231,14 +254,16 @@ The project needs the machine's `signoff` command (its sign-off), Verilator,
 Icarus Verilog, Yosys with read_slang, OpenROAD, OpenSTA (`sta`),
 OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout's Python module in
 `$PYTHON_EXE`, and Python 3 with pytest. Detailed routing of the block
-needs about 48 GB, so a machine of 47 GB needs a swap file.
+peaked at 28.6 GB in run R28; with `ROUTE_CLIP_SIZE = 0` (the router's
+own command, as in Releases 1.0 to 1.2) it needs about 48 GB, and a
+machine of 47 GB then needs a swap file.
 
 | Command | What it does |
 |---|---|
 | `make test` | Model tests, vector check, and `signoff run --only lock,design,bench,coverage,mutants` |
 | `make synth floorplan place` | The flow to a placed database under `build/icov/` |
 | `make global-place` | The flow to global placement as CI runs it, without the placer's timing and routability modes, in flow variant `base_gp`, to `build/icov/global_placed.odb` |
-| `make cts route finish` | Scan chains and clock tree, routing, and the final database with its GDS |
+| `make cts route finish` | Scan chains and clock tree, routing (detailed routing by `flow/detail_route.tcl`, its first three passes in clips of `ROUTE_CLIP_SIZE` cells), and the final database with its GDS |
 | `make eco` | The routed ECO stage in flow variant `base_eco`: a faster threshold voltage for drivers near their slew limit and for cells on paths short of the setup margin (no wire changes), setup and hold repair with routing of the change (off while `ECO_REPAIR = 0`), fill, net names, final report and GDS |
 | `make signoff` | The whole `signoff run` on the block after its ECO, then every own check; fails at the end on any miss |
 | `make handoff` | For the chip: GDS and LEF abstract of the L, a late and an early Liberty timing view and SPEF at SS, TT and FF, the netlist, and one SDC for each mode with its clock references resolved, under `build/icov/handoff/` |
