@@ -141,12 +141,14 @@ table says otherwise, and the run or check in the last column covers it.
    ===== ======================================= ======== ============================================ ======================================
    L1    The router stopped after three passes   high     Pins on tracks, M2 and M3 kept freer at      Router log and sign-off ``routing``
          with 1,815 markers and 102 shorts; a             global route, and up to 30 passes: R13's     in R13 (run record R13, section 4);
-         pass needed 47 GB                                router reached 0 markers at its 7th pass.    run records R27 (cause) and R28
-                                                          The 47 GB is the 1,024 clips of a batch      (peak 28.6 GB, SIGNOFF PASS)
-                                                          that the router keeps (R27); the route
+         pass needed 47 GB                                router reached 0 markers at its 7th pass.    run records R27 (cause), R28 (peak
+                                                          The 47 GB is the 1,024 clips of a batch      28.6 GB, SIGNOFF PASS) and R29
+                                                          that the router keeps (R27); the route       (Release 1.3, no swap file)
                                                           stage drives its first three passes in
                                                           clips of 14 (R28: 0 markers after 7
-                                                          passes, peak 28.6 GB, no swap used)
+                                                          passes, peak 28.6 GB, no swap used; R29
+                                                          from a clean clone with the swap file
+                                                          off, peak 29.0 GB)
    L2    Setup at SS -32.8 ps routed, with the   high     Repair after global route switched back on   Sign-off ``slack`` in R13: setup
          flow's repair after global route                 (R13 meets setup); the routed ECO runs in    +7.6 ps at SS; in R16 +8.1 ps
          switched off and the ECO never run               ``make signoff`` and repairs setup by        (run record R16, section 5)
@@ -197,7 +199,8 @@ table says otherwise, and the run or check in the last column covers it.
                                                           hand; the ECO retries after DRT-1231; R16    end, SIGNOFF OPEN), R16, R17, R21,
                                                           ran to its end with every check passing,     R24 and R25 (SIGNOFF PASS, every own
                                                           and R17 and R21 from clean clones of the     check passed; R25 is Release 1.2's
-                                                          release commits                              release run)
+                                                          release commits                              release run), R28 and R29 (Release
+                                                                                                       1.3's release run)
    L12   The README picture showed mostly the    low      Picture drawn from the database: cells by    ``make picture-final``
          M8 and M9 straps                                 unit, macros and pins, no grid
    ===== ======================================= ======== ============================================ ======================================

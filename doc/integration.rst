@@ -34,7 +34,8 @@ handoff-check`` reads back.
    ``icov_SS_min.lib``,      Early view of each corner: the same view with
    ``icov_TT_min.lib``,      the earliest clock-to-output, for
    ``icov_FF_min.lib``       ``read_liberty -min`` (since run R23, in
-                             Release 1.2; Release 1.0 and 1.1 have none)
+                             Releases 1.2 and 1.3; Release 1.0 and 1.1
+                             have none)
    ``icov_SS.spef``,         The sign-off extraction at each corner
    ``icov_TT.spef``,
    ``icov_FF.spef``
@@ -43,29 +44,34 @@ handoff-check`` reads back.
                              they read with the netlist alone
    ========================= ==================================================
 
-The views of Release 1.2 were built from run R25, ``make signoff`` from
+The views of Release 1.3 were built from run R29, ``make signoff`` from
 a clean clone of the release commit that ended with SIGNOFF PASS, and
-read back (run record R25, section 6, which gives each view's SHA-1).
+read back (run record R29, section 6, which gives each view's SHA-1).
 The LEF check passes, the SDC of each mode reads clean with the netlist
 and SPEF, and the timing views agree with the netlist and SPEF within
 0.1 ps on every input arc, within 0.9 ps on every output's
-clock-to-output and, in the early views, within 0.8 ps at SS and 0.9 ps
-at FF on every output's hold. Run R25 repeats the databases of run R21,
-the release run of Release 1.1, byte for byte, so Release 1.1's views
-come from the same block and lack only the early views. Each
+clock-to-output and, in the early views, within 0.9 ps at SS and FF on
+every output's hold. Release 1.3 is Release 1.2's block, placement and
+clock tree (runs R25 and R29 share every database up to the global
+route) with other wires: its router ran its first three passes in
+larger clips (run records R27 and R28), and its LEF abstract equals
+Release 1.2's byte for byte, so outline, pins and obstructions are
+unchanged, while its timing views and SPEF differ by a few ps (section
+7.2). Run R29 repeats the databases of run R28 byte for byte. Each
 output's buffer stands beside its pin, at most 2.9 um away (run record
-R20, section 5). Release 1.0's views, from run R17's database, differ on
+R20, section 5). Release 1.2's views come from run R25, which repeats
+the databases of run R21, the release run of Release 1.1, so Release
+1.1's views come from the same block as Release 1.2's and lack only the
+early views. Release 1.0's views, from run R17's database, differ on
 the outputs by more than 1 ps on 171 arcs at SS and 168 at FF, up to
 26.0 ps early on ``scan_out[3]``, because their output drivers stood up
 to 231 um from the pins (run record R17, section 5, and section 7.2
 below); a chip that takes Release 1.0 should time its outputs with the
-netlist and SPEF. The tables below are Release 1.2's, and every figure
-names its run. Main after Release 1.2 routes the same placement with
-other wires (run R28) and has no hand-off views of its own; these notes
-do not describe it. A figure of run R21 holds for Release 1.2 as well: run R25
-gave R21's databases byte for byte, and the sign-off and own-check
-figures that its record lists (section 4) were compared and are equal;
-the others were not recomputed from R25. Run R10 is the first routed block of the frozen RTL. Its
+netlist and SPEF. The tables below are Release 1.3's, and every figure
+names its run: a figure of run R29 was measured on Release 1.3's
+database, and a figure of an earlier run is given only where Release
+1.3's placement, tree or abstract makes it the same (the outline, pins,
+macros and scan chains), or where the text says so. Run R10 is the first routed block of the frozen RTL. Its
 grid was cut off from its M8 and M9 pins (fixed on main since), so its
 supply pins show only the form of the abstract, not a working grid. The run record of the R10 hand-off views
 gives what the checks found on them.
@@ -109,7 +115,7 @@ south edge, M4 on the west edge), so that the sample-stream pins do not
 touch an obstruction of their own layer; every other layer is obstructed
 right to the edge. In run R13, when the strip was open on every layer, the
 router ran M2 to M5 wires and their vias through it, up to 0.059 um into
-the notch in run R10. In runs R15, R16 and R21, with the strips obstructed, the GDS has
+the notch in run R10. In runs R15, R16, R21 and R29, with the strips obstructed, the GDS has
 no shape in the notch (``make handoff-check``), so chip shapes there need
 only their own layer's spacing from the notch's edges.
 
@@ -121,7 +127,8 @@ only their own layer's spacing from the notch's edges.
 
 Every signal pin is a rectangle on the block's edge, 0.4 um deep. The pins
 are listed by edge in the following table. Positions are pin centres along
-the edge in um, read from the LEF abstract of run R21 (the same as R16's), which places every
+the edge in um, read from the LEF abstract of run R21 (the same as R16's; run R29's
+abstract equals run R25's byte for byte), which places every
 pin on a routing track of its layer.
 
 .. table::
@@ -188,15 +195,17 @@ abstract obstructs neither layer. M1 to M7 are obstructed over the whole L.
 4. Power and supply drop
 ========================
 
-Power at the workload was 95.8 mW at TT in runs R15, R16 and R21 (95.9 mW in
-R13), 27.0 mW of it the SRAMs in R16 and R21. Both are estimates (section 10). The SRAMs'
+Power at the workload was 95.8 mW at TT in run R29 (95.77 mW), as in runs
+R15, R16 and R21 (95.9 mW in R13), 27.0 mW of it the SRAMs in R16, R21 and
+R29 (27.05 mW in R29). Both are estimates (section 10). The SRAMs'
 share is not characterised. It takes for each macro the internal power of its typical
 Liberty view, plus 1.5 mW an instance that the sign-off limits add.
 
 The block's static drop is held to 3% of the supply on each rail, from its
-M9 straps to every cell, at the workload's power. In runs R13, R15, R16 and
-R21 the worst drop was 1.40% (9.8 mV, at ``u_chan_sram`` on VDD in R15, R16
-and R21; 1.30% on VSS in R16 and R21), which is the share of the chip's drop
+M9 straps to every cell, at the workload's power. In run R29 the worst drop
+was 1.40% on VDD (9.78 mV) and 1.30% on VSS (9.08 mV), both at
+``u_chan_sram``, as in runs R16 and R21 (1.40% on VDD in R13 and R15),
+which is the share of the chip's drop
 budget that the
 block takes when its M9 straps are held at the supply. A chip that feeds
 the straps at a few points, such as bumps, adds the drop along the straps.
@@ -222,7 +231,7 @@ without clock latency, with its hold check removed.
 
 The insertion delay from the clock pin to the flops and SRAMs, and its spread
 (the skew over those sinks), are given in the following table from ``make
-clock-report`` on run R21 with the sign-off extraction. The SRAM clock
+clock-report`` on run R29 with the sign-off extraction. The SRAM clock
 pins' load in them comes from the typical views, so they are estimates
 (section 10). Each SRAM's clock pin hangs on a buffer of its own one level
 above the leaves, so the SRAMs clock slightly ahead of the flops.
@@ -233,15 +242,16 @@ above the leaves, so the SRAMs clock slightly ahead of the flops.
    Clock     Corner  Insertion, min to max  Skew (ps)  Sinks
                      (ps)
    ========= ======= ====================== ========== ============================
-   clk       SS      325.1 to 411.3         86.2       21,962 flops, 6 SRAMs
-   clk       FF      201.2 to 254.5         53.3       the same
-   reg_clk   SS      73.1 to 75.7           2.5        84 flops
-   reg_clk   FF      42.1 to 44.6           2.6        the same
+   clk       SS      325.5 to 410.5         85.0       21,962 flops, 6 SRAMs
+   clk       FF      201.2 to 252.9         51.7       the same
+   reg_clk   SS      72.8 to 75.1           2.3        84 flops
+   reg_clk   FF      42.0 to 44.2           2.3        the same
    ========= ======= ====================== ========== ============================
 
-The registers on port paths of ``clk`` lie within 21.5 ps of the mean
-arrival at SS (13.2 ps at FF) in run R21 (R16: 22.5 and 13.8 ps), against the 47.2 ps that the port
-budgets allow, and those of ``reg_clk`` within 1.2 ps.
+The registers on port paths of ``clk`` lie within 20.7 ps of the mean
+arrival at SS (15.5 ps at TT, 12.6 ps at FF) in run R29 (R21: 21.5 and
+13.2 ps at SS and FF; R16: 22.5 and 13.8 ps), against the 47.2 ps that the port
+budgets allow, and those of ``reg_clk`` within 1.1 ps.
 
 The chip's clock tree must balance these insertion delays at the block's
 clock pins. Each timing view carries them as the clock pin's minimum and
@@ -291,9 +301,10 @@ inactive in mode ``shift``.
 
 The port budgets of the constraints are given in the following table. They
 count from the mean clock arrival at the block's registers, which each
-hand-off SDC names as one register's clock pin. In run R21 that arrival was
-357.3, 266.6 and 215.8 ps for ``clk`` at SS, TT and FF, and 68.5, 50.5 and
-40.1 ps for ``reg_clk``, measured by sign-off (R16: 360.6, 268.8 and
+hand-off SDC names as one register's clock pin. In run R29 that arrival was
+356.1, 265.4 and 214.5 ps for ``clk`` at SS, TT and FF, and 68.1, 50.3 and
+39.9 ps for ``reg_clk``, measured by sign-off (R21: 357.3, 266.6 and
+215.8 ps, and 68.5, 50.5 and 40.1 ps; R16: 360.6, 268.8 and
 217.3 ps, and 68.3, 50.4 and 40.1 ps).
 
 .. table::
@@ -333,45 +344,46 @@ early view (``icov_SS_min.lib``) its earliest, with every other arc the
 same. A chip reads both for each corner, for example ``read_liberty -max
 icov_FF.lib`` and ``read_liberty -min icov_FF_min.lib``, so that hold on
 the outputs uses the early view. The largest arc of each kind in the
-views of run R23, built from run R20's database, is given in the
-following table, with the smallest clock-to-output of the early views,
-in ps from the clock pin, at the load of section 7.1 plus the pin's own
-capacitance, as OpenSTA reads it. The late views are Release 1.1's (run
-R21), byte for byte. ``scripts/view_arcs.py`` generated the table from
-the six views, and printed it unchanged from Release 1.2's views (run
-R25).
+views of Release 1.3 (run R29) is given in the following table, with
+the smallest clock-to-output of the early views, in ps from the clock
+pin, at the load of section 7.1 plus the pin's own capacitance, as
+OpenSTA reads it. ``scripts/view_arcs.py`` generated the table from the
+six views of run R29. Release 1.2's views (run R25, the same table as
+the views of run R23) differ from it by up to 5.9 ps in any entry, on the
+clock-to-output of ``s_axis_tready`` at SS (737.4 ps in Release 1.2),
+since only the wires changed.
 
 .. table::
 
    ==================== =============== ============== ============== ==============
    Ports                Arc             SS             TT             FF
    ==================== =============== ============== ============== ==============
-   Sample stream inputs setup, hold     159.6, 258.4   106.5, 197.6   99.9, 166.5
-   ``m_axis_tready``    setup, hold     -71.8, 207.5   -81.3, 177.8   -76.9, 160.6
-   Register inputs      setup, hold     249.9, -9.1    171.9, 0.4     131.9, 6.7
-   ``scan_in[0:14]``    setup, hold     -46.3, 218.2   -51.3, 177.7   -49.0, 155.8
-   ``scan_in[15]``      setup, hold     57.3, -28.9    34.3, -10.1    21.8, -2.4
-   ``rst_n``            setup           -278.4         -213.1         -176.5
-   ``reg_rst_n``        setup           -42.5          -30.0          -25.6
-   ``s_axis_tready``    clock to output 737.4          521.0          399.2
-                        earliest        518.9          382.0          302.7
-   Covariance outputs   clock to output 682.7          508.8          415.6
-                        earliest        432.4          325.8          263.8
-   Register outputs     clock to output 224.4          156.6          118.9
-                        earliest        175.8          125.9          96.4
-   ``scan_out[0:14]``   clock to output 656.1          490.5          393.1
-                        earliest        486.7          356.4          281.7
-   ``scan_out[15]``     clock to output 269.5          184.3          135.3
-                        earliest        255.0          175.8          130.5
-   ``clk`` pin          clock tree path 253.4 to 368.9 199.2 to 283.9 168.1 to 236.1
-   ``reg_clk`` pin      clock tree path 53.4 to 65.6   40.1 to 47.0   32.4 to 37.2
+   Sample stream inputs setup, hold     160.8, 257.7   110.1, 199.0   103.8, 168.6
+   ``m_axis_tready``    setup, hold     -71.0, 205.7   -79.8, 176.0   -76.7, 159.0
+   Register inputs      setup, hold     247.7, -9.2    169.3, 0.0     128.8, 6.4
+   ``scan_in[0:14]``    setup, hold     -46.1, 215.0   -51.1, 175.3   -45.6, 153.7
+   ``scan_in[15]``      setup, hold     57.5, -29.1    34.5, -10.3    22.0, -2.7
+   ``rst_n``            setup           -278.2         -213.0         -176.3
+   ``reg_rst_n``        setup           -42.6          -30.1          -25.5
+   ``s_axis_tready``    clock to output 731.5          517.5          397.3
+                        earliest        518.6          381.8          302.6
+   Covariance outputs   clock to output 678.6          505.5          413.2
+                        earliest        431.8          324.9          262.4
+   Register outputs     clock to output 224.7          156.7          119.1
+                        earliest        175.8          126.0          96.3
+   ``scan_out[0:14]``   clock to output 651.9          487.2          390.1
+                        earliest        485.4          355.4          280.8
+   ``scan_out[15]``     clock to output 266.1          182.1          133.9
+                        earliest        252.0          173.7          129.1
+   ``clk`` pin          clock tree path 253.6 to 367.5 199.4 to 282.3 168.0 to 234.6
+   ``reg_clk`` pin      clock tree path 53.2 to 65.2   40.0 to 46.7   32.4 to 36.9
    ==================== =============== ============== ============== ==============
 
 The views were written from the constraints without their driving cells and
 carry no derate, so the chip applies its own. ``scan_en`` has no arc, because
 mode ``func`` holds it at 0, and mode ``shift`` has no view. The views have
-these limits, which ``make handoff-check`` measured on runs R21, R23 and R25
-against the netlist with its SPEF, each port timed from zero against its
+these limits, which ``make handoff-check`` measured on runs R21, R23, R25
+and R29 against the netlist with its SPEF, each port timed from zero against its
 own clock:
 
 * The input setup and hold arcs agree with the netlist within 0.1 ps at
@@ -390,7 +402,8 @@ own clock:
   section 8, and R17, section 5). A chip that takes Release 1.0 should
   time its outputs with the netlist and SPEF.
 * The early views of runs R23 and R25 (Release 1.2) agree with the
-  netlist on every output's hold within 0.8 ps at SS and 0.9 ps at FF.
+  netlist on every output's hold within 0.8 ps at SS and 0.9 ps at FF,
+  and those of run R29 (Release 1.3) within 0.9 ps at SS and FF.
   They were computed without the constraints' derates, like the late
   views.
 * Release 1.0 and 1.1 have no early view. Hold at the chip on the outputs,
@@ -398,20 +411,21 @@ own clock:
   FF (182.8 ps at SS) in Release 1.1's views (Release 1.0's: 109.5 and
   172.7 ps). A chip that takes either release should time hold on these
   ports with the netlist and SPEF, or take Release 1.2, whose block is
-  Release 1.1's (run R25).
+  Release 1.1's (run R25), or Release 1.3.
 
 8. Scan
 =======
 
 Scan flops are swapped in and stitched in the layout into 16 chains. Chains 0
 to 14 are on ``clk`` and chain 15 on ``reg_clk``. Chain k runs from
-``scan_in[k]`` to ``scan_out[k]``. The chain lengths of run R21 are given in
-the following table, from its scan shift simulation.
+``scan_in[k]`` to ``scan_out[k]``. The chain lengths of run R29 are given in
+the following table, from its scan shift simulation (the same as run
+R21's).
 
 .. table::
 
    ================= ========= ===========================
-   Chains            Clock     Flops (run R21)
+   Chains            Clock     Flops (run R29)
    ================= ========= ===========================
    0, 3, 7, 11       clk       1,463 each
    1, 2, 4 to 6,     clk       1,464 each
@@ -422,7 +436,7 @@ the following table, from its scan shift simulation.
 ``scan_en`` high makes every flop shift and every clock gate pass its clock.
 Mode ``shift`` holds it at 1 and both resets inactive, and runs both clocks at
 10 ns. A pattern needs 1,464 shift cycles of ``clk``. Mode ``func`` holds
-``scan_en`` at 0. Scan shift was simulated on the routed block of run R21
+``scan_en`` at 0. Scan shift was simulated on the routed block of run R29
 with a pattern of 2,936 bits shifted through all 16 chains and no bit
 lost (gate-level checks, section 2).
 
@@ -479,7 +493,7 @@ table.
    through one, run R10)
    Clock insertion and skew       the SRAM clock pins' load from the typical view
    SRAMs' power, 27.0 mW of       internal power of the typical view plus 1.5 mW
-   95.8 mW (R21)                  an instance
+   95.8 mW (R29)                  an instance
    Supply drop                    the power above
    DRC and LVS of the block       the SRAMs as abstracts, with no layout inside
    ============================== ===============================================

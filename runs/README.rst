@@ -12,7 +12,7 @@ estimated from placement and ideal clocks for a placed run, and from the
 global route with the clock tree for runs R06 and R09. Run R10's slack is
 the sign-off command's, with its own extraction, R11's is the flow's
 after repair at the tree, with placement estimates, and R12's comes from
-the global route. R13's, R15's, R16's, R17's, R20's, R21's, R25's and R28's figures are the sign-off command's. Hold is timed only
+the global route. R13's, R15's, R16's, R17's, R20's, R21's, R25's, R28's and R29's figures are the sign-off command's. Hold is timed only
 after the tree. The DRC column is the router's marker count after its last
 pass.
 
@@ -22,10 +22,12 @@ wrote them again on R20's database with an early (minimum-delay) Liberty
 view at each corner beside the late one.
 
 ``signoff.csv`` in this folder is generated: ``signoff run --record``
-wrote it from a whole run of its own on R25's database, the release run
-of Release 1.2 (run record R25, section 7), and the command's check
+wrote it from a whole run of its own on R29's database, the release run
+of Release 1.3 (run record R29, section 7), and the command's check
 ``record`` holds later runs to it. Before that it held the figures of a
-second whole run on R16's database (run record R16, section 6).
+whole run of its own on R25's database (run record R25, section 7), and
+before that those of a second whole run on R16's database (run record
+R16, section 6).
 
 .. table::
 
@@ -157,4 +159,15 @@ second whole run on R16's database (run record R16, section 6).
                        14: SIGNOFF PASS,
                        router peak 28.6
                        GB, no swap used
+   R29   b8f8ac5       make signoff from  +9.7       0.00       +5.6   0 at global route 0      24,086
+         (frozen)      a clean clone of   (signoff)  (signoff)  at FF
+                       release commit
+                       760f221 (Release
+                       1.3), swap file
+                       off: SIGNOFF
+                       PASS, R28's
+                       databases and
+                       figures, router
+                       peak 29.0 GB;
+                       views pass
    ===== ============= ================== ========== ========== ====== ================= ====== ==================

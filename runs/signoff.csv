@@ -6,11 +6,11 @@ icov,core_area_um2,66486.7
 icov,die_area_um2,68797.1
 icov,excepted_endpoints,1456
 icov,exceptions,16
-icov,hold_slack_ns,0.007152
+icov,hold_slack_ns,0.005612
 icov,max_delays_ns,0.943
 icov,period_ns,0.943
-icov,power_mw,95.7932
-icov,setup_slack_ns,0.007002
+icov,power_mw,95.7694
+icov,setup_slack_ns,0.009653
 icov,synth_cells,157236
 icov,timed_endpoints,93460
-icov,wire_length_um,870085
+icov,wire_length_um,867448

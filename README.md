@@ -8,63 +8,52 @@ correlator lanes, estimates their channels, and sends a 4 x 4 Hermitian
 covariance per PRB on a second stream. It is one flat ASAP7 macro with six
 SRAM macros, at 943 ps (1.06 GHz) at SS.
 
-![Routed layout of the release runs R21 and R25 of Releases 1.1 and 1.2 and of run R28 on main, which drew it byte for byte from their databases (it shows no wires): standard cells coloured by unit, the six SRAM macros and the signal pins, with the legend in the north-east notch](runs/r21_final.png)
+![Routed layout of the release runs R21, R25 and R29 of Releases 1.1, 1.2 and 1.3 and of run R28, which drew it byte for byte from their databases (it shows no wires): standard cells coloured by unit, the six SRAM macros and the signal pins, with the legend in the north-east notch](runs/r21_final.png)
 
 ## Targets and results
 
-Status: **signed off.** Release 1.2 is commit 8e4dda0, tagged `v1.2`.
-Its release run R25 is `make signoff` at 12 threads from a fresh clone of
-that commit, with an empty build folder and an empty HOME, no stage run
-by hand: its whole `signoff run` gave **SIGNOFF PASS** (29 checks
-passed; rebuilt, frozen, antenna, levels and faults not applicable),
-every own check passed, and `signoff run --release` on its database
-passed the release bars. Release 1.2 carries Release 1.1's flow, and its
-hand-off views add an early (minimum-delay) timing view per corner (run
-R23), so that the chip can time hold on the block's outputs from the
-views; every view passes `make handoff-check`. R25 gave run R21's
-databases byte for byte, on a replaced machine, and every figure of the
-table below equal at the decimals shown (run record R25, section 4).
-`signoff/pending` is empty.
+Status: **signed off.** Release 1.3 is commit 760f221, tagged `v1.3`.
+Its release run R29 is `make signoff` at 12 threads from a fresh clone of
+that commit, with an empty build folder, an empty HOME and the machine's
+swap file switched off, no stage run by hand: its whole `signoff run`
+gave **SIGNOFF PASS** (29 checks passed; rebuilt, frozen, antenna, levels
+and faults not applicable), every own check passed, and `signoff run
+--release` on its database passed the release bars. Release 1.3 routes
+Release 1.2's placement and clock tree with the route stage of run R28,
+whose first three router passes work in clips of 14 x 14 global routing
+cells (`flow/detail_route.tcl`, `ROUTE_CLIP_SIZE`): the router peaked at
+29.0 GB and the machine at 32.8 GB, without swap (runs R27, R28 and
+R29). R29 gave run R28's databases byte for byte from the global route
+on, and R28's figures, which are the table's last column (run record
+R29, section 4). Every hand-off view passes `make handoff-check`.
+`signoff/pending` is empty. Main after 760f221 changes records and
+documents only, and `runs/signoff.csv`, which a `--record` run on R29's
+database rewrote with R29's figures (run record R29, section 7).
 
-Main has moved on from Release 1.2 in one stage: since commit bb4a5d0
-the route stage drives the router's first three passes in clips of 14 x
-14 global routing cells (`flow/detail_route.tcl`, `ROUTE_CLIP_SIZE`),
-which took the router's peak from 47.8 to 28.6 GB (runs R27 and R28).
-Run R28, `make signoff` at 12 threads on commit ac41392, restarted from
-the route stage on a copy of R25's build folder, gave **SIGNOFF PASS**
-(29 checks passed) with every own check passing; its figures are the
-table's last column. Commit 4c903f8 then changed only comments and one
-log line of the route stage's inputs; the content stamp counts them, so
-`make` on main redoes the route stage, which was not run again. Main is
-signed off by R28, but it is no release: `make signoff` from a clean
-clone of main, its hand-off views and `signoff run --release` were not
-run (run record R28, section 5). Of the other commits after 8e4dda0,
-the ones before bb4a5d0 change records, documents and
-`runs/signoff.csv`, which a `--record` run on R25's database rewrote
-with R25's figures (run record R25, section 7) and which R28's figures
-lie within.
-
-Releases 1.1 (commit ba7cbb0, tagged `v1.1`, release run R21) and 1.0
-(commit a99016a, tagged `v1.0`, release run R17) stay signed off as
-well. Release 1.1 is Release 1.2's block without the early views.
+Releases 1.2 (commit 8e4dda0, tagged `v1.2`, release run R25), 1.1
+(commit ba7cbb0, tagged `v1.1`, release run R21) and 1.0 (commit
+a99016a, tagged `v1.0`, release run R17) stay signed off as well; they
+were routed with the router's own command, which peaked at 47.8 GB and
+needed the swap file. Release 1.2 is Release 1.1's block with an early
+timing view per corner among its hand-off views (run R23).
 Release 1.0 has no output buffers beside the pins, and its timing views
 miss the block on 171 outputs at SS and 168 at FF by more than 1 ps
 (open items). Run R24 (`make signoff` from a fresh clone of d336542,
 whose stages equal 8e4dda0's) also gave R21's databases and SIGNOFF PASS
 on an earlier replaced machine (run record R24).
 
-| Target | Limit | Release 1.0: R17 (a99016a) | Releases 1.1 and 1.2: R21 (ba7cbb0) and R25 (8e4dda0), equal | Main: R28 (ac41392) |
+| Target | Limit | Release 1.0: R17 (a99016a) | Releases 1.1 and 1.2: R21 (ba7cbb0) and R25 (8e4dda0), equal | Release 1.3: R29 (760f221), equal to R28 (ac41392) |
 |---|---|---|---|---|
 | Core clock at SS, mode `func` | 943 ps | setup +8.1 ps (sign-off, own extraction, 5% OCV); TT +170.5 ps, FF +240.5 ps | +7.0 ps; TT +167.5 ps, FF +231.7 ps | +9.7 ps; TT +165.7 ps, FF +229.3 ps |
 | Hold at SS, TT and FF | non-negative | +31.1, +19.0 and +8.3 ps (worst at FF: `m_axis_tready` to `u_egress.beat_q`) | +30.5, +19.0 and +7.2 ps (worst at FF: `scan_in[6]` to a correlator lane's scan input) | +28.3, +15.6 and +5.6 ps (worst at FF: between two registers of a correlator lane, `snapshot_q[6][8]` to `snapshot_q[5][8]`) |
 | Mode `shift` | non-negative | setup +262.8 ps at SS; hold as in `func` | +258.3 ps; hold as in `func` | +252.0 ps; hold as in `func` |
 | Clock skew over flops and SRAMs at SS | (none given) | 89.2 ps (`make clock-report`), insertion 327.3 to 416.6 ps; 55.7 ps at FF | 86.2 ps, insertion 325.1 to 411.3 ps; 53.3 ps at FF | 85.0 ps, insertion 325.5 to 410.5 ps; 51.7 ps at FF |
-| Port register skew | 47.2 ps | 22.5 ps at SS, 17.2 at TT, 13.8 at FF, 0 of 555 port registers over | 21.5, 16.4 and 13.2 ps, 0 over | 20.7 ps at SS, 0 over |
+| Port register skew | 47.2 ps | 22.5 ps at SS, 17.2 at TT, 13.8 at FF, 0 of 555 port registers over | 21.5, 16.4 and 13.2 ps, 0 over | 20.7, 15.5 and 12.6 ps, 0 over |
 | Clock slew at TT | 60 ps | 47.5 ps | 47.2 ps | 48.3 ps |
 | Slew, capacitance, port buffers | Liberty and SDC limits, a buffer at every port | pass; worst slew 291.9 ps at SS against 320. 14 scan outputs' buffers stand 63 to 231 um from their pins (352 ps of slew at `scan_out[3]`, a port that sign-off gives no limit) | pass; worst slew 289.3 ps at SS; every output's driver within 2.9 um of its pin (median 2.6 um) | pass; worst slew 297.3 ps at SS |
 | Power at the workload | (none given) | 95.8 mW at TT, 27.1 mW of it the SRAMs' estimate | 95.8 mW, 27.0 mW of it the SRAMs' | 95.8 mW, 27.0 mW of it the SRAMs' |
 | Static IR drop | 3% of the supply | 1.40% on VDD (9.8 mV), 1.30% on VSS, fed along the M9 pin straps | 1.40% and 1.30% | 1.40% and 1.30% |
-| Routing | no marker, open or short | 0 markers after 8 router passes; sign-off's own check passes | 0 markers after 7 passes; passes | 0 markers after 7 passes, router peak 28.6 GB; passes |
+| Routing | no marker, open or short | 0 markers after 8 router passes; sign-off's own check passes | 0 markers after 7 passes; passes | 0 markers after 7 passes, router peak 28.6 GB (R28) and 29.0 GB without swap (R29); passes |
 | DRC | no class beyond a stock block's | 0 (66,787 stock markers) | 0 (66,916 stock markers) | 0 (66,580 stock markers) |
 | LVS and grid | clean | pass | pass | pass |
 | Equivalence, rtl, crossings, antennas | pass | pass (the kit has no antenna rules) | pass | pass |
@@ -80,7 +69,7 @@ on an earlier replaced machine (run record R24).
 | SLVT share | at most 32% of cells | 6.19% of 162,098 cells | 6.20% of 162,128 | 6.20% of 162,128 |
 | Scan shift through 16 chains | every bit | passed on the routed block, 16 chains, 22,036 flops | passed, 16 chains, 22,036 flops | passed, 16 chains, 22,036 flops |
 | Four-state reset simulation | no control output X after reset | passed on the routed block's netlist | passed | passed |
-| Timing views against the netlist and SPEF (`make handoff-check`) | (none given; the own check allows 1.0 ps) | fail: 171 outputs at SS and 168 at FF early by more than 1 ps, up to 26.0 and 32.5 ps | pass: inputs within 0.0 ps, outputs within 0.9 ps at SS and FF; Release 1.2's early views: output hold within 0.8 ps at SS and 0.9 ps at FF (R25) | not run on R28's database |
+| Timing views against the netlist and SPEF (`make handoff-check`) | (none given; the own check allows 1.0 ps) | fail: 171 outputs at SS and 168 at FF early by more than 1 ps, up to 26.0 and 32.5 ps | pass: inputs within 0.0 ps, outputs within 0.9 ps at SS and FF; Release 1.2's early views: output hold within 0.8 ps at SS and 0.9 ps at FF (R25) | pass: inputs within 0.0 ps, outputs within 0.9 ps at SS and FF; early views: output hold within 0.9 ps at SS and FF (R29) |
 
 CI met the 20 minutes aimed at in three of the four runs timed since
 commit 55e36fa, whose CI places the block without the placer's timing
@@ -98,6 +87,26 @@ ba9eacd took 41.2 minutes (2,471 s, global placement 19.9), and CI's own
 runs for the landings of commits ba7cbb0 and 544da5e 35.9 and 32.3
 minutes (2,153 and 1,938 s).
 
+## Release 1.3
+
+Release 1.3 is commit 760f221, tagged `v1.3`, and is **signed off**: run
+R29, `make signoff` at 12 threads from a fresh clone of that commit with
+an empty build folder and HOME, and with the swap file switched off,
+gave **SIGNOFF PASS** (29 checks passed) and every own check passed, and
+`signoff run --release` on its database, run in the same clone after
+`make signoff`, passed the release bars (run record R29). Its figures are
+those of the table's last column and equal run R28's, whose databases it
+repeats from the global route on; the GDS differs only in the dates of
+writing in its headers. Its hand-off views come from R29's database:
+`make handoff` built every view, `make handoff-check` read each back and
+passed, with every output within 0.9 ps of the netlist and SPEF on
+clock-to-output and on hold at SS and FF, and `make handoff-check-faults`
+caught its broken views. The record gives each view's SHA-1. Against
+Release 1.2 it changes only the route stage (runs R27 and R28): the same
+placement and tree with other wires, the same LEF abstract byte for
+byte, and timing views that differ by up to 5.9 ps, which the
+integration notes give.
+
 ## Release 1.2
 
 Release 1.2 is commit 8e4dda0, tagged `v1.2`, and is **signed off**: run
@@ -106,8 +115,11 @@ an empty build folder and HOME, gave **SIGNOFF PASS** (29 checks passed)
 and every own check passed, and `signoff run --release` on its database,
 run beside R25's own sign-off run in the same clone, passed the release
 bars, its report equal to the sign-off run's in every verdict, figure
-and input hash (run record R25). Its figures are those of the table and
-equal run R21's, whose databases it repeats. Its hand-off views come
+and input hash (run record R25). Its figures are those of the table's column for
+Releases 1.1 and 1.2 and equal run R21's, whose databases it repeats.
+The integration notes now describe Release 1.3; the integration notes of
+commit 8e4dda0 give Release 1.2's, and run record R25, section 6, its
+views' SHA-1s. Its hand-off views come
 from R25's database: `make handoff` built every view, the early timing
 view of each corner (`icov_SS_min.lib`, `icov_TT_min.lib`,
 `icov_FF_min.lib`) among them, `make handoff-check` read each back and
@@ -165,9 +177,9 @@ from a report, a review or a failing test (run record R09).
 - Nothing is open in sign-off. The margins are small: setup +7.0 ps at SS
   and hold +7.2 ps at FF in Releases 1.1 and 1.2 (runs R20, R21 and
   R25), +8.1 and
-  +8.3 ps in Release 1.0 (runs R16 and R17), and +9.7 and +5.6 ps on
-  main (run R28), whose new wires moved the worst hold at FF onto a path
-  between two registers of a correlator lane. The sign-off command's
+  +8.3 ps in Release 1.0 (runs R16 and R17), and +9.7 and +5.6 ps in
+  Release 1.3 (runs R28 and R29), whose new wires moved the worst hold at
+  FF onto a path between two registers of a correlator lane. The sign-off command's
   guide reports flat timing at a top reading hold inside a block 4 to 6
   ps worse than the block alone; that was not timed here.
   The routed ECO repairs setup and slew only by threshold voltage, which
@@ -187,12 +199,18 @@ from a report, a review or a failing test (run record R09).
   commit bb4a5d0 the route stage gives its first three passes clips of
   14 through the router's single-step commands, which its own script
   calls meant for developing the router; run R28 routed to no marker in
-  7 passes with a peak of 28.6 GB and used no swap. That script does not
+  7 passes with a peak of 28.6 GB and used no swap, and Release 1.3's run
+  R29 ran the whole of `make signoff` from a clean clone with the swap
+  file switched off (router peak 29.0 GB, machine 32.8 GB). That script does not
   widen the clips of the marker-only passes after a congested pass, as
   the router's own loop does, and its pass table is the router's public
   source's, since the installed binary's could not be read (run record
   R27, section 4). Releases 1.0 to 1.2 were routed with the router's own
   command and needed the swap file.
+- Not run for Release 1.3 (run record R29, section 8): `make signoff` at
+  a thread count other than 12, routing with `ROUTE_CLIP_SIZE = 0`
+  through `flow/detail_route.tcl` or with clips other than 14, and flat
+  timing of the block inside a chip.
 - The design is about three times the plan's 50,000 cells (run record R01);
   11 lanes is the count nearest the target and is the planned size.
 - At 11 lanes a subband whose last correlation batch has 9 or 10 eligible
@@ -255,9 +273,13 @@ The project needs the machine's `signoff` command (its sign-off), Verilator,
 Icarus Verilog, Yosys with read_slang, OpenROAD, OpenSTA (`sta`),
 OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout's Python module in
 `$PYTHON_EXE`, and Python 3 with pytest. Detailed routing of the block
-peaked at 28.6 GB in run R28; with `ROUTE_CLIP_SIZE = 0` (the router's
-own command, as in Releases 1.0 to 1.2) it needs about 48 GB, and a
-machine of 47 GB then needs a swap file.
+peaked at 28.6 GB in run R28 and 29.0 GB in run R29, and `make signoff`
+ran on 47 GB without swap (R29, machine peak 32.8 GB); with
+`ROUTE_CLIP_SIZE = 0` (the router's own command, as in Releases 1.0 to
+1.2) it needs about 48 GB, and a machine of 47 GB then needs a swap
+file. Two whole `signoff run`s side by side (a release run beside a
+`--record` run) filled the 47 GB and used 5 GB of swap (run record R29,
+section 5).
 
 | Command | What it does |
 |---|---|
