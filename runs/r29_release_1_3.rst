@@ -321,7 +321,17 @@ it changes setup slack from 0.007002 to 0.009653 ns, hold slack from
 is committed after the release commit, so Release 1.3 itself carries
 R25's record.
 
-8. What was not run
+8. CI on this machine
+=====================
+
+After the release and record runs, ``.ci/run`` ran alone from a fresh
+clone of main at commit 915b7e2 (this record's first commit, with the
+new record), with HOME set to an empty folder, from 06:43 and passed in
+809 s (13.5 minutes). Yosys took 421.8 s (its own log), the model tests
+passed (64), and CI's sign-off runs ended ``SIGNOFF PARTIAL`` with 5
+checks passed and none failed, which is what CI runs for.
+
+9. What was not run
 ===================
 
 - Routing with ``ROUTE_CLIP_SIZE = 0`` (the router's own command through
@@ -329,8 +339,8 @@ R25's record.
 - ``make signoff`` at another thread count than 12.
 - Flat timing of the block inside a chip.
 
-9. Verdict
-==========
+10. Verdict
+===========
 
 Release 1.3, commit 760f221, is signed off: ``make signoff`` from a
 clean clone at 12 threads, with an empty build folder and HOME and no

@@ -81,7 +81,10 @@ run for the landing of commit 8e4dda0 passed in 28.6 minutes (1,716 s),
 over the aim; its stages were not seen. On the machine of run R25,
 `.ci/run` from a fresh clone of commit 891ffd8, alone, passed in 12.3
 minutes (736 s), Yosys 6.8 minutes of it (run record R25, section 8),
-and from a fresh clone of commit 35aeb4e, alone, in 10.9 minutes (655 s).
+from a fresh clone of commit 35aeb4e, alone, in 10.9 minutes (655 s),
+and from a fresh clone of commit 915b7e2, alone after the release runs
+of R29, in 13.5 minutes (809 s), Yosys 7.0 minutes of it (run record
+R29, section 8).
 Before 55e36fa, with both modes, `.ci/run` from a fresh clone of commit
 ba9eacd took 41.2 minutes (2,471 s, global placement 19.9), and CI's own
 runs for the landings of commits ba7cbb0 and 544da5e 35.9 and 32.3
