@@ -181,6 +181,15 @@ export ECO_SLEW_MARGIN = 5
 # agreed with sign-off's to 0.02 ps on R15's block).
 export ECO_SETUP_MARGIN = 5
 
+# Hold between registers is raised by threshold voltage alone to this margin
+# in ps at every corner (flow/eco.tcl, hold by threshold voltage), on cells
+# with at least ECO_HOLD_VT_SETUP_FLOOR ps of setup slack at their output.
+# The sign-off command's closing guide reports hold inside a block 4 to 6 ps
+# worse in flat timing at a top than alone; Release 1.3 (run R29) kept
+# +5.6 ps at FF.
+export ECO_HOLD_VT_MARGIN = 12
+export ECO_HOLD_VT_SETUP_FLOOR = 50
+
 # The repair is left off. In run R13 it added 2 hold buffers and resized 2
 # cells, and the router then stopped with DRT-1231 on
 # u_synth.operand_y_q[24]/SE, a pin that no edit touched, in each of three

@@ -202,6 +202,126 @@ if {[sta::worst_slack_cmd max] < [sta::time_ui_sta $::env(ECO_SETUP_MARGIN)]} {
 }
 
 # ----------------------------------------------------------------------------
+# Hold by threshold voltage
+# ----------------------------------------------------------------------------
+
+# Hold margin between registers is raised by changing only the threshold
+# voltage of cells on the failing paths, towards a slower flavour (SLVT to
+# LVT, LVT to RVT), which keeps every wire. The sign-off command's closing
+# guide ('signoff help closing', ASAP7) reports hold inside a block 4 to 6
+# ps worse in flat timing at a top than alone and says to leave that margin
+# in the block; run R29 signed off with +5.6 ps at FF between two registers
+# of a correlator lane. Paths from input ports are left out: their hold
+# rests on the budgets of the constraints, and the flow's timer reads them
+# about 29 ps worse than sign-off (run record R23, section 4). On the worst
+# register path still short of the margin, the cell with the most setup
+# slack at its output takes the slower flavour, if that slack is at least
+# ECO_HOLD_VT_SETUP_FLOOR ps; a swap that lowers the block's worst setup
+# slack is undone. An endpoint whose path has no such cell left is passed
+# over and named in the log.
+# Nets named like an instance find no parasitics in the extraction file
+# until they are renamed below (STA-1652), so the flow times them from
+# placement estimates: in a trial on R29's database two scan paths through
+# such nets read -1.77 and -1.26 ps here, where sign-off had +30.9 and
+# +24.5 ps, and their launching registers took the slower flavour too.
+proc icov_slower_vt {master} {
+    foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+        if {[string match *$from $master]} {
+            return [string range $master 0 end-[string length $from]]$to
+        }
+    }
+    return ""
+}
+
+proc icov_hold_by_vt {margin floor limit} {
+    set swapped {}
+    set passed {}
+    set tried [dict create]
+    set inputs [dict create]
+    foreach port [all_inputs] {
+        dict set inputs [get_full_name $port] 1
+    }
+    while {[llength $swapped] < $limit} {
+        # Paths short of the margin, worst first, of which those from
+        # registers are taken. A search with -from leaves its filter on the
+        # timer's required times: in a trial on run R29's database, the
+        # worst setup slack then read -2,174.66 ps until the next search.
+        set paths [find_timing_paths -path_delay min \
+                       -group_path_count 2000 -endpoint_path_count 1 \
+                       -sort_by_slack -slack_max $margin]
+        set path ""
+        foreach candidate $paths {
+            if {![dict exists $inputs [get_full_name [get_property $candidate startpoint]]]
+                && [get_full_name [get_property $candidate endpoint]] ni $passed} {
+                set path $candidate
+                break
+            }
+        }
+        if {$path eq ""} {
+            break
+        }
+        set endpoint [get_full_name [get_property $path endpoint]]
+        set slack [get_property $path slack]
+        # The path's points are read before any other timing query, which
+        # may invalidate them. The clock network ends at the startpoint.
+        set outputs {}
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] eq "output" && [$pin instance] ne "NULL"} {
+                lappend outputs [get_full_name $pin]
+            }
+        }
+        set best ""
+        set best_setup -1
+        foreach pin_name $outputs {
+            set pin [get_pins $pin_name]
+            set inst [sta::sta_to_db_inst [$pin instance]]
+            set name [$inst getName]
+            if {[dict exists $tried $name]} {
+                continue
+            }
+            set master [[$inst getMaster] getName]
+            set slower [icov_slower_vt $master]
+            if {$slower eq "" || [[ord::get_db] findMaster $slower] eq "NULL"} {
+                continue
+            }
+            set setup [get_property $pin slack_max]
+            if {$setup >= $floor && $setup > $best_setup} {
+                set best_setup $setup
+                set best [list $name $master $slower]
+            }
+        }
+        if {$best eq ""} {
+            lappend passed $endpoint
+            puts "eco: hold [format %.2f $slack] ps at $endpoint, no cell on the path has a slower flavour and $floor ps of setup slack"
+            continue
+        }
+        lassign $best name master slower
+        dict set tried $name 1
+        set worst_setup [sta::worst_slack_cmd max]
+        replace_cell $name $slower
+        if {[sta::worst_slack_cmd max] < $worst_setup} {
+            replace_cell $name $master
+            puts "eco: hold [format %.2f $slack] ps at $endpoint, $name $master -> $slower undone, it lowered the worst setup slack"
+            continue
+        }
+        lappend swapped $name
+        set after [get_property [lindex [find_timing_paths -path_delay min -to [get_pins $endpoint] -group_path_count 1] 0] slack]
+        puts "eco: hold [format %.2f $slack] -> [format %.2f $after] ps at $endpoint, $name $master -> $slower (setup slack at its output [format %.1f $best_setup] ps)"
+    }
+    if {[llength $passed]} {
+        puts "eco: [llength $passed] register endpoints stay short of the $margin ps hold margin"
+    }
+    return $swapped
+}
+
+set hold_swaps [icov_hold_by_vt $::env(ECO_HOLD_VT_MARGIN) $::env(ECO_HOLD_VT_SETUP_FLOOR) 300]
+puts "eco: [llength $hold_swaps] cells took a slower threshold voltage for hold"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 

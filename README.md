@@ -290,7 +290,7 @@ section 5).
 | `make synth floorplan place` | The flow to a placed database under `build/icov/` |
 | `make global-place` | The flow to global placement as CI runs it, without the placer's timing and routability modes, in flow variant `base_gp`, to `build/icov/global_placed.odb` |
 | `make cts route finish` | Scan chains and clock tree, routing (detailed routing by `flow/detail_route.tcl`, its first three passes in clips of `ROUTE_CLIP_SIZE` cells), and the final database with its GDS |
-| `make eco` | The routed ECO stage in flow variant `base_eco`: a faster threshold voltage for drivers near their slew limit and for cells on paths short of the setup margin (no wire changes), setup and hold repair with routing of the change (off while `ECO_REPAIR = 0`), fill, net names, final report and GDS |
+| `make eco` | The routed ECO stage in flow variant `base_eco`: a faster threshold voltage for drivers near their slew limit and for cells on paths short of the setup margin, a slower one for cells on register paths short of the hold margin (no wire changes), setup and hold repair with routing of the change (off while `ECO_REPAIR = 0`), fill, net names, final report and GDS |
 | `make signoff` | The whole `signoff run` on the block after its ECO, then every own check; fails at the end on any miss |
 | `make handoff` | For the chip: GDS and LEF abstract of the L, a late and an early Liberty timing view and SPEF at SS, TT and FF, the netlist, and one SDC for each mode with its clock references resolved, under `build/icov/handoff/` |
 | `make handoff-check` | Reads each view back: the LEF against the GDS, the late and early timing views against the netlist and SPEF at SS and FF, and the netlist, SPEF and each SDC in OpenSTA |
