@@ -158,7 +158,9 @@ table says otherwise, and the run or check in the last column covers it.
    L3    Hold at SS, TT and FF -69.6, -60.4 and  high     The R11 tree with leaf-ordered chains and    Sign-off ``slack`` in R13: -8.6 ps at
          -53.8 ps, 1,960 endpoints at FF                  repair after global route; each scan input   FF on 3 endpoints; in R15: -7.2 ps
                                                           passes a hold buffer at its chain's first    at FF on 1 endpoint; in R16: pass,
-                                                          flop                                         +8.3 ps at FF (run record R16)
+                                                          flop; since 31d64c9 the routed ECO raises    +8.3 ps at FF (run record R16); in R30
+                                                          hold between registers to 12 ps by           +12.0 ps between registers at FF (run
+                                                          threshold voltage (run R30)                  record R30)
    L4    Mode ``shift`` -2.58 ns at              high     Each scan port constrained against the       Sign-off ``slack`` and ``crossings``
          ``scan_in[15]``: chain 15's ports timed          clock of its own chain in both SDCs; the     in R13
          against ``clk``                                  crossing entry for ``scan_out[15]`` dropped

@@ -71,7 +71,22 @@ netlist and SPEF. The tables below are Release 1.3's, and every figure
 names its run: a figure of run R29 was measured on Release 1.3's
 database, and a figure of an earlier run is given only where Release
 1.3's placement, tree or abstract makes it the same (the outline, pins,
-macros and scan chains), or where the text says so. Run R10 is the first routed block of the frozen RTL. Its
+macros and scan chains), or where the text says so.
+
+Main after Release 1.3 (commit 31d64c9, run R30, no release) changes
+only the routed ECO: 16 launching scan flops take the RVT flavour of the
+same layout, so that hold between registers at FF is at least +12.0 ps
+in sign-off (+5.6 ps in Release 1.3). That leaves the 4 to 6 ps that
+the sign-off command's closing guide reports flat timing at a top to
+take from hold inside a block; flat timing was not run here. Its LEF
+abstract, its six timing views and both SDC files equal Release 1.3's
+byte for byte, and its netlist, SPEF and GDS differ. Its sign-off
+report differs from R29's only in hold, in power (95.77 mW at TT, as
+R29's at the decimals given) and in the clock arrivals and port skew in their seventh digit
+(run record R30, section 5), so the figures of run R29 in the tables
+below hold for it at the decimals they give.
+
+Run R10 is the first routed block of the frozen RTL. Its
 grid was cut off from its M8 and M9 pins (fixed on main since), so its
 supply pins show only the form of the abstract, not a working grid. The run record of the R10 hand-off views
 gives what the checks found on them.

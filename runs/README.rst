@@ -12,7 +12,7 @@ estimated from placement and ideal clocks for a placed run, and from the
 global route with the clock tree for runs R06 and R09. Run R10's slack is
 the sign-off command's, with its own extraction, R11's is the flow's
 after repair at the tree, with placement estimates, and R12's comes from
-the global route. R13's, R15's, R16's, R17's, R20's, R21's, R25's, R28's and R29's figures are the sign-off command's. Hold is timed only
+the global route. R13's, R15's, R16's, R17's, R20's, R21's, R25's, R28's, R29's and R30's figures are the sign-off command's. Hold is timed only
 after the tree. The DRC column is the router's marker count after its last
 pass.
 
@@ -170,4 +170,16 @@ R16, section 6).
                        figures, router
                        peak 29.0 GB;
                        views pass
+   R30   b8f8ac5       make signoff on    +9.7       0.00       +7.6   0 at global route 0      24,086
+         (frozen)      31d64c9 from the   (signoff)  (signoff)  at FF
+                       routed ECO on
+                       R29's databases,
+                       hold between
+                       registers by
+                       threshold
+                       voltage: SIGNOFF
+                       PASS, +12.0 ps
+                       between registers
+                       at FF; views as
+                       Release 1.3's
    ===== ============= ================== ========== ========== ====== ================= ====== ==================

@@ -30,6 +30,21 @@ R29, section 4). Every hand-off view passes `make handoff-check`.
 documents only, and `runs/signoff.csv`, which a `--record` run on R29's
 database rewrote with R29's figures (run record R29, section 7).
 
+Main has moved on from Release 1.3 in the routed ECO: since commit
+31d64c9 it raises hold between registers by threshold voltage alone, to
+12 ps at every corner in the flow's timer (`ECO_HOLD_VT_MARGIN`), since
+the sign-off command's closing guide reports hold inside a block 4 to 6
+ps worse in flat timing at a top than alone. Run R30, `make signoff` at
+12 threads on that commit, restarted from the routed ECO on a copy of
+R29's build folder, took 16 launching scan flops from LVT to RVT, kept
+every wire, and gave **SIGNOFF PASS** (29 checks passed) with every own
+check passing: hold between registers at FF rose from +5.6 to +12.0 ps,
+setup stayed at +9.7 ps at SS, and the LEF abstract, the timing views
+and the SDC files came out byte for byte as Release 1.3's (run record
+R30). Its figures are the table's last column. Main is signed off by
+R30, but it is no release: `make signoff` from a clean clone of main and
+`signoff run --release` were not run on it.
+
 Releases 1.2 (commit 8e4dda0, tagged `v1.2`, release run R25), 1.1
 (commit ba7cbb0, tagged `v1.1`, release run R21) and 1.0 (commit
 a99016a, tagged `v1.0`, release run R17) stay signed off as well; they
@@ -42,34 +57,34 @@ miss the block on 171 outputs at SS and 168 at FF by more than 1 ps
 whose stages equal 8e4dda0's) also gave R21's databases and SIGNOFF PASS
 on an earlier replaced machine (run record R24).
 
-| Target | Limit | Release 1.0: R17 (a99016a) | Releases 1.1 and 1.2: R21 (ba7cbb0) and R25 (8e4dda0), equal | Release 1.3: R29 (760f221), equal to R28 (ac41392) |
-|---|---|---|---|---|
-| Core clock at SS, mode `func` | 943 ps | setup +8.1 ps (sign-off, own extraction, 5% OCV); TT +170.5 ps, FF +240.5 ps | +7.0 ps; TT +167.5 ps, FF +231.7 ps | +9.7 ps; TT +165.7 ps, FF +229.3 ps |
-| Hold at SS, TT and FF | non-negative | +31.1, +19.0 and +8.3 ps (worst at FF: `m_axis_tready` to `u_egress.beat_q`) | +30.5, +19.0 and +7.2 ps (worst at FF: `scan_in[6]` to a correlator lane's scan input) | +28.3, +15.6 and +5.6 ps (worst at FF: between two registers of a correlator lane, `snapshot_q[6][8]` to `snapshot_q[5][8]`) |
-| Mode `shift` | non-negative | setup +262.8 ps at SS; hold as in `func` | +258.3 ps; hold as in `func` | +252.0 ps; hold as in `func` |
-| Clock skew over flops and SRAMs at SS | (none given) | 89.2 ps (`make clock-report`), insertion 327.3 to 416.6 ps; 55.7 ps at FF | 86.2 ps, insertion 325.1 to 411.3 ps; 53.3 ps at FF | 85.0 ps, insertion 325.5 to 410.5 ps; 51.7 ps at FF |
-| Port register skew | 47.2 ps | 22.5 ps at SS, 17.2 at TT, 13.8 at FF, 0 of 555 port registers over | 21.5, 16.4 and 13.2 ps, 0 over | 20.7, 15.5 and 12.6 ps, 0 over |
-| Clock slew at TT | 60 ps | 47.5 ps | 47.2 ps | 48.3 ps |
-| Slew, capacitance, port buffers | Liberty and SDC limits, a buffer at every port | pass; worst slew 291.9 ps at SS against 320. 14 scan outputs' buffers stand 63 to 231 um from their pins (352 ps of slew at `scan_out[3]`, a port that sign-off gives no limit) | pass; worst slew 289.3 ps at SS; every output's driver within 2.9 um of its pin (median 2.6 um) | pass; worst slew 297.3 ps at SS |
-| Power at the workload | (none given) | 95.8 mW at TT, 27.1 mW of it the SRAMs' estimate | 95.8 mW, 27.0 mW of it the SRAMs' | 95.8 mW, 27.0 mW of it the SRAMs' |
-| Static IR drop | 3% of the supply | 1.40% on VDD (9.8 mV), 1.30% on VSS, fed along the M9 pin straps | 1.40% and 1.30% | 1.40% and 1.30% |
-| Routing | no marker, open or short | 0 markers after 8 router passes; sign-off's own check passes | 0 markers after 7 passes; passes | 0 markers after 7 passes, router peak 28.6 GB (R28) and 29.0 GB without swap (R29); passes |
-| DRC | no class beyond a stock block's | 0 (66,787 stock markers) | 0 (66,916 stock markers) | 0 (66,580 stock markers) |
-| LVS and grid | clean | pass | pass | pass |
-| Equivalence, rtl, crossings, antennas | pass | pass (the kit has no antenna rules) | pass | pass |
-| Gate-level bench | every run bit-exact | 22 of 22 items | 22 of 22 | 22 of 22 |
-| Subband throughput (`bench_subband_cycles`) | at most 960 cycles | 960 | 960 | 960 |
-| Carrier of 273 PRBs (`bench_carrier_cycles`) | at most 35,333 cycles | 33,860 | 33,860 | 33,860 |
-| Bench on RTL | every run bit-exact | 11 of 11 runs, 15 of 15 items | 15 of 15 items | 15 of 15 items |
-| Mutants | 85% of 30, and 70% of 20 in control | 93.3% and 85.0%; the survivors are discussed in the testbench description, section 6 | 93.3% and 85.0% | 93.3% and 85.0% |
-| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% |
-| Size | about 50,000 placed cells | 157,236 synthesized, 162,126 in the routed block without fill | 157,236 and 162,156 | 157,236 and 162,156 |
-| Outline | at most 68,800 um2 | 68,797 um2 (331.776 x 207.360 um box of the L), 50.4% of the L used (floorplan check) | 68,797 um2, 50.4% | 68,797 um2, 50.4% |
-| Path groups `broadcast` and `stall` at SS and FF | non-negative | SS: broadcast +404.9 ps setup, +31.1 ps hold; stall +55.8 and +69.9 ps. FF: broadcast +502.6 and +9.5 ps; stall +404.2 and +31.4 ps (sign-off's SPEF) | SS: broadcast +334.1 and +31.2 ps; stall +36.9 and +70.0 ps. FF: broadcast +472.2 and +9.1 ps; stall +395.5 and +31.5 ps | SS: broadcast +334.2 and +34.0 ps; stall +33.4 and +70.7 ps. FF: broadcast +471.7 and +11.6 ps; stall +403.9 and +31.7 ps |
-| SLVT share | at most 32% of cells | 6.19% of 162,098 cells | 6.20% of 162,128 | 6.20% of 162,128 |
-| Scan shift through 16 chains | every bit | passed on the routed block, 16 chains, 22,036 flops | passed, 16 chains, 22,036 flops | passed, 16 chains, 22,036 flops |
-| Four-state reset simulation | no control output X after reset | passed on the routed block's netlist | passed | passed |
-| Timing views against the netlist and SPEF (`make handoff-check`) | (none given; the own check allows 1.0 ps) | fail: 171 outputs at SS and 168 at FF early by more than 1 ps, up to 26.0 and 32.5 ps | pass: inputs within 0.0 ps, outputs within 0.9 ps at SS and FF; Release 1.2's early views: output hold within 0.8 ps at SS and 0.9 ps at FF (R25) | pass: inputs within 0.0 ps, outputs within 0.9 ps at SS and FF; early views: output hold within 0.9 ps at SS and FF (R29) |
+| Target | Limit | Release 1.0: R17 (a99016a) | Releases 1.1 and 1.2: R21 (ba7cbb0) and R25 (8e4dda0), equal | Release 1.3: R29 (760f221), equal to R28 (ac41392) | Main: R30 (31d64c9), R29's databases up to the ECO |
+|---|---|---|---|---|---|
+| Core clock at SS, mode `func` | 943 ps | setup +8.1 ps (sign-off, own extraction, 5% OCV); TT +170.5 ps, FF +240.5 ps | +7.0 ps; TT +167.5 ps, FF +231.7 ps | +9.7 ps; TT +165.7 ps, FF +229.3 ps | +9.7 ps; TT +165.7 ps, FF +229.3 ps |
+| Hold at SS, TT and FF | non-negative | +31.1, +19.0 and +8.3 ps (worst at FF: `m_axis_tready` to `u_egress.beat_q`) | +30.5, +19.0 and +7.2 ps (worst at FF: `scan_in[6]` to a correlator lane's scan input) | +28.3, +15.6 and +5.6 ps (worst at FF: between two registers of a correlator lane, `snapshot_q[6][8]` to `snapshot_q[5][8]`) | +28.3, +18.1 and +7.6 ps (worst at FF: the input `s_axis_tdata[99]` against its budget); between registers +34.0, +20.9 and +12.0 ps |
+| Mode `shift` | non-negative | setup +262.8 ps at SS; hold as in `func` | +258.3 ps; hold as in `func` | +252.0 ps; hold as in `func` | +252.0 ps; hold as in `func` |
+| Clock skew over flops and SRAMs at SS | (none given) | 89.2 ps (`make clock-report`), insertion 327.3 to 416.6 ps; 55.7 ps at FF | 86.2 ps, insertion 325.1 to 411.3 ps; 53.3 ps at FF | 85.0 ps, insertion 325.5 to 410.5 ps; 51.7 ps at FF | 85.0 ps, insertion 325.5 to 410.5 ps; 51.7 ps at FF |
+| Port register skew | 47.2 ps | 22.5 ps at SS, 17.2 at TT, 13.8 at FF, 0 of 555 port registers over | 21.5, 16.4 and 13.2 ps, 0 over | 20.7, 15.5 and 12.6 ps, 0 over | 20.7, 15.5 and 12.6 ps, 0 over |
+| Clock slew at TT | 60 ps | 47.5 ps | 47.2 ps | 48.3 ps | 48.3 ps |
+| Slew, capacitance, port buffers | Liberty and SDC limits, a buffer at every port | pass; worst slew 291.9 ps at SS against 320. 14 scan outputs' buffers stand 63 to 231 um from their pins (352 ps of slew at `scan_out[3]`, a port that sign-off gives no limit) | pass; worst slew 289.3 ps at SS; every output's driver within 2.9 um of its pin (median 2.6 um) | pass; worst slew 297.3 ps at SS | pass; worst slew 297.3 ps at SS |
+| Power at the workload | (none given) | 95.8 mW at TT, 27.1 mW of it the SRAMs' estimate | 95.8 mW, 27.0 mW of it the SRAMs' | 95.8 mW, 27.0 mW of it the SRAMs' | 95.8 mW (95.77), 27.0 mW of it the SRAMs' |
+| Static IR drop | 3% of the supply | 1.40% on VDD (9.8 mV), 1.30% on VSS, fed along the M9 pin straps | 1.40% and 1.30% | 1.40% and 1.30% | 1.40% and 1.30% |
+| Routing | no marker, open or short | 0 markers after 8 router passes; sign-off's own check passes | 0 markers after 7 passes; passes | 0 markers after 7 passes, router peak 28.6 GB (R28) and 29.0 GB without swap (R29); passes | R29's wires; passes |
+| DRC | no class beyond a stock block's | 0 (66,787 stock markers) | 0 (66,916 stock markers) | 0 (66,580 stock markers) | 0 |
+| LVS and grid | clean | pass | pass | pass | pass |
+| Equivalence, rtl, crossings, antennas | pass | pass (the kit has no antenna rules) | pass | pass | pass |
+| Gate-level bench | every run bit-exact | 22 of 22 items | 22 of 22 | 22 of 22 | 22 of 22 |
+| Subband throughput (`bench_subband_cycles`) | at most 960 cycles | 960 | 960 | 960 | 960 |
+| Carrier of 273 PRBs (`bench_carrier_cycles`) | at most 35,333 cycles | 33,860 | 33,860 | 33,860 | 33,860 |
+| Bench on RTL | every run bit-exact | 11 of 11 runs, 15 of 15 items | 15 of 15 items | 15 of 15 items | 15 of 15 items |
+| Mutants | 85% of 30, and 70% of 20 in control | 93.3% and 85.0%; the survivors are discussed in the testbench description, section 6 | 93.3% and 85.0% | 93.3% and 85.0% | 93.3% and 85.0% |
+| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% |
+| Size | about 50,000 placed cells | 157,236 synthesized, 162,126 in the routed block without fill | 157,236 and 162,156 | 157,236 and 162,156 | 157,236 and 162,156 |
+| Outline | at most 68,800 um2 | 68,797 um2 (331.776 x 207.360 um box of the L), 50.4% of the L used (floorplan check) | 68,797 um2, 50.4% | 68,797 um2, 50.4% | 68,797 um2, 50.4% |
+| Path groups `broadcast` and `stall` at SS and FF | non-negative | SS: broadcast +404.9 ps setup, +31.1 ps hold; stall +55.8 and +69.9 ps. FF: broadcast +502.6 and +9.5 ps; stall +404.2 and +31.4 ps (sign-off's SPEF) | SS: broadcast +334.1 and +31.2 ps; stall +36.9 and +70.0 ps. FF: broadcast +472.2 and +9.1 ps; stall +395.5 and +31.5 ps | SS: broadcast +334.2 and +34.0 ps; stall +33.4 and +70.7 ps. FF: broadcast +471.7 and +11.6 ps; stall +403.9 and +31.7 ps | SS: broadcast +334.2 and +34.0 ps; stall +33.4 and +70.7 ps. FF: broadcast +471.7 and +12.2 ps; stall +403.9 and +31.7 ps |
+| SLVT share | at most 32% of cells | 6.19% of 162,098 cells | 6.20% of 162,128 | 6.20% of 162,128 | 6.20% of 162,128 |
+| Scan shift through 16 chains | every bit | passed on the routed block, 16 chains, 22,036 flops | passed, 16 chains, 22,036 flops | passed, 16 chains, 22,036 flops | passed, 16 chains, 22,036 flops |
+| Four-state reset simulation | no control output X after reset | passed on the routed block's netlist | passed | passed | passed |
+| Timing views against the netlist and SPEF (`make handoff-check`) | (none given; the own check allows 1.0 ps) | fail: 171 outputs at SS and 168 at FF early by more than 1 ps, up to 26.0 and 32.5 ps | pass: inputs within 0.0 ps, outputs within 0.9 ps at SS and FF; Release 1.2's early views: output hold within 0.8 ps at SS and 0.9 ps at FF (R25) | pass: inputs within 0.0 ps, outputs within 0.9 ps at SS and FF; early views: output hold within 0.9 ps at SS and FF (R29) | pass, the views of Release 1.3 byte for byte (R30) |
 
 CI met the 20 minutes aimed at in three of the four runs timed since
 commit 55e36fa, whose CI places the block without the placer's timing
@@ -184,11 +199,16 @@ from a report, a review or a failing test (run record R09).
   Release 1.3 (runs R28 and R29), whose new wires moved the worst hold at
   FF onto a path between two registers of a correlator lane. The sign-off command's
   guide reports flat timing at a top reading hold inside a block 4 to 6
-  ps worse than the block alone; that was not timed here.
-  The routed ECO repairs setup and slew only by threshold voltage, which
-  keeps every wire; its hold repair stays off after R13's three DRT-1231
+  ps worse than the block alone; that was not timed here. Main since
+  commit 31d64c9 raises hold between registers by threshold voltage in
+  the routed ECO, and run R30 gave +12.0 ps between registers at FF, with
+  setup still +9.7 ps at SS and the block's worst hold at FF +7.6 ps on
+  the input `s_axis_tdata[99]` against its budget (run record R30).
+  The routed ECO changes threshold voltages only, which keeps every wire;
+  its hold repair by buffers stays off after R13's three DRT-1231
   stops (run record R13, section 5), so a hold miss that appears only
-  after routing has no repair in the flow.
+  after routing and that no slower flavour removes has no repair in the
+  flow.
 - The input ports keep about 8 ps of hold at FF (`m_axis_tready` +8.3 ps,
   `scan_in[6]` +8.4 ps in R16; `scan_in[6]` +7.2 ps in R20 and R21), where R15's
   tree stage and sign-off differed by 22 ps on `scan_in[0]`. The reference register of the input
@@ -261,11 +281,20 @@ from a report, a review or a failing test (run record R09).
   within 0.8 ps at SS and 0.9 ps at FF.
 - The flow's timer sees input-port hold at FF about 29 ps worse than
   sign-off (-22.1 ps on `scan_in[12]` in one session at FF, against
-  sign-off's +7.2 ps on `scan_in[6]`). It launches an input delay from
-  its reference register's early clock arrival (198.8 ps), sign-off from
-  the mean arrival (215.8 ps), which is 17.0 ps of that; the rest was not
-  traced (run record R23, section 4). The flow is pessimistic there, so
-  it does not hide a miss.
+  sign-off's +7.2 ps on `scan_in[6]`). Run R23 found 17.0 ps of that in
+  the launch of the input delays (run record R23, section 4). A trial on
+  R29's database traced the difference on the scan inputs (run record
+  R30, section 5): both timers launch `scan_in[6]` from the same
+  register's arrival there (199.6 and 199.5 ps), and the flow's -16.84 ps
+  against sign-off's +8.18 ps is the net from `scan_in_6_port_buffer` to
+  `scan_in_6_delay`, which is named like its driver, so that the flow's
+  timer finds no wire for it in the extraction file (STA-1652) until the
+  ECO renames it. On `s_axis_tdata[99]`, whose nets are not named like
+  an instance, the two agree within 0.1 ps (+7.67 and +7.58 ps); the
+  other ports were not compared one by one. The flow is
+  pessimistic there, so it does not hide a miss; nets named like an
+  instance also made the ECO slow two flops that sign-off did not need
+  slowed (run record R30, section 4).
 - The hand-off GDS leaves out the flow's 4 placement-blockage shapes on
   layer 31/0, which the kit's layer table does not name (run records
   R10 hand-off views, R20 and R21).
