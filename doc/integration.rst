@@ -73,14 +73,16 @@ database, and a figure of an earlier run is given only where Release
 1.3's placement, tree or abstract makes it the same (the outline, pins,
 macros and scan chains), or where the text says so.
 
-Main after Release 1.3 (commit 31d64c9, run R30, no release) changes
+Release 1.4 (commit e452073, tag ``v1.4``, release run R31; first shown
+on commit 31d64c9 by run R30, whose databases R31 repeats) changes
 only the routed ECO: 16 launching scan flops take the RVT flavour of the
 same layout, so that hold between registers at FF is at least +12.0 ps
 in sign-off (+5.6 ps in Release 1.3). That leaves the 4 to 6 ps that
 the sign-off command's closing guide reports flat timing at a top to
 take from hold inside a block; flat timing was not run here. Its LEF
 abstract, its six timing views and both SDC files equal Release 1.3's
-byte for byte, and its netlist, SPEF and GDS differ. Its sign-off
+byte for byte, and its netlist, SPEF and GDS differ (run record R31,
+section 6, gives each view's SHA-1). Its sign-off
 report differs from R29's only in hold, in power (95.77 mW at TT, as
 R29's at the decimals given) and in the clock arrivals and port skew in their seventh digit
 (run record R30, section 5), so the figures of run R29 in the tables

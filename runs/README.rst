@@ -12,7 +12,7 @@ estimated from placement and ideal clocks for a placed run, and from the
 global route with the clock tree for runs R06 and R09. Run R10's slack is
 the sign-off command's, with its own extraction, R11's is the flow's
 after repair at the tree, with placement estimates, and R12's comes from
-the global route. R13's, R15's, R16's, R17's, R20's, R21's, R25's, R28's, R29's and R30's figures are the sign-off command's. Hold is timed only
+the global route. R13's, R15's, R16's, R17's, R20's, R21's, R25's, R28's, R29's, R30's and R31's figures are the sign-off command's. Hold is timed only
 after the tree. The DRC column is the router's marker count after its last
 pass.
 
@@ -182,4 +182,17 @@ R16, section 6).
                        between registers
                        at FF; views as
                        Release 1.3's
+   R31   b8f8ac5       make signoff from  +9.7       0.00       +7.6   0 at global route 0      24,086
+         (frozen)      a clean clone of   (signoff)  (signoff)  at FF
+                       release commit
+                       e452073 (Release
+                       1.4), swap file
+                       off: SIGNOFF
+                       PASS, R29's and
+                       R30's databases
+                       and R30's
+                       figures, router
+                       peak 29.0 GB;
+                       release bars and
+                       views pass
    ===== ============= ================== ========== ========== ====== ================= ====== ==================

@@ -8,42 +8,42 @@ correlator lanes, estimates their channels, and sends a 4 x 4 Hermitian
 covariance per PRB on a second stream. It is one flat ASAP7 macro with six
 SRAM macros, at 943 ps (1.06 GHz) at SS.
 
-![Routed layout of the release runs R21, R25 and R29 of Releases 1.1, 1.2 and 1.3 and of run R28, which drew it byte for byte from their databases (it shows no wires): standard cells coloured by unit, the six SRAM macros and the signal pins, with the legend in the north-east notch](runs/r21_final.png)
+![Routed layout of the release runs R21, R25, R29 and R31 of Releases 1.1 to 1.4 and of runs R28 and R30, which drew it byte for byte from their databases (it shows no wires): standard cells coloured by unit, the six SRAM macros and the signal pins, with the legend in the north-east notch](runs/r21_final.png)
 
 ## Targets and results
 
-Status: **signed off.** Release 1.3 is commit 760f221, tagged `v1.3`.
-Its release run R29 is `make signoff` at 12 threads from a fresh clone of
+Status: **signed off.** Release 1.4 is commit e452073, tagged `v1.4`.
+Its release run R31 is `make signoff` at 12 threads from a fresh clone of
 that commit, with an empty build folder, an empty HOME and the machine's
 swap file switched off, no stage run by hand: its whole `signoff run`
 gave **SIGNOFF PASS** (29 checks passed; rebuilt, frozen, antenna, levels
 and faults not applicable), every own check passed, and `signoff run
---release` on its database passed the release bars. Release 1.3 routes
-Release 1.2's placement and clock tree with the route stage of run R28,
-whose first three router passes work in clips of 14 x 14 global routing
-cells (`flow/detail_route.tcl`, `ROUTE_CLIP_SIZE`): the router peaked at
-29.0 GB and the machine at 32.8 GB, without swap (runs R27, R28 and
-R29). R29 gave run R28's databases byte for byte from the global route
-on, and R28's figures, which are the table's last column (run record
-R29, section 4). Every hand-off view passes `make handoff-check`.
-`signoff/pending` is empty. Main after 760f221 changes records and
-documents only, and `runs/signoff.csv`, which a `--record` run on R29's
-database rewrote with R29's figures (run record R29, section 7).
+--release` on its database passed the release bars (run record R31).
+Release 1.4 is Release 1.3's block with one more step in the routed ECO
+(commit 31d64c9): hold between registers is raised by threshold voltage
+alone, to 12 ps at every corner in the flow's timer
+(`ECO_HOLD_VT_MARGIN`), since the sign-off command's closing guide
+reports hold inside a block 4 to 6 ps worse in flat timing at a top than
+alone. The step took 16 launching scan flops from LVT to RVT and kept
+every wire: hold between registers at FF rose from +5.6 to +12.0 ps,
+setup stayed at +9.7 ps at SS, and the block's worst hold at FF, +7.6
+ps, is an input port against its budget (run record R30). Run R30,
+`make signoff` on commit 31d64c9 restarted from the routed ECO on R29's
+databases, first showed it; R31 repeated R29's databases up to the
+finished block and R30's ECO byte for byte, and R30's figures, which are
+the table's last column (run record R31, section 4). The router peaked
+at 29.0 GB and the machine at 29.7 GB, without swap. Every hand-off view
+passes `make handoff-check`, and the LEF abstract, timing views and SDC
+files equal Release 1.3's byte for byte. `signoff/pending` is empty.
+Main after e452073 changes records and documents only; `runs/signoff.csv`
+still holds R29's figures (run record R31, section 7).
 
-Main has moved on from Release 1.3 in the routed ECO: since commit
-31d64c9 it raises hold between registers by threshold voltage alone, to
-12 ps at every corner in the flow's timer (`ECO_HOLD_VT_MARGIN`), since
-the sign-off command's closing guide reports hold inside a block 4 to 6
-ps worse in flat timing at a top than alone. Run R30, `make signoff` at
-12 threads on that commit, restarted from the routed ECO on a copy of
-R29's build folder, took 16 launching scan flops from LVT to RVT, kept
-every wire, and gave **SIGNOFF PASS** (29 checks passed) with every own
-check passing: hold between registers at FF rose from +5.6 to +12.0 ps,
-setup stayed at +9.7 ps at SS, and the LEF abstract, the timing views
-and the SDC files came out byte for byte as Release 1.3's (run record
-R30). Its figures are the table's last column. Main is signed off by
-R30, but it is no release: `make signoff` from a clean clone of main and
-`signoff run --release` were not run on it.
+Release 1.3 (commit 760f221, tagged `v1.3`, release run R29) stays
+signed off: it routes Release 1.2's placement and clock tree with the
+route stage of run R28, whose first three router passes work in clips of
+14 x 14 global routing cells (`flow/detail_route.tcl`,
+`ROUTE_CLIP_SIZE`), which peaked at 29.0 GB without swap (runs R27, R28
+and R29).
 
 Releases 1.2 (commit 8e4dda0, tagged `v1.2`, release run R25), 1.1
 (commit ba7cbb0, tagged `v1.1`, release run R21) and 1.0 (commit
@@ -57,7 +57,7 @@ miss the block on 171 outputs at SS and 168 at FF by more than 1 ps
 whose stages equal 8e4dda0's) also gave R21's databases and SIGNOFF PASS
 on an earlier replaced machine (run record R24).
 
-| Target | Limit | Release 1.0: R17 (a99016a) | Releases 1.1 and 1.2: R21 (ba7cbb0) and R25 (8e4dda0), equal | Release 1.3: R29 (760f221), equal to R28 (ac41392) | Main: R30 (31d64c9), R29's databases up to the ECO |
+| Target | Limit | Release 1.0: R17 (a99016a) | Releases 1.1 and 1.2: R21 (ba7cbb0) and R25 (8e4dda0), equal | Release 1.3: R29 (760f221), equal to R28 (ac41392) | Release 1.4: R31 (e452073), equal to R30 (31d64c9) |
 |---|---|---|---|---|---|
 | Core clock at SS, mode `func` | 943 ps | setup +8.1 ps (sign-off, own extraction, 5% OCV); TT +170.5 ps, FF +240.5 ps | +7.0 ps; TT +167.5 ps, FF +231.7 ps | +9.7 ps; TT +165.7 ps, FF +229.3 ps | +9.7 ps; TT +165.7 ps, FF +229.3 ps |
 | Hold at SS, TT and FF | non-negative | +31.1, +19.0 and +8.3 ps (worst at FF: `m_axis_tready` to `u_egress.beat_q`) | +30.5, +19.0 and +7.2 ps (worst at FF: `scan_in[6]` to a correlator lane's scan input) | +28.3, +15.6 and +5.6 ps (worst at FF: between two registers of a correlator lane, `snapshot_q[6][8]` to `snapshot_q[5][8]`) | +28.3, +18.1 and +7.6 ps (worst at FF: the input `s_axis_tdata[99]` against its budget); between registers +34.0, +20.9 and +12.0 ps |
@@ -68,7 +68,7 @@ on an earlier replaced machine (run record R24).
 | Slew, capacitance, port buffers | Liberty and SDC limits, a buffer at every port | pass; worst slew 291.9 ps at SS against 320. 14 scan outputs' buffers stand 63 to 231 um from their pins (352 ps of slew at `scan_out[3]`, a port that sign-off gives no limit) | pass; worst slew 289.3 ps at SS; every output's driver within 2.9 um of its pin (median 2.6 um) | pass; worst slew 297.3 ps at SS | pass; worst slew 297.3 ps at SS |
 | Power at the workload | (none given) | 95.8 mW at TT, 27.1 mW of it the SRAMs' estimate | 95.8 mW, 27.0 mW of it the SRAMs' | 95.8 mW, 27.0 mW of it the SRAMs' | 95.8 mW (95.77), 27.0 mW of it the SRAMs' |
 | Static IR drop | 3% of the supply | 1.40% on VDD (9.8 mV), 1.30% on VSS, fed along the M9 pin straps | 1.40% and 1.30% | 1.40% and 1.30% | 1.40% and 1.30% |
-| Routing | no marker, open or short | 0 markers after 8 router passes; sign-off's own check passes | 0 markers after 7 passes; passes | 0 markers after 7 passes, router peak 28.6 GB (R28) and 29.0 GB without swap (R29); passes | R29's wires; passes |
+| Routing | no marker, open or short | 0 markers after 8 router passes; sign-off's own check passes | 0 markers after 7 passes; passes | 0 markers after 7 passes, router peak 28.6 GB (R28) and 29.0 GB without swap (R29); passes | R29's wires: 0 markers after 7 passes, router peak 29.0 GB without swap (R31); passes |
 | DRC | no class beyond a stock block's | 0 (66,787 stock markers) | 0 (66,916 stock markers) | 0 (66,580 stock markers) | 0 |
 | LVS and grid | clean | pass | pass | pass | pass |
 | Equivalence, rtl, crossings, antennas | pass | pass (the kit has no antenna rules) | pass | pass | pass |
@@ -84,7 +84,7 @@ on an earlier replaced machine (run record R24).
 | SLVT share | at most 32% of cells | 6.19% of 162,098 cells | 6.20% of 162,128 | 6.20% of 162,128 | 6.20% of 162,128 |
 | Scan shift through 16 chains | every bit | passed on the routed block, 16 chains, 22,036 flops | passed, 16 chains, 22,036 flops | passed, 16 chains, 22,036 flops | passed, 16 chains, 22,036 flops |
 | Four-state reset simulation | no control output X after reset | passed on the routed block's netlist | passed | passed | passed |
-| Timing views against the netlist and SPEF (`make handoff-check`) | (none given; the own check allows 1.0 ps) | fail: 171 outputs at SS and 168 at FF early by more than 1 ps, up to 26.0 and 32.5 ps | pass: inputs within 0.0 ps, outputs within 0.9 ps at SS and FF; Release 1.2's early views: output hold within 0.8 ps at SS and 0.9 ps at FF (R25) | pass: inputs within 0.0 ps, outputs within 0.9 ps at SS and FF; early views: output hold within 0.9 ps at SS and FF (R29) | pass, the views of Release 1.3 byte for byte (R30) |
+| Timing views against the netlist and SPEF (`make handoff-check`) | (none given; the own check allows 1.0 ps) | fail: 171 outputs at SS and 168 at FF early by more than 1 ps, up to 26.0 and 32.5 ps | pass: inputs within 0.0 ps, outputs within 0.9 ps at SS and FF; Release 1.2's early views: output hold within 0.8 ps at SS and 0.9 ps at FF (R25) | pass: inputs within 0.0 ps, outputs within 0.9 ps at SS and FF; early views: output hold within 0.9 ps at SS and FF (R29) | pass, every view but the GDS, netlist and SPEF byte for byte as Release 1.3's (R30, R31) |
 
 CI met the 20 minutes aimed at in three of the four runs timed since
 commit 55e36fa, whose CI places the block without the placer's timing
@@ -99,11 +99,32 @@ minutes (736 s), Yosys 6.8 minutes of it (run record R25, section 8),
 from a fresh clone of commit 35aeb4e, alone, in 10.9 minutes (655 s),
 and from a fresh clone of commit 915b7e2, alone after the release runs
 of R29, in 13.5 minutes (809 s), Yosys 7.0 minutes of it (run record
-R29, section 8).
+R29, section 8), and from a fresh clone of commit e452073 (Release 1.4),
+alone after the release run of R31, in 9.4 minutes (564 s), Yosys 5.0
+minutes of it (run record R31, section 8).
 Before 55e36fa, with both modes, `.ci/run` from a fresh clone of commit
 ba9eacd took 41.2 minutes (2,471 s, global placement 19.9), and CI's own
 runs for the landings of commits ba7cbb0 and 544da5e 35.9 and 32.3
 minutes (2,153 and 1,938 s).
+
+## Release 1.4
+
+Release 1.4 is commit e452073, tagged `v1.4`, and is **signed off**: run
+R31, `make signoff` at 12 threads from a fresh clone of that commit with
+an empty build folder and HOME, and with the swap file switched off,
+gave **SIGNOFF PASS** (29 checks passed) and every own check passed, and
+`signoff run --release` on its database, run alone in the same clone
+after `make signoff`, passed the release bars with a report equal to the
+sign-off run's (run record R31). Its figures are those of the table's
+last column and equal run R30's, whose ECO database it repeats byte for
+byte. Against Release 1.3 it changes only the routed ECO (run R30): 16
+launching scan flops take the RVT flavour of their layout, which raises
+hold between registers at FF from +5.6 to +12.0 ps and keeps every wire.
+Its hand-off views come from R31's database: `make handoff` built every
+view, `make handoff-check` read each back and passed, and `make
+handoff-check-faults` caught its broken views. The LEF abstract, the six
+timing views and both SDC files equal Release 1.3's byte for byte; the
+GDS, netlist and SPEF differ. The record gives each view's SHA-1.
 
 ## Release 1.3
 
@@ -113,7 +134,7 @@ an empty build folder and HOME, and with the swap file switched off,
 gave **SIGNOFF PASS** (29 checks passed) and every own check passed, and
 `signoff run --release` on its database, run in the same clone after
 `make signoff`, passed the release bars (run record R29). Its figures are
-those of the table's last column and equal run R28's, whose databases it
+those of the table's column for Release 1.3 and equal run R28's, whose databases it
 repeats from the global route on; the GDS differs only in the dates of
 writing in its headers. Its hand-off views come from R29's database:
 `make handoff` built every view, `make handoff-check` read each back and
@@ -199,11 +220,12 @@ from a report, a review or a failing test (run record R09).
   Release 1.3 (runs R28 and R29), whose new wires moved the worst hold at
   FF onto a path between two registers of a correlator lane. The sign-off command's
   guide reports flat timing at a top reading hold inside a block 4 to 6
-  ps worse than the block alone; that was not timed here. Main since
-  commit 31d64c9 raises hold between registers by threshold voltage in
-  the routed ECO, and run R30 gave +12.0 ps between registers at FF, with
-  setup still +9.7 ps at SS and the block's worst hold at FF +7.6 ps on
-  the input `s_axis_tdata[99]` against its budget (run record R30).
+  ps worse than the block alone; that was not timed here. Release 1.4
+  (since commit 31d64c9) raises hold between registers by threshold
+  voltage in the routed ECO, and runs R30 and R31 gave +12.0 ps between
+  registers at FF, with setup still +9.7 ps at SS and the block's worst
+  hold at FF +7.6 ps on the input `s_axis_tdata[99]` against its budget
+  (run records R30 and R31).
   The routed ECO changes threshold voltages only, which keeps every wire;
   its hold repair by buffers stays off after R13's three DRT-1231
   stops (run record R13, section 5), so a hold miss that appears only
@@ -230,10 +252,12 @@ from a report, a review or a failing test (run record R09).
   source's, since the installed binary's could not be read (run record
   R27, section 4). Releases 1.0 to 1.2 were routed with the router's own
   command and needed the swap file.
-- Not run for Release 1.3 (run record R29, section 8): `make signoff` at
+- Not run for Release 1.4 (run record R31, section 9): `make signoff` at
   a thread count other than 12, routing with `ROUTE_CLIP_SIZE = 0`
-  through `flow/detail_route.tcl` or with clips other than 14, and flat
-  timing of the block inside a chip.
+  through `flow/detail_route.tcl` or with clips other than 14, flat
+  timing of the block inside a chip, and a `signoff run --record`, so
+  `runs/signoff.csv` holds Release 1.3's figures (its hold slack 0.005612
+  ns against Release 1.4's 0.007579 ns).
 - The design is about three times the plan's 50,000 cells (run record R01);
   11 lanes is the count nearest the target and is the planned size.
 - At 11 lanes a subband whose last correlation batch has 9 or 10 eligible
@@ -305,8 +329,9 @@ The project needs the machine's `signoff` command (its sign-off), Verilator,
 Icarus Verilog, Yosys with read_slang, OpenROAD, OpenSTA (`sta`),
 OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout's Python module in
 `$PYTHON_EXE`, and Python 3 with pytest. Detailed routing of the block
-peaked at 28.6 GB in run R28 and 29.0 GB in run R29, and `make signoff`
-ran on 47 GB without swap (R29, machine peak 32.8 GB); with
+peaked at 28.6 GB in run R28 and 29.0 GB in runs R29 and R31, and `make
+signoff` ran on 47 GB without swap (R29, machine peak 32.8 GB; R31, 29.7
+GB); with
 `ROUTE_CLIP_SIZE = 0` (the router's own command, as in Releases 1.0 to
 1.2) it needs about 48 GB, and a machine of 47 GB then needs a swap
 file. Two whole `signoff run`s side by side (a release run beside a
