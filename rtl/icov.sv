@@ -331,6 +331,7 @@ module icov #(
 
     icov_broadcast u_broadcast (
         .clk         (clk),
+        .rst         (rst),
         .stall       (stall),
         .scan_en     (scan_en),
         .read_sample (read_select ? sample_data_1 : sample_data_0),

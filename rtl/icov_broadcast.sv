@@ -6,6 +6,7 @@ module icov_broadcast
     import icov_pkg::*;
 (
     input  logic         clk,
+    input  logic         rst,
     input  logic         stall,
     input  logic         scan_en,
 
@@ -47,10 +48,17 @@ module icov_broadcast
         .gated_clk (read_clk)
     );
 
+    // The slot tags' valid bits are reset, so that no slot issued before a
+    // core reset reaches a unit after it. The last edge of every core reset
+    // passes the clock gates, because the stall register clears on the one
+    // before.
     always_ff @(posedge read_clk) begin
         read_sample_q <= read_sample;
         read_hyp_q    <= read_hyp;
         read_slot_q   <= read_slot;
+        if (rst) begin
+            read_slot_q.valid <= 1'b0;
+        end
     end
 
     // ------------------------------------------------------------------------
@@ -78,12 +86,18 @@ module icov_broadcast
         west_sample_q <= read_sample_q;
         west_hyp_q    <= read_hyp_q;
         west_slot_q   <= read_slot_q;
+        if (rst) begin
+            west_slot_q.valid <= 1'b0;
+        end
     end
 
     always_ff @(posedge east_clk) begin
         east_sample_q <= read_sample_q;
         east_hyp_q    <= read_hyp_q;
         east_slot_q   <= read_slot_q;
+        if (rst) begin
+            east_slot_q.valid <= 1'b0;
+        end
     end
 
     assign west_sample = west_sample_q;

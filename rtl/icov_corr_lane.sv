@@ -38,7 +38,6 @@ module icov_corr_lane
     logic         energy_clk;
 
     logic [2*BATCHES-1:0] pairs;
-    logic [1:0]   flush_q;
     logic [127:0] in_sample_q;
     slot_t        in_slot_q;
     logic [3:0]   in_first;
@@ -168,15 +167,8 @@ module icov_corr_lane
         assign in_first[a] = first_q;
     end
 
-    // The broadcast registers have no reset, so tags issued before a short
-    // core reset can still be on their way. The tag stays clear for two more
-    // cycles, until the cleared tags from the sequencer arrive.
     always_ff @(posedge base_clk) begin
-        flush_q <= {flush_q[0], rst};
-    end
-
-    always_ff @(posedge base_clk) begin
-        if (rst || flush_q != 2'b00) begin
+        if (rst) begin
             in_slot_q <= '0;
         end else begin
             in_slot_q <= slot;
