@@ -31,8 +31,14 @@ module icov_detector #(
     output logic [31:0]       detected
 );
 
-    localparam int BATCHES   = (32 + LANES - 1) / LANES;
-    localparam int LANE_BITS = $clog2(LANES);
+    localparam int BATCHES    = (32 + LANES - 1) / LANES;
+    localparam int LANE_BITS  = $clog2(LANES);
+    localparam int LAST_LANES = 32 - LANES * (BATCHES - 1);
+
+    // The last pass of a subband may insert 8 lanes within its budget
+    // (block specification, section 8). Where its batch holds more, the
+    // detector first keeps only the four eligible lanes of largest energy.
+    localparam bit PRESELECT  = LAST_LANES > 8;
 
     logic                 gated_clk;
     logic                 product_clk;
@@ -48,6 +54,8 @@ module icov_detector #(
     logic [48:0]          limit_q;
 
     logic [LANES-1:0]     eligible;
+    logic [LANES-1:0][LANES-1:0] ranks_above;
+    logic [LANES-1:0]     kept;
     logic [LANES-1:0]     source;
     logic [LANES-1:0]     reach;
     logic [LANES-1:0]     pick;
@@ -169,10 +177,41 @@ module icov_detector #(
     end
 
     // ------------------------------------------------------------------------
+    // Preselection
+    // ------------------------------------------------------------------------
+
+    // Only four lanes of a pass can enter the list: a lane that four eligible
+    // lanes of its pass rank above is never inserted. Bit j of ranks_above[i]
+    // is set when lane j has the larger energy, or the same energy and the
+    // lower index, and each pair of lanes shares one comparator.
+    always_comb begin
+        for (int i = 0; i < LANES; i++) begin
+            ranks_above[i][i] = 1'b0;
+            for (int j = i + 1; j < LANES; j++) begin
+                ranks_above[i][j] = energy[48*j +: 48] > energy[48*i +: 48];
+                ranks_above[j][i] = !ranks_above[i][j];
+            end
+        end
+    end
+
+    always_comb begin
+        for (int i = 0; i < LANES; i++) begin
+            logic [LANE_BITS:0] count;
+            count = '0;
+            for (int j = 0; j < LANES; j++) begin
+                count = count + (LANE_BITS+1)'(eligible[j] && ranks_above[i][j]);
+            end
+            kept[i] = eligible[i] && count < (LANE_BITS+1)'(4);
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Lane pick, lowest index first
     // ------------------------------------------------------------------------
 
-    assign source = energy_valid ? eligible : pending_q;
+    // With the preselection, the kept lanes are registered in the cycle of
+    // energy_valid and picked from the next.
+    assign source = energy_valid ? (PRESELECT ? '0 : eligible) : pending_q;
 
     // bit i of reach is set while a lane at or below i waits
     always_comb begin
@@ -226,7 +265,11 @@ module icov_detector #(
             end else if (finish) begin
                 busy_q <= 1'b0;
             end
-            pending_q         <= source & ~pick;
+            if (energy_valid && PRESELECT) begin
+                pending_q <= kept;
+            end else begin
+                pending_q <= source & ~pick;
+            end
             candidate_valid_q <= |source;
             ranked_valid_q    <= candidate_valid_q;
             publish_q         <= finish;
