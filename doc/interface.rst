@@ -116,9 +116,11 @@ which they arrived. The framing is given in the following table.
    ============== ===============================================
 
 While ``m_axis_tvalid`` is high and ``m_axis_tready`` low, the beat and its
-framing hold. The block holds up to eight subbands of results, so a sink may
-hold ``m_axis_tready`` low for any time, and the block stops taking samples
-only once its ring and buffers are full.
+framing hold. With ``m_axis_tready`` held low the block takes nine subbands.
+Seven wait whole in the output ring, the eighth stops in pass B on its buffer
+pair, and the ninth fills the other pair. A sink may hold ``m_axis_tready``
+low for any time, and the block stops taking samples only once its ring and
+buffers are full.
 
 4. Registers
 ============
@@ -156,9 +158,10 @@ buffer pair, and every unit uses only that copy for the subband, so a write
 takes effect from the next first beat on and may be made at any time.
 
 BUSY is 1 while any subband is in the buffers, the pipeline or the output
-ring. SUBBANDS counts subbands whose last beat has left the covariance stream.
-DETECTED is updated when a subband's final list is formed, and the byte of a
-rank beyond the final list reads 0.
+ring. BUSY falls within 64 ``clk`` cycles after the last beat of the last
+subband has left the covariance stream. SUBBANDS counts subbands whose last
+beat has left the covariance stream. DETECTED is updated when a subband's
+final list is formed, and the byte of a rank beyond the final list reads 0.
 
 4.2 Handshake
 -------------
@@ -243,19 +246,23 @@ The outcome of each reset alone is given in the following table.
                      sent are lost without a count. The registers return to
                      their reset values. The ports open again within 6 ``clk``
                      cycles of the release.
-                     A register request that is pending, or arrives, during
-                     the reset is not acknowledged until the reset ends, and
-                     is then carried out once, on the reset values. An access
-                     that the core carried out before the reset stands and is
-                     acknowledged, and a value it wrote is then cleared
+                     A register request raised one ``clk`` cycle or more
+                     after the assertion is not acknowledged until the core
+                     leaves reset, and is then carried out once, on the reset
+                     values. One raised earlier may be carried out before the
+                     reset, and a value it wrote is then cleared
    reg_rst_n         ``reg_ack`` falls on the second ``reg_clk`` edge. The front
                      end and, through a synchronizer into ``clk``, the core
                      half of the handshake are then cleared. An access that the
                      core has already carried out stands, and one in flight is
                      carried out once or not at all. After the release, the
                      front end forwards no request until it sees the core's
-                     acknowledge low, so a request raised in the first cycle
-                     after the release is carried out once and acknowledged
+                     acknowledge low. The master lowers ``reg_req`` while
+                     ``reg_rst_n`` is low. After the assertion it raises its
+                     next request only once it has seen ``reg_ack`` low, on
+                     the third ``reg_clk`` edge after the assertion or later.
+                     A request raised then, even in the first cycle after the
+                     release, is carried out once and acknowledged
    ================= ==========================================================
 
 No port accepts a transfer while the logic behind it is in reset. During
