@@ -90,8 +90,8 @@ The units are listed in data-flow order in the following table.
    Channel array           Four lanes. Pass A estimates the channels, pass B
                            measures the reconstruction residual
    Covariance synthesizer  Forms the 16 covariance entries of each PRB
-   Output ring and egress  Hold eight subbands of results and send them on the
-                           covariance stream
+   Output ring and egress  Hold up to seven whole subbands of results and
+                           send them on the covariance stream
    Control                 Stall register, reset synchronizers, register file
                            and the register-port bridge
    ======================= ==================================================
@@ -143,9 +143,11 @@ depends on the last correlation pass, is needed only from its 25th RE (section
 3.5).
 
 The sequencer waits, with idle slots, in two places only: before a subband
-while the next buffers are incomplete, and before pass A's first group-1 RE
-until the detector's final list is valid. The second wait costs at most two
-cycles at 11 lanes (section 8).
+while the next buffers are incomplete, and for up to 2 cycles after they
+complete once the fill term has set the stall register (section 6.2), and
+before pass A's first group-1 RE until the detector's final list is valid.
+The detector's budget (section 8) keeps the second wait from occurring at 11
+to 16 lanes.
 
 2.5 Buffer pairs and settings
 -----------------------------
@@ -413,7 +415,9 @@ address register is edge 0. The buffers read at edge 1, the read registers
 beside the sample buffers capture at edge 2, one broadcast copy per lane
 cluster captures at edge 3 at the cluster's centroid, and the lane input
 registers capture at edge 4. Both hops from the read registers form path group
-``broadcast``.
+``broadcast``. The valid bit of the slot tag is reset in the read and
+broadcast registers, so no slot issued before a core reset reaches a unit
+after it.
 
 6.2 Stall
 ---------
@@ -430,7 +434,7 @@ The fill term never freezes work in flight. While the next subband's buffers
 are incomplete the sequencer issues idle slots and the pipeline drains. Only
 once no valid slot has been issued for 64 cycles does the fill term set the
 stall register, which then gates the idle pipeline until the buffers are
-complete.
+complete, and for up to 2 cycles after, while the stall register clears.
 
 During a stall every SRAM of the pipeline keeps its chip enable, its wrapper
 presents again the address whose data is on the read port, and its writes are
@@ -494,21 +498,26 @@ last correlation RE.
    4      last RE at the correlator lane inputs
    6      coherent sums of the last PRB resolved from carry-save form
    15     energies of the last pass complete (8 squares, one a cycle)
-   24     final list ready with 8 eligible lanes (one cycle a lane, plus
-          one to rank the last)
-   25     final list valid, pass A's first group-1 RE read
+   16     at most four eligible lanes kept
+   21     final list ready (one cycle a kept lane, plus one to rank the
+          last)
+   22     final list valid
+   25     pass A's first group-1 RE read
    ====== ==========================================================
+
+Only four hypotheses of a pass can enter the list. Where a batch holds more
+than 8 lanes (11 and 16 lanes), the detector keeps, in the cycle of the
+energies, only the eligible lanes that fewer than four eligible lanes of the
+pass rank above (larger energy, or equal energy and lower index), one
+comparator for each pair of lanes. It then inserts the kept lanes one a
+cycle. At 12 to 15 lanes the last batch holds at most 8 lanes, which are
+inserted without the preselection and give the list by cycle 24.
 
 The detector ranks each candidate against its list one cycle before it
 inserts it, so that the list and lane selects take the rank from a register.
 The list is ready in the cycle of its last insertion and valid from the next.
-The sequencer issues pass A's first group-1 RE as soon as the list is ready,
-since that RE reaches the channel lanes 4 cycles after its read.
-
-At 11 lanes the last batch of a group has 10 hypotheses, so a subband in
-which 9 or 10 of them are eligible waits 1 or 2 cycles before pass A's
-group-1 blocks. With 8 or fewer eligible the sequencer never waits. At 12 lanes the last batch has
-8 hypotheses and the wait never occurs.
+The sequencer may issue pass A's first group-1 RE as soon as the list is
+ready, since that RE reaches the channel lanes 4 cycles after its read.
 
 The channel SRAM takes at most one access a cycle, and pass B never waits for
 channel words. Pass A writes at most 16 words a PRB. In pass A's first 48
