@@ -211,9 +211,9 @@ SIGNOFF_OUT = build/signoff-ci
 BENCH_CORES ?=
 EARLY_CORES ?=
 
-.PHONY: test model-test vectors-test bench-test early
+.PHONY: test model-test vectors-test bench-test bench-lanes early
 
-test: model-test vectors-test bench-test
+test: model-test vectors-test bench-test bench-lanes
 
 model-test:
 	python3 -m pytest -q -p no:cacheprovider model
@@ -227,6 +227,48 @@ vectors-test:
 bench-test:
 	signoff run signoff/icov.toml --only lock,design,bench,coverage,mutants \
 		$(if $(BENCH_CORES),-j $(BENCH_CORES)) --out $(SIGNOFF_OUT)/function
+
+# The bench at 16 lanes, which the sign-off bench cannot set since it
+# overrides no parameter. The copy of the bench must take the override on its
+# one dut instance, and each run must end on BENCH PASS with no failure line.
+LANES_DIR     ?= $(BUILD_DIR)/bench-lanes
+LANES         ?= 16
+LANES_TESTS   ?= eligible core_reset
+LANES_SECONDS ?= 120
+LANES_THREADS ?= $(if $(BENCH_CORES),$(BENCH_CORES),3)
+LANES_FLAGS    = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+                 -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL \
+                 -DUNIT_DELAY= --x-initial unique --x-assign unique --output-groups 3 \
+                 --output-split-cfuncs 1000 --build-jobs $(LANES_THREADS)
+
+bench-lanes:
+	rm -rf $(LANES_DIR)
+	mkdir -p $(LANES_DIR)
+	sed 's/^  icov dut (/  icov #(.LANES($(LANES))) dut (/' tb/icov_tb.sv > $(LANES_DIR)/icov_tb.sv
+	test "$$(grep -c '^  icov dut (' tb/icov_tb.sv)" = 1
+	test "$$(grep -c '^  icov #(.LANES($(LANES))) dut ($$' $(LANES_DIR)/icov_tb.sv)" = 1
+	python3 scripts/cell_models.py $(LANES_DIR)/asap7_cells.v
+	verilator $(LANES_FLAGS) --Mdir $(LANES_DIR)/obj --top-module icov_tb -o bench \
+		-Itb -Irtl -I. $(LANES_DIR)/asap7_cells.v $(wildcard tb/models/*.sv) \
+		$(DESIGN_FILES) $(LANES_DIR)/icov_tb.sv > $(LANES_DIR)/build.log 2>&1 \
+		|| { tail -20 $(LANES_DIR)/build.log; exit 1; }
+	test -x $(LANES_DIR)/obj/bench
+	@failed=""; \
+	for test in $(LANES_TESTS); do \
+		log=$(LANES_DIR)/$$test.log; \
+		timeout $(LANES_SECONDS) $(LANES_DIR)/obj/bench +verilator+seed+1 +test=$$test \
+			+lanes=$(LANES) +period_ns=0.943 > $$log 2>&1; status=$$?; \
+		last=$$(grep -v '^- \|^$$' $$log | tail -n 1); \
+		if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ] \
+			|| grep -qE 'BENCH FAIL|%Error|Assertion failed|failed assertion' $$log; then \
+			echo "bench-lanes: $$test at $(LANES) lanes failed (exit $$status), see $$log"; \
+			grep -m 3 -E 'BENCH FAIL|%Error|Assertion|assert' $$log; \
+			failed="$$failed $$test"; \
+		else \
+			echo "bench-lanes: $$test at $(LANES) lanes passed"; \
+		fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make bench-lanes: failed:$$failed"; exit 1; fi
 
 early: $(PLACED_ODB)
 	signoff run signoff/icov.toml --early $(PLACED_ODB) \

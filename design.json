@@ -76,7 +76,8 @@
       "+test=reg_reset",
       "+test=detect",
       "+test=framing",
-      "+test=registers"
+      "+test=registers",
+      "+test=eligible"
     ]
   },
   "spec": "doc/spec.rst",

@@ -58,7 +58,9 @@ The runs are listed in the following table.
    idle_tail      One subband into an idle block
    cold_start     One subband, then a pair, each into an idle block
    core_reset     ``rst_n`` between edges, during traffic, with requests
-                  pending, and as short pulses
+                  pending and as short pulses, then pulses with no ``clk``
+                  edge inside in pass A, pass B and the egress, and pulses
+                  while the output ring's stall holds the pipeline
    reg_reset      ``reg_rst_n`` between edges and at each phase of the handshake
    detect         Detection corner cases, hypotheses exactly on the threshold,
                   then a sustained stream of subbands with four detections in
@@ -67,15 +69,31 @@ The runs are listed in the following table.
                   dropped subbands followed back to back by good ones
    registers      Reset values, masks and aliasing, ``CELL_ENABLE`` masking, then
                   settings written during traffic
+   eligible       Ten subbands at full rate with every hypothesis eligible, and
+                  the spacing of their last output beats
    ============== ===============================================================
+
+The bench takes the lane count from the plusarg ``+lanes`` (11 if absent) and
+derives from it the subband length of 2 B x 96 + 384 cycles, with B =
+ceil(32 / LANES) as in the block specification, section 2.4. Reset pulses
+and spacing checks are placed with these figures, so that they land in the
+same pass at every lane count.
+
+The sign-off bench runs at the default of 11 lanes, since it overrides no
+parameter. ``make bench-lanes``, which ``make test`` includes, writes a copy
+of the bench whose ``dut`` instance takes ``#(.LANES(16))``, builds it with
+Verilator and the options of the sign-off bench, and runs ``eligible`` and
+``core_reset`` with ``+lanes=16``. The target fails unless the instance is
+substituted exactly once and each run ends on ``BENCH PASS`` within 120 s
+with no failure line.
 
 3. Directed cases
 =================
 
-Four cases check the rules on dropped subbands, reset assertion, settings
-during traffic and the channel SRAM. Their stimulus and checks are given in
-the following table. Every subband that the cases send is bit-exact against
-the model.
+Six cases check the rules on dropped subbands, reset assertion, settings
+during traffic, the channel SRAM, short reset pulses and the subband spacing.
+Their stimulus and checks are given in the following table. Every subband that
+the cases send is bit-exact against the model.
 
 .. table::
 
@@ -118,6 +136,31 @@ the model.
                                      all in group 0. From the second subband on,
                                      the gap between last output beats must not
                                      exceed 960 cycles
+   Pulse in a subband    core_reset  Set ``reset``, one subband into an idle block,
+                                     then a pulse of ``rst_n`` that falls 0.3 ns after
+                                     a ``clk`` edge and rises 0.15 ns later. It comes
+                                     2 B x 96 + 78 cycles after the last input beat
+                                     is taken (a group-1 block of pass A), 2 B x 96
+                                     + 354 cycles after it (first RE of PRB 5 in
+                                     pass B), or 118 cycles after the first output
+                                     beat (egress, after pass B). Two subbands
+                                     follow at full rate as the port reopens, then
+                                     SUBBANDS, DROPS and STATUS are checked
+   Pulse in a stall      core_reset  The sink holds ``m_axis_tready`` low while ten
+                                     subbands are offered, until the input has
+                                     stopped for a subband's length plus 192
+                                     cycles. The ring is then full and the pipeline
+                                     stalled. One pulse as above follows, and in a
+                                     second round one that holds one ``clk`` edge,
+                                     from 0.3 ns after an edge to 0.3 ns after the
+                                     next. The sink is ready from the pulse on, and
+                                     two subbands follow as above
+   Eligible spacing      eligible    Set ``eligible``, the first ten carrier
+                                     subbands under THRESHOLD 0 and CELL_ENABLE
+                                     0xFF, at full rate with the sink always ready.
+                                     From the third subband on, the gap between
+                                     last output beats must equal 2 B x 96 + 384
+                                     cycles (960 at 11 lanes, 768 at 16)
    ===================== =========== ===============================================
 
 The generator checks that each case can show its fault. A subband after a drop
@@ -181,7 +224,20 @@ given in the following table.
    Power-on start             RTL copy whose egress raises ``m_axis_tvalid``    ``extra covariance beat tuser 0000 tlast 0``
                               for one beat from the tenth ``clk`` edge after
                               the power-on release
+   Pulse in pass A            RTL of commit 7eb63e8, 11 and 16 lanes            ``Assertion failed in icov_tb.dut.u_chan.a_final_first``
+   Pulse in pass B            RTL of commit 7eb63e8, 11 and 16 lanes, run       ``Assertion failed in icov_tb.dut.u_chan.a_fetch_in_time``
+                              without the pulse in pass A
+   Pulse in the egress        RTL of commit 7eb63e8, 11 and 16 lanes, run       ``Assertion failed in icov_tb.dut.u_chan.a_fetch_in_time``
+                              without the pulses before it
+   Eligible spacing           RTL of commit 7eb63e8, 11 lanes                   ``eligible subband 2 took 962 cycles, expected 960 at 11 lanes``
+   Eligible spacing           RTL of commit 7eb63e8, 16 lanes                   ``eligible subband 2 took 776 cycles, expected 768 at 16 lanes``
+   ``make bench-lanes``       RTL of commit 7eb63e8                             ``make bench-lanes: failed: eligible core_reset``
    ========================== ================================================= ==============================================================
+
+On that RTL the pulses in pass B and the egress fail only on the cycle given
+in section 3 and on the one before it, which gives ``covariance beat mismatch
+on reset subband 0 beat 0``. The pulse in pass A fails anywhere from 2 B x 96 +
+66 to 2 B x 96 + 88 cycles after the last input beat.
 
 6. Mutants
 ==========
@@ -252,6 +308,11 @@ mutants. It catches 28 of 30 over all modules and 17 of 20 in control logic,
 and every bench run passes with no mutant on. The 11 runs took 8.0 s together,
 as before.
 
+With the pulses in a subband and in a stall and the ``eligible`` run, the same
+command on the mended RTL catches 28 of 30 and 17 of 20, with the five
+survivors of the following table, and every line and branch is covered. The
+12 runs took 6.8 s together, ``core_reset`` 1.5 s of it.
+
 The arguments are as follows.
 
 1. ``diag_index_q`` is read only by two compares with 3. With bit 1 of its
@@ -297,6 +358,7 @@ The following points are not covered by the bench.
   checks the outputs.
 - A register write carried out in the same cycle as a first beat is not
   aimed at.
-- Coverage and gate-level runs were not repeated for these cases. The
-  mutants check was run and is open, because it needs every run to pass with
-  no mutant on.
+- The pulses in a stall were not seen to fail. On the RTL of commit 7eb63e8
+  the ring's stall holds the pipeline at one phase of a PRB, and with 0 to 17
+  beats taken before the sink holds, no stall point left a slot that an
+  assertion or a covariance word shows. They stay in the run.

@@ -55,6 +55,8 @@ def make_configs():
                               cov_shift=36, nid=[rng.getrandbits(32)] * model.CELLS)
     configs[13] = model.Config(threshold=EDGE_THRESHOLD, cell_enable=0xFF, dmrs_symbols=0xB2,
                                cov_shift=32, nid=random_nids(random.Random(14014)))
+    configs[14] = model.Config(threshold=0x0000, cell_enable=0xFF, dmrs_symbols=0xB2,
+                               cov_shift=25, nid=list(configs[1].nid))
     return configs
 
 
@@ -685,6 +687,24 @@ def make_sustained(configs):
 
 
 # ----------------------------------------------------------------------------
+# Every hypothesis eligible
+# ----------------------------------------------------------------------------
+
+ELIGIBLE_SUBBANDS = 10
+
+
+def make_eligible(configs, carrier):
+    """The first carrier subbands under THRESHOLD 0 and every cell enabled."""
+    config = configs[14]
+    entries = []
+    for subband in carrier[:ELIGIBLE_SUBBANDS]:
+        result = model.process_subband(subband.samples, subband.crb0, subband.slot, config)
+        assert len(result.eligible) == model.HYPOTHESES
+        entries.append(Subband(subband.samples, subband.crb0, subband.slot, 14, result).entry())
+    return entries
+
+
+# ----------------------------------------------------------------------------
 # Files
 # ----------------------------------------------------------------------------
 
@@ -751,9 +771,9 @@ def main():
     add_switch_configs(configs)
     write_configs(configs)
 
-    carrier = [s.entry() for s in make_carrier(configs)]
+    carrier = make_carrier(configs)
     sets = {
-        "carrier": carrier,
+        "carrier": [s.entry() for s in carrier],
         "detect":  make_detect(configs),
         "mask":    make_mask(configs),
         "framing": make_framing(configs),
@@ -761,6 +781,7 @@ def main():
         "dropped": make_dropped(configs),
         "switch":  make_switch(configs),
         "sustained": make_sustained(configs),
+        "eligible": make_eligible(configs, carrier),
     }
     for name, entries in sets.items():
         write_set(name, entries)

@@ -10,7 +10,7 @@ module icov_tb;
   // Constants
   // ==========================================================================
 
-  localparam int SETS        = 8;
+  localparam int SETS        = 9;
   localparam int CARRIER     = 0;
   localparam int DETECT      = 1;
   localparam int MASK        = 2;
@@ -19,6 +19,7 @@ module icov_tb;
   localparam int DROPPED     = 5;
   localparam int SWITCH      = 6;
   localparam int SUSTAINED   = 7;
+  localparam int ELIGIBLE    = 8;
 
   localparam int MAX_BEATS   = 8192;
   localparam int MAX_OUTPUTS = 1024;
@@ -80,6 +81,13 @@ module icov_tb;
   localparam int PULSE_DELAY  = 300;
 
   localparam int SUBBAND_CYCLES = 960;
+
+  // Subbands of the eligible stream before the spacing is checked
+  localparam int STEADY_FIRST = 2;
+
+  // Subbands offered while the sink holds m_axis_tready low, more than the
+  // output ring and both buffer pairs hold
+  localparam int STALL_SUBBANDS = 10;
 
   // Cycles from one subband's last output beat to a CELL_ENABLE write that
   // lands in the next subband's group-1 correlation passes
@@ -154,6 +162,9 @@ module icov_tb;
   real         clk_low_ns   = 0.472;
   int          cycle        = 0;
   int          watchdog_cycles = 20000;
+  int          lanes        = 11;
+  int          subband_cycles = 960;
+  int          correlation_cycles = 576;
   bit          failed       = 1'b0;
   bit          port_checks  = 1'b0;
   int unsigned random_state [3];
@@ -266,7 +277,8 @@ module icov_tb;
       RESET:   return "reset";
       DROPPED: return "dropped";
       SWITCH:  return "switch";
-      default: return "sustained";
+      SUSTAINED: return "sustained";
+      default: return "eligible";
     endcase
   endfunction
 
@@ -387,8 +399,8 @@ module icov_tb;
 
     if (!rst_n && source_follows_reset) begin
       s_axis_tvalid <= 1'b0;
-    end else if (s_axis_tvalid && !s_axis_tready) begin
-      // held until taken
+    end else if (s_axis_tvalid && !s_axis_tready && source_queue.size() > 0) begin
+      // held until taken; a beat flushed after a short pulse is withdrawn
     end else if (source_gap_left > 0) begin
       source_gap_left--;
       s_axis_tvalid <= 1'b0;
@@ -1062,6 +1074,36 @@ module icov_tb;
   endtask
 
   // ==========================================================================
+  // Run: eligible
+  // ==========================================================================
+
+  // Every hypothesis is eligible, so the last correlation batch gives the
+  // detector its most insertions. The subbands then follow each other with
+  // no idle cycle, and the gap between last output beats is the subband's
+  // length exactly.
+  task automatic run_eligible();
+    int count = row_count[ELIGIBLE];
+    int first = tlast_cycles.size();
+
+    apply_config(row_config(ELIGIBLE, 0));
+    send_range(ELIGIBLE, 0, count - 1);
+    wait_sent(count * subband_cycles);
+    wait_received(2 * subband_cycles);
+    for (int row = STEADY_FIRST; row < count; row++) begin
+      int span = tlast_cycles[first + row] - tlast_cycles[first + row - 1];
+      if (span != subband_cycles)
+        fail($sformatf("eligible subband %0d took %0d cycles, expected %0d at %0d lanes", row,
+                       span, subband_cycles, lanes));
+    end
+    note($sformatf("%0d subbands, every one from %0d on %0d cycles at %0d lanes", count,
+                   STEADY_FIRST, subband_cycles, lanes));
+    wait_idle();
+    check_register(ADDR_DETECTED, row_detected(ELIGIBLE, count - 1), "DETECTED after the stream");
+    check_counters(count, 0, "after the eligible stream");
+    check_register(ADDR_STATUS, 0, "after the eligible stream");
+  endtask
+
+  // ==========================================================================
   // Run: framing
   // ==========================================================================
 
@@ -1445,6 +1487,81 @@ module icov_tb;
     wait_received(4000);
     wait_idle();
     check_counters(1, 0, "after the short pulses");
+
+    // Pulses with no clk edge inside, placed from the last input beat taken
+    // or the first output beat. The subband starts about 40 cycles after its
+    // last input beat, so the first pulse lands in a group-1 block of pass A
+    // and the second on the first RE of PRB 5 in pass B. A stale pass-B slot
+    // shows only on the first or last RE of a PRB, so these offsets are exact.
+    pulse_in_subband("pulse in pass A", 1'b0, correlation_cycles + 78);
+    pulse_in_subband("pulse in pass B", 1'b0, correlation_cycles + 354);
+    pulse_in_subband("pulse in the egress", 1'b1, 118);
+
+    // pulses while the output ring's stall holds the pipeline
+    pulse_in_stall("pulse in a stall", 1'b0);
+    pulse_in_stall("pulse over an edge in a stall", 1'b1);
+  endtask
+
+  // rst_n falls 0.3 ns after an edge and rises 0.15 ns later, or with
+  // edge_inside one period later, so that the pulse holds one clk edge
+  task automatic short_pulse(string what, bit edge_inside);
+    int edges;
+    #(0.3 - SKEW) rst_n = 1'b0;
+    #(edge_inside ? period_ns : 0.15) rst_n = 1'b1;
+    wait_core_closed(what, edges);
+    flush_traffic();
+    sink_mode = SINK_READY;
+    wait_ports_open(what);
+  endtask
+
+  // Two subbands at full rate after a pulse, scored, then the counters
+  task automatic subbands_after(string what);
+    send(RESET, 0);
+    send(RESET, 0);
+    wait_sent(2 * subband_cycles);
+    wait_received(3 * subband_cycles);
+    wait_idle();
+    check_counters(2, 0, {"after the ", what});
+    check_register(ADDR_STATUS, 0, {"after the ", what});
+  endtask
+
+  // One subband into an idle block, a pulse delay cycles after its last
+  // beat is taken, or after its first output beat with from_output set
+  task automatic pulse_in_subband(string what, bit from_output, int delay);
+    int base = received;
+    int first_output;
+    send(RESET, 0);
+    wait_sent(1000);
+    if (from_output) begin
+      while (received == base) tick();
+      first_output = last_output_cycle;
+      while (cycle - first_output < delay) tick();
+    end else begin
+      while (cycle - source_last_cycle < delay) tick();
+    end
+    note($sformatf("%s, %0d cycles after the last beat taken, %0d beats out", what,
+                   cycle - source_last_cycle, received - base));
+    short_pulse(what, 1'b0);
+    subbands_after(what);
+  endtask
+
+  // The sink holds m_axis_tready low until the ring is full and the input
+  // has stopped for longer than a subband, so the pipeline is held in a stall
+  task automatic pulse_in_stall(string what, bit edge_inside);
+    int start = cycle;
+    int taken = source_accepted;
+    sink_mode = SINK_BUDGET;
+    sink_budget = 0;
+    repeat (STALL_SUBBANDS) send(RESET, 0);
+    while (source_blocked_run < subband_cycles + SUBBAND_BEATS) begin
+      tick();
+      if (cycle - start > (STALL_SUBBANDS + 2) * subband_cycles)
+        fail({what, ": the input never stopped with m_axis_tready low"});
+    end
+    if (!m_axis_tvalid) fail({what, ": no covariance beat offered in the stall"});
+    note($sformatf("%s, %0d input beats taken", what, source_accepted - taken));
+    short_pulse(what, edge_inside);
+    subbands_after(what);
   endtask
 
   // ==========================================================================
@@ -1565,10 +1682,11 @@ module icov_tb;
       "registers":  return 55000;
       "detect":     return 45000;
       "framing":    return 40000;
-      "core_reset": return 55000;
+      "core_reset": return 80000;
       "reg_reset":  return 25000;
       "cold_start": return 12000;
       "idle_tail":  return 8000;
+      "eligible":   return 16000;
       default:      return 1000;
     endcase
   endfunction
@@ -1579,6 +1697,9 @@ module icov_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.943;
+    if (!$value$plusargs("lanes=%d", lanes)) lanes = 11;
+    correlation_cycles = 2 * ((32 + lanes - 1) / lanes) * 96;
+    subband_cycles = correlation_cycles + 384;
     period_ps = int'(period_ns * 1000.0);
     clk_high_ns = real'(period_ps / 2) / 1000.0;
     clk_low_ns = real'(period_ps - period_ps / 2) / 1000.0;
@@ -1605,6 +1726,7 @@ module icov_tb;
       "detect":     run_detect();
       "framing":    run_framing();
       "registers":  run_registers();
+      "eligible":   run_eligible();
       default:      fail($sformatf("unknown test '%s'", test_name));
     endcase
 
