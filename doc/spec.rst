@@ -498,19 +498,20 @@ last correlation RE.
    4      last RE at the correlator lane inputs
    6      coherent sums of the last PRB resolved from carry-save form
    15     energies of the last pass complete (8 squares, one a cycle)
-   16     at most four eligible lanes kept
-   21     final list ready (one cycle a kept lane, plus one to rank the
+   16     energies in the detector's input registers
+   17     at most four eligible lanes kept
+   22     final list ready (one cycle a kept lane, plus one to rank the
           last)
-   22     final list valid
+   23     final list valid
    25     pass A's first group-1 RE read
    ====== ==========================================================
 
 Only four hypotheses of a pass can enter the list. Where a batch holds more
-than 8 lanes (11 and 16 lanes), the detector keeps, in the cycle of the
-energies, only the eligible lanes that fewer than four eligible lanes of the
-pass rank above (larger energy, or equal energy and lower index), one
-comparator for each pair of lanes. It then inserts the kept lanes one a
-cycle. At 12 to 15 lanes the last batch holds at most 8 lanes, which are
+than 8 lanes (11 and 16 lanes), the detector registers the energies beside
+its comparators and keeps, in the next cycle, only the eligible lanes that
+fewer than four eligible lanes of the pass rank above (larger energy, or
+equal energy and lower index), one comparator for each pair of lanes. It then
+inserts the kept lanes one a cycle. At 12 to 15 lanes the last batch holds at most 8 lanes, which are
 inserted without the preselection and give the list by cycle 24.
 
 The detector ranks each candidate against its list one cycle before it

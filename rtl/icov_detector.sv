@@ -53,6 +53,12 @@ module icov_detector #(
     logic [7:0]           cell_enable_q;
     logic [48:0]          limit_q;
 
+    logic                 pass_valid;
+    logic                 pass_group;
+    logic [1:0]           pass_batch;
+    logic [LANES-1:0]     pass_active;
+    logic [LANES*48-1:0]  pass_energy;
+
     logic [LANES-1:0]     eligible;
     logic [LANES-1:0][LANES-1:0] ranks_above;
     logic [LANES-1:0]     kept;
@@ -157,22 +163,72 @@ module icov_detector #(
     end
 
     // ------------------------------------------------------------------------
+    // Input registers
+    // ------------------------------------------------------------------------
+
+    // The preselection's comparators take the energies from registers of
+    // their own. Loaded straight from the lanes' energy registers, they pull
+    // those registers away from the lanes' adders.
+    if (PRESELECT) begin : gen_input
+        logic                input_clk;
+        logic                valid_q;
+        logic                group_q;
+        logic [1:0]          batch_q;
+        logic [LANES-1:0]    active_q;
+        logic [LANES*48-1:0] energy_q;
+
+        icov_clock_gate u_input_gate (
+            .clk       (clk),
+            .enable    (!stall && energy_valid),
+            .scan_en   (scan_en),
+            .gated_clk (input_clk)
+        );
+
+        always_ff @(posedge gated_clk) begin
+            if (rst) begin
+                valid_q <= 1'b0;
+            end else begin
+                valid_q <= energy_valid;
+            end
+        end
+
+        always_ff @(posedge input_clk) begin
+            group_q  <= energy_group;
+            batch_q  <= energy_batch;
+            active_q <= energy_active;
+            energy_q <= energy;
+        end
+
+        assign pass_valid  = valid_q;
+        assign pass_group  = group_q;
+        assign pass_batch  = batch_q;
+        assign pass_active = active_q;
+        assign pass_energy = energy_q;
+    end else begin : gen_direct
+        assign pass_valid  = energy_valid;
+        assign pass_group  = energy_group;
+        assign pass_batch  = energy_batch;
+        assign pass_active = energy_active;
+        assign pass_energy = energy;
+    end
+
+    // ------------------------------------------------------------------------
     // Eligibility
     // ------------------------------------------------------------------------
 
-    // All lanes are compared in the cycle of energy_valid, so that only
+    // All lanes are compared in the cycle of pass_valid, so that only
     // eligible lanes take insertion cycles.
     always_comb begin
         for (int i = 0; i < LANES; i++) begin
             int         local_index;
             logic [2:0] cell_index;
 
-            local_index = LANES * int'(energy_batch) + i;
+            local_index = LANES * int'(pass_batch) + i;
             cell_index  = 3'(local_index / 4);
-            eligible[i] = energy_active[i]
+            eligible[i] = pass_active[i]
                        && cell_enable_q[cell_index]
                        && !limit_q[48]
-                       && energy[48*i +: 48] >= limit_q[47:0];
+                       && pass_energy[48*i +: 48] >= limit_q[47:0];
         end
     end
 
@@ -188,7 +244,7 @@ module icov_detector #(
         for (int i = 0; i < LANES; i++) begin
             ranks_above[i][i] = 1'b0;
             for (int j = i + 1; j < LANES; j++) begin
-                ranks_above[i][j] = energy[48*j +: 48] > energy[48*i +: 48];
+                ranks_above[i][j] = pass_energy[48*j +: 48] > pass_energy[48*i +: 48];
                 ranks_above[j][i] = !ranks_above[i][j];
             end
         end
@@ -210,8 +266,8 @@ module icov_detector #(
     // ------------------------------------------------------------------------
 
     // With the preselection, the kept lanes are registered in the cycle of
-    // energy_valid and picked from the next.
-    assign source = energy_valid ? (PRESELECT ? '0 : eligible) : pending_q;
+    // pass_valid and picked from the next.
+    assign source = pass_valid ? (PRESELECT ? '0 : eligible) : pending_q;
 
     // bit i of reach is set while a lane at or below i waits
     always_comb begin
@@ -226,7 +282,7 @@ module icov_detector #(
         for (int bit_index = 0; bit_index < 48; bit_index++) begin
             logic [LANES-1:0] column;
             for (int i = 0; i < LANES; i++) begin
-                column[i] = pick[i] & energy[48*i+bit_index];
+                column[i] = pick[i] & pass_energy[48*i+bit_index];
             end
             pick_energy[bit_index] = |column;
         end
@@ -258,14 +314,14 @@ module icov_detector #(
             candidates_pass_q <= 1'b0;
             final_pass_q      <= 1'b0;
         end else begin
-            if (energy_valid) begin
+            if (pass_valid) begin
                 busy_q            <= 1'b1;
-                candidates_pass_q <= !energy_group && int'(energy_batch) == BATCHES - 1;
-                final_pass_q      <= energy_group && int'(energy_batch) == BATCHES - 1;
+                candidates_pass_q <= !pass_group && int'(pass_batch) == BATCHES - 1;
+                final_pass_q      <= pass_group && int'(pass_batch) == BATCHES - 1;
             end else if (finish) begin
                 busy_q <= 1'b0;
             end
-            if (energy_valid && PRESELECT) begin
+            if (pass_valid && PRESELECT) begin
                 pending_q <= kept;
             end else begin
                 pending_q <= source & ~pick;
@@ -277,8 +333,8 @@ module icov_detector #(
     end
 
     always_ff @(posedge gated_clk) begin
-        if (energy_valid) begin
-            base_q <= {energy_group, 5'd0} + 6'(LANES * int'(energy_batch));
+        if (pass_valid) begin
+            base_q <= {pass_group, 5'd0} + 6'(LANES * int'(pass_batch));
         end
         candidate_energy_q <= pick_energy;
         candidate_lane_q   <= pick_lane;
@@ -499,11 +555,11 @@ module icov_detector #(
     // ------------------------------------------------------------------------
 
     // passes and subbands never overlap the previous pass's insertions
-    assert property (@(posedge gated_clk) disable iff (rst) !(energy_valid && (busy_q || publish_q)));
+    assert property (@(posedge gated_clk) disable iff (rst) !(pass_valid && (busy_q || publish_q)));
     assert property (@(posedge gated_clk) disable iff (rst) !(subband_start && (busy_q || publish_q)));
 
     // threshold product ready before the first pass ends
-    assert property (@(posedge gated_clk) disable iff (rst) !(energy_valid && steps_q != 5'd0));
+    assert property (@(posedge gated_clk) disable iff (rst) !(pass_valid && steps_q != 5'd0));
 
     // list and lanes filled from 0, list sorted
     for (genvar r = 1; r < 4; r++) begin : gen_check
