@@ -36,9 +36,10 @@ module icov_detector #(
     localparam int LAST_LANES = 32 - LANES * (BATCHES - 1);
 
     // The last pass of a subband may insert 8 lanes within its budget
-    // (block specification, section 8). Where its batch holds more, the
-    // detector first keeps only the four eligible lanes of largest energy.
-    localparam bit PRESELECT  = LAST_LANES > 8;
+    // (block specification, section 8), and at 11 lanes a batch of 10 adds
+    // at most two cycles. Where the batch holds more, the detector first
+    // keeps only the four eligible lanes of largest energy.
+    localparam bit PRESELECT  = LAST_LANES > 10;
 
     logic                 gated_clk;
     logic                 product_clk;
