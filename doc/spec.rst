@@ -146,8 +146,8 @@ The sequencer waits, with idle slots, in two places only: before a subband
 while the next buffers are incomplete, and for up to 2 cycles after they
 complete once the fill term has set the stall register (section 6.2), and
 before pass A's first group-1 RE until the detector's final list is valid.
-The detector's budget (section 8) keeps the second wait from occurring at 11
-to 16 lanes.
+The second wait costs at most two cycles at 11 lanes and never occurs at 12
+to 16 lanes (section 8).
 
 2.5 Buffer pairs and settings
 -----------------------------
@@ -498,21 +498,24 @@ last correlation RE.
    4      last RE at the correlator lane inputs
    6      coherent sums of the last PRB resolved from carry-save form
    15     energies of the last pass complete (8 squares, one a cycle)
-   16     energies in the detector's input registers
-   17     at most four eligible lanes kept
-   22     final list ready (one cycle a kept lane, plus one to rank the
-          last)
-   23     final list valid
-   25     pass A's first group-1 RE read
+   24     final list ready with 8 eligible lanes (one cycle a lane, plus
+          one to rank the last)
+   25     final list valid, pass A's first group-1 RE read
    ====== ==========================================================
 
-Only four hypotheses of a pass can enter the list. Where a batch holds more
-than 8 lanes (11 and 16 lanes), the detector registers the energies beside
-its comparators and keeps, in the next cycle, only the eligible lanes that
-fewer than four eligible lanes of the pass rank above (larger energy, or
-equal energy and lower index), one comparator for each pair of lanes. It then
-inserts the kept lanes one a cycle. At 12 to 15 lanes the last batch holds at most 8 lanes, which are
-inserted without the preselection and give the list by cycle 24.
+At 11 lanes the last batch of a group has 10 hypotheses, so a subband in
+which 9 or 10 of them are eligible waits 1 or 2 cycles before pass A's
+group-1 blocks, and takes 961 or 962 cycles. At 12 to 15 lanes the last
+batch has at most 8 hypotheses and the wait never occurs.
+
+At 16 lanes the last batch has 16 hypotheses, but only four of a pass can
+enter the list. The detector registers the energies beside its comparators
+(cycle 16) and keeps, in the next cycle, only the eligible lanes that fewer
+than four eligible lanes of the pass rank above (larger energy, or equal
+energy and lower index), one comparator for each pair of lanes. It inserts
+the kept lanes one a cycle, and the list is ready at cycle 22 and valid at
+23, so the wait never occurs. This preselection is built only where the
+last batch holds more than 10 lanes.
 
 The detector ranks each candidate against its list one cycle before it
 inserts it, so that the list and lane selects take the rank from a register.

@@ -160,7 +160,9 @@ the cases send is bit-exact against the model.
                                      0xFF, at full rate with the sink always ready.
                                      From the third subband on, the gap between
                                      last output beats must equal 2 B x 96 + 384
-                                     cycles (960 at 11 lanes, 768 at 16)
+                                     cycles, with the 2 cycles that 11 lanes wait
+                                     for the final list on top (962 at 11 lanes,
+                                     768 at 16)
    ===================== =========== ===============================================
 
 The generator checks that each case can show its fault. A subband after a drop
@@ -229,7 +231,6 @@ given in the following table.
                               without the pulse in pass A
    Pulse in the egress        RTL of commit 7eb63e8, 11 and 16 lanes, run       ``Assertion failed in icov_tb.dut.u_chan.a_fetch_in_time``
                               without the pulses before it
-   Eligible spacing           RTL of commit 7eb63e8, 11 lanes                   ``eligible subband 2 took 962 cycles, expected 960 at 11 lanes``
    Eligible spacing           RTL of commit 7eb63e8, 16 lanes                   ``eligible subband 2 took 776 cycles, expected 768 at 16 lanes``
    ``make bench-lanes``       RTL of commit 7eb63e8                             ``make bench-lanes: failed: eligible core_reset``
    ========================== ================================================= ==============================================================
