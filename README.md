@@ -340,7 +340,8 @@ section 5).
 
 | Command | What it does |
 |---|---|
-| `make test` | Model tests, vector check, and `signoff run --only lock,design,bench,coverage,mutants` |
+| `make test` | Model tests, vector check, `signoff run --only lock,design,bench,coverage,mutants`, and `make bench-lanes` |
+| `make bench-lanes` | The bench with the design at 16 lanes (`LANES`), which the sign-off bench cannot set: runs `eligible` and `core_reset` |
 | `make synth floorplan place` | The flow to a placed database under `build/icov/` |
 | `make global-place` | The flow to global placement as CI runs it, without the placer's timing and routability modes, in flow variant `base_gp`, to `build/icov/global_placed.odb` |
 | `make cts route finish` | Scan chains and clock tree, routing (detailed routing by `flow/detail_route.tcl`, its first three passes in clips of `ROUTE_CLIP_SIZE` cells), and the final database with its GDS |
