@@ -12,7 +12,21 @@ SRAM macros, at 943 ps (1.06 GHz) at SS.
 
 ## Targets and results
 
-Status: **signed off.** Release 1.4 is commit e452073, tagged `v1.4`.
+Status of main: **not signed off.** Main changes the RTL after Release
+1.4 to mend two faults (section RTL freeze): commit 6971963 for a short
+`rst_n` pulse and commits aa6392c to f34e190 for the detector at 16
+lanes. Its block was being laid out again by run R34, `make signoff` at
+12 threads from an empty build folder on commit f34e190 (the sign-off
+stage on commit 2ebf3cf, whose RTL, constraints and flow are the same),
+which after its repair at global route stood at -19.4 ps of setup at SS
+in the flow's timer, with 5 endpoints short. The layouts of runs R32 and
+R33, with the preselection built at 11 lanes, were stopped at -55.1 and
+-59.9 ps (run record R32 and R33). The bench, coverage and mutants pass
+on main (`make test`, with `make bench-lanes` at 16 lanes), and `.ci/run`
+from a fresh clone of commit 63828d1 with an empty HOME passed in 21.4
+minutes (1,286 s) beside run R34.
+
+Release 1.4 is commit e452073, tagged `v1.4`, and stays **signed off**.
 Its release run R31 is `make signoff` at 12 threads from a fresh clone of
 that commit, with an empty build folder, an empty HOME and the machine's
 swap file switched off, no stage run by hand: its whole `signoff run`
@@ -211,6 +225,15 @@ placement 151,733 logic cells (runs R09 and R10), and
 at the outline grid's nearest step). From here an RTL change needs a reason
 from a report, a review or a failing test (run record R09).
 
+After Release 1.4 two failing tests changed the RTL. Commit 6971963
+resets the valid bits of the slot tags in the broadcast registers, so
+that a pulse of `rst_n` with no `clk` edge inside leaves no slot from
+before it in the pipeline, and commits aa6392c, 8ba870f and f34e190 give
+the detector, at 16 lanes only, a preselection of four eligible lanes a
+pass behind input registers of its own, so that a subband there takes
+768 cycles whatever the number eligible (run records R32 and R34). At 11
+lanes the synthesis of commit f34e190 has 154,278 cells (run R34).
+
 ## Open items
 
 - Nothing is open in sign-off. The margins are small: setup +7.0 ps at SS
@@ -262,7 +285,16 @@ from a report, a review or a failing test (run record R09).
   11 lanes is the count nearest the target and is the planned size.
 - At 11 lanes a subband whose last correlation batch has 9 or 10 eligible
   sequences waits 1 or 2 cycles for the detector, so that case takes 961 or
-  962 cycles (block specification, section 8). The workload meets 960.
+  962 cycles (block specification, section 8), and the bench's `eligible`
+  run expects 962. The workload meets 960. The detector's preselection of
+  four lanes a pass, which removes the wait, is built at 16 lanes only:
+  laid out at 11 lanes it left the flow's setup slack at SS at -55.1 ps
+  after global route and -59.9 ps after the tree, and both runs were
+  stopped (run record R32 and R33).
+- The bench's pulses of `rst_n` while the output ring's stall holds the
+  pipeline were not seen to fail on the RTL before the reset mend
+  (testbench description, section 7); the pulses in pass A, pass B and
+  the egress were.
 - Scan shift and the four-state reset simulation are zero-delay (gate-level
   checks, sections 2 and 3).
 - The flow runs ABC with its speed script despite `SYNTH_ARGS = -noabc`, and
