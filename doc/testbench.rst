@@ -310,8 +310,9 @@ and every bench run passes with no mutant on. The 11 runs took 8.0 s together,
 as before.
 
 With the pulses in a subband and in a stall and the ``eligible`` run, the same
-command on the mended RTL catches 28 of 30 and 17 of 20, with the five
-survivors of the following table, and every line and branch is covered. The
+command on commit 63828d1 catches 28 of 30 and 17 of 20, with the five
+survivors of the following table (the synthesizer's ``diag_index_q`` drawn
+as number 11), and every line and branch is covered. The
 12 runs took 6.8 s together, ``core_reset`` 1.5 s of it.
 
 The arguments are as follows.
