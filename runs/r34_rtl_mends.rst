@@ -1,0 +1,61 @@
+.. ===========================================================================
+.. r34_rtl_mends.rst   Layout of the mended RTL
+.. ===========================================================================
+
+==================================================================
+R34 Layout of the mended RTL, preselection at 16 lanes only
+==================================================================
+
+1. Why
+======
+
+Main mends two RTL faults after Release 1.4. Commit 6971963 resets the
+valid bits of the slot tags in the broadcast registers, so that a pulse
+of ``rst_n`` with no ``clk`` edge inside leaves no slot from before the
+reset in the channel array. Commits aa6392c, 8ba870f and f34e190 give the
+detector a preselection of four eligible lanes a pass, behind input
+registers of its own, so that at 16 lanes a subband takes 768 cycles
+whatever the number eligible. Built at 11 lanes as well, the
+preselection cost 55 to 60 ps of setup slack in two layouts (run record
+R32 and R33), so commit f34e190 builds it only where the last batch holds
+more than 10 lanes. The 11-lane block is then Release 1.4's with the
+reset mend, which removes the correlator lanes' two-cycle tag clear.
+
+2. What was run
+===============
+
+Run R34 is ``make signoff`` at NUM_CORES = 12 on commit f34e190, in a
+worktree of main with an empty build folder and no swap file on the
+machine. It started at 00:27:52 UTC on 2026-12-24. Before its sign-off
+stage began, the worktree was moved to commit 2ebf3cf, whose RTL,
+constraints and flow files equal f34e190's and which carries the bench's
+final expectations, so that ``signoff run`` judged the final bench. No
+stage was run by hand. ``.ci/run`` from a fresh clone of commit 63828d1
+with an empty HOME ran beside it, from 00:36:23 to 00:57:49, and passed.
+
+3. Flow
+=======
+
+Synthesis gave 154,278 cells and 27,200 um2. The flow's worst setup
+slack at SS is given in the following table.
+
+.. table::
+
+   ================================== ========= ========= =============================================
+   Step                               WNS (ps)  TNS (ns)  Worst endpoint
+   ================================== ========= ========= =============================================
+   Detailed placement (unit_slack)    -22.8     -0.08     ``u_synth`` multiplier sums
+   Tree, before repair                -180.7    \-        \-
+   Tree, after setup repair           -8.1      -0.80     ``u_chan.residual_sum_q[5][27]``
+   Global route, after repair         -19.4     -1.05     ``u_chan.residual_sum_q[5][27]``, 5 endpoints
+   ================================== ========= ========= =============================================
+
+The global route's wirelength was 1,128,696 um, against 1,238,079 um in
+run R32.
+
+4. Routing and sign-off
+=======================
+
+Detailed routing started at about 01:56 UTC; its first pass ended at
+about 02:23 with 20,972 markers, and the optimization passes followed.
+The sign-off results were not in when this record was written.
