@@ -12,7 +12,7 @@ estimated from placement and ideal clocks for a placed run, and from the
 global route with the clock tree for runs R06 and R09. Run R10's slack is
 the sign-off command's, with its own extraction, R11's is the flow's
 after repair at the tree, with placement estimates, and R12's comes from
-the global route. R13's, R15's, R16's, R17's, R20's, R21's, R25's, R28's, R29's, R30's and R31's figures are the sign-off command's. R32's, R33's and R34's are the flow's, after its repair at global route and at the tree. Hold is timed only
+the global route. R13's, R15's, R16's, R17's, R20's, R21's, R25's, R28's, R29's, R30's and R31's figures are the sign-off command's. R32's and R33's are the flow's, after its repair at global route and at the tree, and R34's the flow's after its routed ECO. Hold is timed only
 after the tree. The DRC column is the router's marker count after its last
 pass.
 
@@ -208,8 +208,10 @@ R16, section 6).
                        47.9 ps of clock
                        skew in a lane's
                        adder path
-   R34   f34e190       detailed route,    -19.4      -1.05      \-     0 at global route \-     \-
-                       running: mended
-                       RTL, preselection
-                       at 16 lanes only
+   R34   f34e190       routed ECO,        +1.6       \-         \-     0 at global route 0      \-
+                       sign-off not run
+                       (session ended):
+                       mended RTL,
+                       preselection at
+                       16 lanes only
    ===== ============= ================== ========== ========== ====== ================= ====== ==================

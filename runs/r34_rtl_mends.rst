@@ -56,6 +56,31 @@ run R32.
 4. Routing and sign-off
 =======================
 
-Detailed routing started at about 01:56 UTC; its first pass ended at
-about 02:23 with 20,972 markers, and the optimization passes followed.
-The sign-off results were not in when this record was written.
+Detailed routing started at about 01:56 UTC and ended at about 03:07
+with no marker after 7 passes (20,972, 3,285, 2,795, 55, 7, 7 and 0
+markers), at a router peak of 28.8 GB without swap. The routed ECO then
+read, in the flow's timer at every corner:
+
+::
+
+   worst slack max 1.55
+   worst slack min -16.73
+   eco: setup 1.55 ps to u_corr.gen_lane[8].u_lane.snapshot_q[6][20]$_DFF_P_/D, no cell on the path has a faster flavour
+   eco: 12 cells took a slower threshold voltage for hold
+   eco: 0 cells added, 0 nets touched, 0 wires removed
+
+Setup at SS was met by 1.6 ps in the flow's timer, against +9.6 ps in
+Release 1.4's. The hold figure of -16.7 ps is the flow's, whose input
+paths read about 25 ps worse than the sign-off command's (run record
+R30, section 5); it was not read at sign-off.
+
+5. Not run
+==========
+
+The session ended while the ECO stage extracted the block's parasitics,
+so ``signoff run`` and the own checks of ``make signoff`` did not run on
+R34's database, and none of the block's sign-off figures (setup and hold
+with the sign-off command's extraction, power, IR drop, DRC, LVS, the
+gate-level bench) exists for the mended RTL. ``make handoff`` was not
+run. Main is therefore not signed off, and Release 1.4 stays the
+signed-off block.

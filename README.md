@@ -15,11 +15,14 @@ SRAM macros, at 943 ps (1.06 GHz) at SS.
 Status of main: **not signed off.** Main changes the RTL after Release
 1.4 to mend two faults (section RTL freeze): commit 6971963 for a short
 `rst_n` pulse and commits aa6392c to f34e190 for the detector at 16
-lanes. Its block was being laid out again by run R34, `make signoff` at
-12 threads from an empty build folder on commit f34e190 (the sign-off
-stage on commit 2ebf3cf, whose RTL, constraints and flow are the same),
-which after its repair at global route stood at -19.4 ps of setup at SS
-in the flow's timer, with 5 endpoints short. The layouts of runs R32 and
+lanes. Run R34, `make signoff` at 12 threads from an empty build folder
+on commit f34e190 (moved to commit 2ebf3cf, whose RTL, constraints and
+flow are the same, before its sign-off stage), routed the block with no
+marker after 7 passes (router peak 28.8 GB, no swap), and its routed ECO
+read setup +1.55 ps at SS in the flow's timer. The session ended during
+the ECO's extraction, so `signoff run` and the own checks did not run on
+the mended RTL's layout and main has no sign-off figure; the table below
+gives the releases' (run record R34). The layouts of runs R32 and
 R33, with the preselection built at 11 lanes, were stopped at -55.1 and
 -59.9 ps (run record R32 and R33). The bench, coverage and mutants pass
 on main (`make test`, with `make bench-lanes` at 16 lanes), and `.ci/run`
