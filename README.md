@@ -52,8 +52,8 @@ the table's last column (run record R31, section 4). The router peaked
 at 29.0 GB and the machine at 29.7 GB, without swap. Every hand-off view
 passes `make handoff-check`, and the LEF abstract, timing views and SDC
 files equal Release 1.3's byte for byte. `signoff/pending` is empty.
-Main after e452073 changes records and documents only; `runs/signoff.csv`
-still holds R29's figures (run record R31, section 7).
+Main after e452073 changes the RTL (status of main above), and
+`runs/signoff.csv` still holds R29's figures (run record R31, section 7).
 
 Release 1.3 (commit 760f221, tagged `v1.3`, release run R29) stays
 signed off: it routes Release 1.2's placement and clock tree with the
