@@ -77,10 +77,12 @@ R30, section 5); it was not read at sign-off.
 5. Not run
 ==========
 
-The session ended while the ECO stage extracted the block's parasitics,
-so ``signoff run`` and the own checks of ``make signoff`` did not run on
-R34's database, and none of the block's sign-off figures (setup and hold
-with the sign-off command's extraction, power, IR drop, DRC, LVS, the
-gate-level bench) exists for the mended RTL. ``make handoff`` was not
+The sign-off stage's ``signoff run`` started at about 03:35 UTC. By
+03:48, when the session had to end, these checks had passed: lock, size,
+placement, structure, design, bench (16 of 16 items), coverage, equiv,
+mutants (the five survivors of the testbench description, section 6)
+and crossings. The timing, routing, power, IR, DRC, LVS and gate-level
+checks and the own checks of ``make signoff`` had not reported, so none
+of those figures exists for the mended RTL. ``make handoff`` was not
 run. Main is therefore not signed off, and Release 1.4 stays the
 signed-off block.

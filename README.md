@@ -19,10 +19,11 @@ lanes. Run R34, `make signoff` at 12 threads from an empty build folder
 on commit f34e190 (moved to commit 2ebf3cf, whose RTL, constraints and
 flow are the same, before its sign-off stage), routed the block with no
 marker after 7 passes (router peak 28.8 GB, no swap), and its routed ECO
-read setup +1.55 ps at SS in the flow's timer. The session ended during
-the ECO's extraction, so `signoff run` and the own checks did not run on
-the mended RTL's layout and main has no sign-off figure; the table below
-gives the releases' (run record R34). The layouts of runs R32 and
+read setup +1.55 ps at SS in the flow's timer. Its `signoff run` had
+passed lock, size, placement, structure, design, bench, coverage, equiv,
+mutants and crossings when the session ended, before the timing, layout,
+power and gate-level checks and the own checks reported, so main has no
+sign-off verdict; the table below gives the releases' (run record R34). The layouts of runs R32 and
 R33, with the preselection built at 11 lanes, were stopped at -55.1 and
 -59.9 ps (run record R32 and R33). The bench, coverage and mutants pass
 on main (`make test`, with `make bench-lanes` at 16 lanes), and `.ci/run`
