@@ -344,6 +344,108 @@ if {$::env(ECO_REPAIR)} {
 }
 
 # ----------------------------------------------------------------------------
+# Hold of input ports by buffer
+# ----------------------------------------------------------------------------
+
+# A path from an input port whose hold slack at any corner is under
+# ECO_INPUT_HOLD_MARGIN ps gets a buffer (ECO_INPUT_HOLD_CELL) before its
+# register's data pin, placed at the pin, worst path first and at most two
+# on one endpoint. Threshold voltage alone was not enough: on run R34's
+# block the sign-off command read s_axis_tdata[53] at -5.2 ps at FF, and a
+# slower flavour of its port buffer gave about 3 ps. On those sample inputs
+# this timer read 5.8 ps better than sign-off at FF and 6.6 ps at SS, so the
+# margin is kept above that. A path that crosses a net named like an
+# instance is passed over, since the extraction file holds no parasitics for
+# such a net until it is renamed below, and this timer reads it too short
+# (run record R30, section 5: scan_in[6] -16.8 ps here, +8.2 ps at
+# sign-off). A register whose data pin has less than
+# ECO_HOLD_VT_SETUP_FLOOR ps of setup slack takes no buffer. Search and
+# insertion run inside the incremental global route, so that the new nets
+# get global routes; their wires and those of the nets they split are
+# removed and routed again below.
+proc icov_named_like_instance {path} {
+    set block [ord::get_db_block]
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[$pin is_top_level_port]} {
+            continue
+        }
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {$net ne "NULL" && [$block findInst [$net getName]] ne "NULL"} {
+            return [$net getName]
+        }
+    }
+    return ""
+}
+
+proc icov_input_hold {margin floor cell limit} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set inputs [dict create]
+    foreach port [all_inputs] {
+        dict set inputs [get_full_name $port] 1
+    }
+    set inserted {}
+    set passed {}
+    set count [dict create]
+    while {[llength $inserted] < $limit} {
+        set paths [find_timing_paths -path_delay min \
+                       -group_path_count 5000 -endpoint_path_count 1 \
+                       -sort_by_slack -slack_max $margin]
+        set path ""
+        foreach candidate $paths {
+            set endpoint [get_full_name [get_property $candidate endpoint]]
+            if {[dict exists $inputs [get_full_name [get_property $candidate startpoint]]]
+                && $endpoint ni $passed} {
+                set path $candidate
+                break
+            }
+        }
+        if {$path eq ""} {
+            break
+        }
+        set start [get_full_name [get_property $path startpoint]]
+        set slack [get_property $path slack]
+        set named [icov_named_like_instance $path]
+        if {$named ne ""} {
+            lappend passed $endpoint
+            puts "eco: input hold [format %.2f $slack] ps from $start at $endpoint passed over, net $named has no extracted parasitics here"
+            continue
+        }
+        set pin [get_pins $endpoint]
+        set setup [get_property $pin slack_max]
+        if {$setup < $floor} {
+            lappend passed $endpoint
+            puts "eco: input hold [format %.2f $slack] ps from $start at $endpoint passed over, setup slack [format %.1f $setup] ps"
+            continue
+        }
+        if {[dict exists $count $endpoint] && [dict get $count $endpoint] >= 2} {
+            lappend passed $endpoint
+            puts "eco: input hold [format %.2f $slack] ps from $start at $endpoint stays short after two buffers"
+            continue
+        }
+        dict incr count $endpoint
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        insert_buffer -buffer_cell $cell -load_pins $pin \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name icov_input_hold -net_name icov_input_hold
+        lappend inserted $endpoint
+        set after [get_property [lindex [find_timing_paths -path_delay min -to [get_pins $endpoint] -group_path_count 1] 0] slack]
+        puts "eco: input hold [format %.2f $slack] -> [format %.2f $after] ps from $start at $endpoint, one $cell (setup slack [format %.1f $setup] ps)"
+    }
+    if {[llength $passed]} {
+        puts "eco: [llength $passed] input endpoints stay short of the $margin ps hold margin"
+    }
+    return $inserted
+}
+
+set input_buffers [icov_input_hold $::env(ECO_INPUT_HOLD_MARGIN) \
+    $::env(ECO_HOLD_VT_SETUP_FLOOR) $::env(ECO_INPUT_HOLD_CELL) 60]
+puts "eco: [llength $input_buffers] buffers inserted for input hold"
+report_worst_slack -max
+report_worst_slack -min
+
+# ----------------------------------------------------------------------------
 # Legalize new and resized cells only
 # ----------------------------------------------------------------------------
 
