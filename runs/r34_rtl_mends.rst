@@ -74,15 +74,68 @@ Release 1.4's. The hold figure of -16.7 ps is the flow's, whose input
 paths read about 25 ps worse than the sign-off command's (run record
 R30, section 5); it was not read at sign-off.
 
-5. Not run
-==========
+5. Sign-off
+===========
 
-The sign-off stage's ``signoff run`` started at about 03:35 UTC. By
-03:48, when the session had to end, these checks had passed: lock, size,
+The sign-off stage's ``signoff run`` started at about 03:35 UTC and was
+stopped at 03:48, when the session had to end, after lock, size,
 placement, structure, design, bench (16 of 16 items), coverage, equiv,
 mutants (the five survivors of the testbench description, section 6)
-and crossings. The timing, routing, power, IR, DRC, LVS and gate-level
-checks and the own checks of ``make signoff`` had not reported, so none
-of those figures exists for the mended RTL. ``make handoff`` was not
-run. Main is therefore not signed off, and Release 1.4 stays the
-signed-off block.
+and crossings had passed. In the next session the worktree was made
+again at commit 79ec8a0, whose RTL, constraints and flow equal f34e190's,
+with its build link on R34's kept build folder, and ``make signoff`` at
+NUM_CORES = 12 started at 04:18:03 UTC on 2026-12-24. Every stage's
+content stamp matched, so no flow stage ran, and the whole ``signoff
+run`` ran on R34's ECO database beside the flow of run R35. It ended
+(the tool's lines):
+
+.. code-block:: text
+
+   FAIL  slack        33 of 39 items passed, 1336 s
+           fail hold/func/FF: -0.005207 ns (at least 0), s_axis_tdata[53] to u_ingress.sample_write_data[53]$_DFF_P_/D; 4 of 46446 endpoints miss, by 0.015 ns in all
+   FAIL  record       16 of 17 items passed, 0 s
+           fail wire_length_um: 8.4888e+05, recorded as 8.6745e+05 (within 1.73e+04)
+   SIGNOFF FAIL icov (not signed off): 27 passed; failed: slack, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The slack check's other misses are the same path at SS (-2.0 ps) and TT
+(-1.7 ps), in both modes. Every other check passed, the routing check
+last after 3,939 s. Setup at SS was +1.55 ps (sign-off, 0.001554 ns),
+equal to the flow's; hold between registers was not the worst. The own
+checks of ``make signoff`` all passed (vt-share: SLVT 6.31% of 159,992
+cells; floorplan: 49.9% utilization; clock report: skew over flops and
+SRAMs 102.5 ps at SS and 69.4 ps at FF; path groups: ``broadcast`` hold
++35.2 ps at SS and +12.9 ps at FF, ``stall`` setup +65.4 ps at SS; 16
+scan chains, 22,014 flops, shifted; reset check passed), and ``make
+signoff`` ended with ``make signoff: failed: signoff`` at 05:40:17.
+
+6. The two misses
+=================
+
+The hold miss is a path from an input port against its budget: the port
+``s_axis_tdata[53]`` reaches the port register through its port buffer
+alone (``input165``, BUFx2 LVT, 15.4 ps at FF), and the port register's
+clock arrives 22.4 ps after the clock at the mean arrival that the
+constraints count the budget from. The routed ECO leaves paths from input
+ports alone (run record R30, section 5). A probe on R34's sign-off
+database, with sign-off's extraction and constraints, read 53 input
+paths under 10 ps at FF, all of them sample inputs to ``u_ingress``, and
+found that the RVT flavour of the port buffers on the paths under 5 ps
+raises the worst from -5.2 to only -2.0 ps at FF. A second probe in the
+flow's timer, on the ECO's starting database, read the same paths in the
+same order, 5.8 ps better than sign-off at FF (+0.55 ps on
+``s_axis_tdata[53]``) and 6.6 ps better at SS. Commit f724b62 therefore
+adds a step to the routed ECO that puts a buffer before the register on
+each path from an input port under 12 ps of hold in the flow's timer; run
+R35 routed it.
+
+The record miss is the wire length, 2.1% under Release 1.3's, whose
+figures ``runs/signoff.csv`` holds; the bound is 2%. The new RTL
+synthesizes 2,964 fewer cells (154,272 against 157,236 in sign-off's
+count), and the new layout's wires are shorter. The file is renewed by a
+``--record`` run on run R35's database.
+
+7. Not run
+==========
+
+``make handoff`` was not run on R34's database, and no ECO was run on
+it by hand.

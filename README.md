@@ -16,19 +16,22 @@ Status of main: **not signed off.** Main changes the RTL after Release
 1.4 to mend two faults (section RTL freeze): commit 6971963 for a short
 `rst_n` pulse and commits aa6392c to f34e190 for the detector at 16
 lanes. Run R34, `make signoff` at 12 threads from an empty build folder
-on commit f34e190 (moved to commit 2ebf3cf, whose RTL, constraints and
-flow are the same, before its sign-off stage), routed the block with no
-marker after 7 passes (router peak 28.8 GB, no swap), and its routed ECO
-read setup +1.55 ps at SS in the flow's timer. Its `signoff run` had
-passed lock, size, placement, structure, design, bench, coverage, equiv,
-mutants and crossings when the session ended, before the timing, layout,
-power and gate-level checks and the own checks reported, so main has no
-sign-off verdict; the table below gives the releases' (run record R34). The layouts of runs R32 and
-R33, with the preselection built at 11 lanes, were stopped at -55.1 and
--59.9 ps (run record R32 and R33). The bench, coverage and mutants pass
-on main (`make test`, with `make bench-lanes` at 16 lanes), and `.ci/run`
-from a fresh clone of commit 63828d1 with an empty HOME passed in 21.4
-minutes (1,286 s) beside run R34.
+on commit f34e190, routed the block with no marker after 7 passes
+(router peak 28.8 GB, no swap), and its sign-off stage, run to its end
+on commit 79ec8a0 (the same RTL, constraints and flow) in the next
+session, gave SIGNOFF FAIL on two checks: slack, on hold from the sample
+input `s_axis_tdata[53]` to its port register (-5.2 ps at FF, -2.0 ps at
+SS, 4 endpoints at FF), and record, on the wire length (848,884 um, 2.1%
+under the recorded 867,448 um). Setup at SS was +1.55 ps, and every own
+check passed (run record R34). Commit f724b62 adds to the routed ECO a
+buffer before the register on each input path under 12 ps of hold in
+the flow's timer; run R35, `make signoff` from a fresh clone, runs it.
+The layouts of runs R32 and R33, with the preselection built at 11
+lanes, were stopped at -55.1 and -59.9 ps (run record R32 and R33). The
+bench, coverage and mutants pass on main (`make test`, with `make
+bench-lanes` at 16 lanes), and `.ci/run` from a fresh clone of commit
+63828d1 with an empty HOME passed in 21.4 minutes (1,286 s) beside run
+R34.
 
 Release 1.4 is commit e452073, tagged `v1.4`, and stays **signed off**.
 Its release run R31 is `make signoff` at 12 threads from a fresh clone of
@@ -350,11 +353,19 @@ lanes the synthesis of commit f34e190 has 154,278 cells (run R34).
   `scan_in_6_delay`, which is named like its driver, so that the flow's
   timer finds no wire for it in the extraction file (STA-1652) until the
   ECO renames it. On `s_axis_tdata[99]`, whose nets are not named like
-  an instance, the two agree within 0.1 ps (+7.67 and +7.58 ps); the
-  other ports were not compared one by one. The flow is
-  pessimistic there, so it does not hide a miss; nets named like an
-  instance also made the ECO slow two flops that sign-off did not need
-  slowed (run record R30, section 4).
+  an instance, the two agreed within 0.1 ps on R29's database (+7.67
+  and +7.58 ps); nets named like an instance also made the ECO slow two
+  flops that sign-off did not need slowed (run record R30, section 4).
+  On run R34's database the flow's timer read the sample inputs 5.8 ps
+  better than sign-off at FF and 6.6 ps better at SS, in the same order
+  (`s_axis_tdata[53]`: +0.55 ps in the flow, -5.2 ps at sign-off; run
+  record R34, section 6), so on those inputs the flow can hide a miss of
+  up to about 6 ps. Since commit f724b62 the routed ECO buffers every
+  path from an input port under 12 ps in the flow's timer
+  (`ECO_INPUT_HOLD_MARGIN`) and passes over paths through a net named
+  like an instance; where the flow reads worse than sign-off on other
+  inputs, or better by more than 12 ps, that margin does not hold. The
+  cause of the 5.8 ps was not traced.
 - The hand-off GDS leaves out the flow's 4 placement-blockage shapes on
   layer 31/0, which the kit's layer table does not name (run records
   R10 hand-off views, R20 and R21).
@@ -381,7 +392,7 @@ section 5).
 | `make synth floorplan place` | The flow to a placed database under `build/icov/` |
 | `make global-place` | The flow to global placement as CI runs it, without the placer's timing and routability modes, in flow variant `base_gp`, to `build/icov/global_placed.odb` |
 | `make cts route finish` | Scan chains and clock tree, routing (detailed routing by `flow/detail_route.tcl`, its first three passes in clips of `ROUTE_CLIP_SIZE` cells), and the final database with its GDS |
-| `make eco` | The routed ECO stage in flow variant `base_eco`: a faster threshold voltage for drivers near their slew limit and for cells on paths short of the setup margin, a slower one for cells on register paths short of the hold margin (no wire changes), setup and hold repair with routing of the change (off while `ECO_REPAIR = 0`), fill, net names, final report and GDS |
+| `make eco` | The routed ECO stage in flow variant `base_eco`: a faster threshold voltage for drivers near their slew limit and for cells on paths short of the setup margin, a slower one for cells on register paths short of the hold margin (no wire changes), a buffer before the register on each path from an input port short of the input hold margin (its nets routed again), setup and hold repair with routing of the change (off while `ECO_REPAIR = 0`), fill, net names, final report and GDS |
 | `make signoff` | The whole `signoff run` on the block after its ECO, then every own check; fails at the end on any miss |
 | `make handoff` | For the chip: GDS and LEF abstract of the L, a late and an early Liberty timing view and SPEF at SS, TT and FF, the netlist, and one SDC for each mode with its clock references resolved, under `build/icov/handoff/` |
 | `make handoff-check` | Reads each view back: the LEF against the GDS, the late and early timing views against the netlist and SPEF at SS and FF, and the netlist, SPEF and each SDC in OpenSTA |
