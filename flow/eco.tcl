@@ -439,6 +439,14 @@ proc icov_input_hold {margin floor cell limit} {
     return $inserted
 }
 
+# The threshold-voltage swaps above leave the estimator with nets whose
+# parasitics it marks invalid, and insert_buffer then stops with EST-0104
+# (run R35, first try). The estimates are made again and the extraction
+# read over them, as at the start.
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_start.spef
+}
 set input_buffers [icov_input_hold $::env(ECO_INPUT_HOLD_MARGIN) \
     $::env(ECO_HOLD_VT_SETUP_FLOOR) $::env(ECO_INPUT_HOLD_CELL) 60]
 puts "eco: [llength $input_buffers] buffers inserted for input hold"
