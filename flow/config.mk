@@ -190,12 +190,11 @@ export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_VT_MARGIN = 12
 export ECO_HOLD_VT_SETUP_FLOOR = 50
 
-# Paths from input ports under this hold slack in ps at any corner get a
-# buffer of this cell before their register (flow/eco.tcl, hold of input
-# ports by buffer). On run R34's sample inputs the flow's timer read hold
-# 5.8 ps better than sign-off at FF and 6.6 ps at SS.
+# Paths from input ports under this hold slack in ps at any corner take the
+# slower flavour of their cells (flow/eco.tcl, hold of input ports by
+# threshold voltage). On run R34's sample inputs the flow's timer read
+# hold 5.8 ps better than sign-off at FF and 6.6 ps at SS.
 export ECO_INPUT_HOLD_MARGIN = 12
-export ECO_INPUT_HOLD_CELL = BUFx2_ASAP7_75t_R
 
 # The repair is left off. In run R13 it added 2 hold buffers and resized 2
 # cells, and the router then stopped with DRT-1231 on

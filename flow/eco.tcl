@@ -322,47 +322,26 @@ report_worst_slack -min
 report_tns
 
 # ----------------------------------------------------------------------------
-# Repair
-# ----------------------------------------------------------------------------
-
-# The incremental global route starts only now. While it runs, every net of
-# a cell whose master changes loses its wires at its end: in run R16 the
-# three setup swaps above, made inside it, left 17 nets with no wire, and
-# sign-off's LVS and extraction failed on them.
-global_route -start_incremental
-
-# Setup is repaired by sizing only. Moves that rebuffer or clone build their
-# nets from the global routes, which the database holds incompletely after
-# detailed routing (RSZ-0074).
-# ECO_REPAIR = 0 leaves the block's cells as routed, for the fill and the
-# net names below.
-if {$::env(ECO_REPAIR)} {
-    repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 200 \
-        -sequence "sizeup,vt_swap" -skip_pin_swap -skip_gate_cloning \
-        -skip_buffering -skip_buffer_removal -skip_last_gasp -verbose
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10 -verbose
-}
-
-# ----------------------------------------------------------------------------
-# Hold of input ports by buffer
+# Hold of input ports by threshold voltage
 # ----------------------------------------------------------------------------
 
 # A path from an input port whose hold slack at any corner is under
-# ECO_INPUT_HOLD_MARGIN ps gets a buffer (ECO_INPUT_HOLD_CELL) before its
-# register's data pin, placed at the pin, worst path first and at most two
-# on one endpoint. Threshold voltage alone was not enough: on run R34's
-# block the sign-off command read s_axis_tdata[53] at -5.2 ps at FF, and a
-# slower flavour of its port buffer gave about 3 ps. On those sample inputs
-# this timer read 5.8 ps better than sign-off at FF and 6.6 ps at SS, so the
-# margin is kept above that. A path that crosses a net named like an
-# instance is passed over, since the extraction file holds no parasitics for
-# such a net until it is renamed below, and this timer reads it too short
-# (run record R30, section 5: scan_in[6] -16.8 ps here, +8.2 ps at
-# sign-off). A register whose data pin has less than
-# ECO_HOLD_VT_SETUP_FLOOR ps of setup slack takes no buffer. Search and
-# insertion run inside the incremental global route, so that the new nets
-# get global routes; their wires and those of the nets they split are
-# removed and routed again below.
+# ECO_INPUT_HOLD_MARGIN ps takes the slower flavour of every cell on it
+# that has one, its port buffer and its port register, worst path first;
+# this keeps every wire. On run R34's block the sign-off command read
+# s_axis_tdata[53] at -5.2 ps at FF. In a probe on that block's sign-off
+# database the slower port buffer alone gave about 3 ps there, and the
+# slower port buffer and port register together raised the worst input
+# path at FF from -5.2 to +0.3 ps. This timer read those sample inputs
+# 5.8 ps better than sign-off at FF and 6.6 ps at SS, in the same order,
+# so the margin is kept above that. A path that crosses a net named like
+# an instance is passed over, since the extraction file holds no
+# parasitics for such a net until it is renamed below, and this timer
+# reads it too short (run record R30, section 5: scan_in[6] -16.8 ps here,
+# +8.2 ps at sign-off). A swap that lowers the block's worst setup slack
+# is undone. Buffers were tried first (commit f724b62): the router's own
+# command then needed more than the machine's 47 GB in its first pass
+# (run R35, first ECO).
 proc icov_named_like_instance {path} {
     set block [ord::get_db_block]
     foreach point [get_property $path points] {
@@ -378,17 +357,14 @@ proc icov_named_like_instance {path} {
     return ""
 }
 
-proc icov_input_hold {margin floor cell limit} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
+proc icov_input_hold_by_vt {margin limit} {
     set inputs [dict create]
     foreach port [all_inputs] {
         dict set inputs [get_full_name $port] 1
     }
-    set inserted {}
+    set swapped {}
     set passed {}
-    set count [dict create]
-    while {[llength $inserted] < $limit} {
+    while {[llength $swapped] < $limit} {
         set paths [find_timing_paths -path_delay min \
                        -group_path_count 5000 -endpoint_path_count 1 \
                        -sort_by_slack -slack_max $margin]
@@ -412,46 +388,74 @@ proc icov_input_hold {margin floor cell limit} {
             puts "eco: input hold [format %.2f $slack] ps from $start at $endpoint passed over, net $named has no extracted parasitics here"
             continue
         }
-        set pin [get_pins $endpoint]
-        set setup [get_property $pin slack_max]
-        if {$setup < $floor} {
+        # The path's cells are read before any other timing query
+        set cells {}
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {![$pin is_top_level_port]} {
+                set name [[sta::sta_to_db_inst [$pin instance]] getName]
+                if {$name ni $cells} {
+                    lappend cells $name
+                }
+            }
+        }
+        set changed {}
+        foreach name $cells {
+            set master [[[[ord::get_db_block] findInst $name] getMaster] getName]
+            set slower [icov_slower_vt $master]
+            if {$slower eq "" || [[ord::get_db] findMaster $slower] eq "NULL"} {
+                continue
+            }
+            set worst_setup [sta::worst_slack_cmd max]
+            replace_cell $name $slower
+            if {[sta::worst_slack_cmd max] < $worst_setup} {
+                replace_cell $name $master
+                puts "eco: input hold at $endpoint, $name $master -> $slower undone, it lowered the worst setup slack"
+                continue
+            }
+            lappend changed "$name $master -> $slower"
+            lappend swapped $name
+        }
+        if {![llength $changed]} {
             lappend passed $endpoint
-            puts "eco: input hold [format %.2f $slack] ps from $start at $endpoint passed over, setup slack [format %.1f $setup] ps"
+            puts "eco: input hold [format %.2f $slack] ps from $start at $endpoint, no cell on the path has a slower flavour"
             continue
         }
-        if {[dict exists $count $endpoint] && [dict get $count $endpoint] >= 2} {
-            lappend passed $endpoint
-            puts "eco: input hold [format %.2f $slack] ps from $start at $endpoint stays short after two buffers"
-            continue
-        }
-        dict incr count $endpoint
-        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-        insert_buffer -buffer_cell $cell -load_pins $pin \
-            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-            -buffer_name icov_input_hold -net_name icov_input_hold
-        lappend inserted $endpoint
         set after [get_property [lindex [find_timing_paths -path_delay min -to [get_pins $endpoint] -group_path_count 1] 0] slack]
-        puts "eco: input hold [format %.2f $slack] -> [format %.2f $after] ps from $start at $endpoint, one $cell (setup slack [format %.1f $setup] ps)"
+        puts "eco: input hold [format %.2f $slack] -> [format %.2f $after] ps from $start at $endpoint, [join $changed {, }]"
     }
     if {[llength $passed]} {
         puts "eco: [llength $passed] input endpoints stay short of the $margin ps hold margin"
     }
-    return $inserted
+    return $swapped
 }
 
-# The threshold-voltage swaps above leave the estimator with nets whose
-# parasitics it marks invalid, and insert_buffer then stops with EST-0104
-# (run R35, first try). The estimates are made again and the extraction
-# read over them, as at the start.
-estimate_parasitics -placement
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_start.spef
-}
-set input_buffers [icov_input_hold $::env(ECO_INPUT_HOLD_MARGIN) \
-    $::env(ECO_HOLD_VT_SETUP_FLOOR) $::env(ECO_INPUT_HOLD_CELL) 60]
-puts "eco: [llength $input_buffers] buffers inserted for input hold"
+set input_swaps [icov_input_hold_by_vt $::env(ECO_INPUT_HOLD_MARGIN) 200]
+puts "eco: [llength $input_swaps] cells took a slower threshold voltage for input hold"
 report_worst_slack -max
 report_worst_slack -min
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# The incremental global route starts only now. While it runs, every net of
+# a cell whose master changes loses its wires at its end: in run R16 the
+# three setup swaps above, made inside it, left 17 nets with no wire, and
+# sign-off's LVS and extraction failed on them.
+global_route -start_incremental
+
+# Setup is repaired by sizing only. Moves that rebuffer or clone build their
+# nets from the global routes, which the database holds incompletely after
+# detailed routing (RSZ-0074).
+# ECO_REPAIR = 0 leaves the block's cells as routed, for the fill and the
+# net names below.
+if {$::env(ECO_REPAIR)} {
+    repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 200 \
+        -sequence "sizeup,vt_swap" -skip_pin_swap -skip_gate_cloning \
+        -skip_buffering -skip_buffer_removal -skip_last_gasp -verbose
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10 -verbose
+}
 
 # ----------------------------------------------------------------------------
 # Legalize new and resized cells only
