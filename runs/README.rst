@@ -12,7 +12,7 @@ estimated from placement and ideal clocks for a placed run, and from the
 global route with the clock tree for runs R06 and R09. Run R10's slack is
 the sign-off command's, with its own extraction, R11's is the flow's
 after repair at the tree, with placement estimates, and R12's comes from
-the global route. R13's, R15's, R16's, R17's, R20's, R21's, R25's, R28's, R29's, R30's and R31's figures are the sign-off command's. R32's and R33's are the flow's, after its repair at global route and at the tree, and R34's the flow's after its routed ECO. Hold is timed only
+the global route. R13's, R15's, R16's, R17's, R20's, R21's, R25's, R28's, R29's, R30's and R31's figures are the sign-off command's. R32's and R33's are the flow's, after its repair at global route and at the tree, and R34's and R35's the sign-off command's. Hold is timed only
 after the tree. The DRC column is the router's marker count after its last
 pass.
 
@@ -21,11 +21,14 @@ database, and have a record of their own (R10 hand-off views). Run R23
 wrote them again on R20's database with an early (minimum-delay) Liberty
 view at each corner beside the late one.
 
-``signoff.csv`` in this folder is generated: ``signoff run --record``
-wrote it from a whole run of its own on R29's database, the release run
-of Release 1.3 (run record R29, section 7), and the command's check
-``record`` holds later runs to it. Before that it held the figures of a
-whole run of its own on R25's database (run record R25, section 7), and
+``signoff.csv`` in this folder is generated: ``signoff run --record``,
+with ``--only`` the checks whose figures it holds, wrote it on R34's
+database, whose stages up to the finished block run R35 repeats (run
+record R34, section 6; its hold figure is R34's -5.2 ps, before R35's
+ECO), and the command's check ``record`` holds later runs to it. Before
+that it held the figures of a whole run of its own on R29's database,
+the release run of Release 1.3 (run record R29, section 7), and before
+that those of a whole run of its own on R25's database (run record R25, section 7), and
 before that those of a second whole run on R16's database (run record
 R16, section 6).
 
@@ -208,10 +211,23 @@ R16, section 6).
                        47.9 ps of clock
                        skew in a lane's
                        adder path
-   R34   f34e190       routed ECO,        +1.6       \-         \-     0 at global route 0      \-
-                       sign-off not run
-                       (session ended):
-                       mended RTL,
-                       preselection at
-                       16 lanes only
+   R34   f34e190       make signoff:      +1.6       0.00       -5.2   0 at global route 0      23,838
+                       SIGNOFF FAIL on    (signoff)  (signoff)  at FF
+                       slack (hold from
+                       s_axis_tdata[53])
+                       and record (wire
+                       length); mended
+                       RTL, preselection
+                       at 16 lanes only;
+                       own checks pass
+   R35   f34e190       make signoff from  +1.6       0.00       +0.3   0 at global route 0      23,838
+                       a fresh clone,     (signoff)  (signoff)  at FF
+                       R34's databases
+                       to the finished
+                       block, ECO with
+                       input hold by
+                       threshold voltage
+                       (third try):
+                       SIGNOFF PASS,
+                       own checks pass
    ===== ============= ================== ========== ========== ====== ================= ====== ==================

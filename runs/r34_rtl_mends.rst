@@ -131,8 +131,13 @@ R35 routed it.
 The record miss is the wire length, 2.1% under Release 1.3's, whose
 figures ``runs/signoff.csv`` holds; the bound is 2%. The new RTL
 synthesizes 2,964 fewer cells (154,272 against 157,236 in sign-off's
-count), and the new layout's wires are shorter. The file is renewed by a
-``--record`` run on run R35's database.
+count), and the new layout's wires are shorter. ``signoff run
+--record`` with ``--only size,placement,routing,power,parasitics,slack,
+constrained,exceptions,bench``, the checks whose figures the file holds,
+ran on R34's database from about 07:52 to 08:38 and rewrote the file
+(commit 09a88c6); its own verdict was SIGNOFF FAIL on slack, the same
+hold miss. Its figures are R34's: they hold for run R35, whose databases
+up to the finished block are R34's, except where R35's ECO moves them.
 
 7. Not run
 ==========
