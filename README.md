@@ -246,7 +246,11 @@ lanes the synthesis of commit f34e190 has 154,278 cells (run R34).
 
 ## Open items
 
-- Nothing is open in sign-off. The margins are small: setup +7.0 ps at SS
+- Nothing is open in sign-off. Main's block (run R35) has the thinnest
+  margins yet: setup +1.6 ps at SS and hold +0.3 ps at FF, the latter on
+  sample inputs against their budget after the ECO's threshold-voltage
+  step, five of whose paths have no slower flavour left (run record R35).
+  The releases' margins are small too: setup +7.0 ps at SS
   and hold +7.2 ps at FF in Releases 1.1 and 1.2 (runs R20, R21 and
   R25), +8.1 and
   +8.3 ps in Release 1.0 (runs R16 and R17), and +9.7 and +5.6 ps in
