@@ -293,8 +293,8 @@ lanes the synthesis of commit f34e190 has 154,278 cells (run R34).
   a thread count other than 12, routing with `ROUTE_CLIP_SIZE = 0`
   through `flow/detail_route.tcl` or with clips other than 14, flat
   timing of the block inside a chip, and a `signoff run --record`, so
-  `runs/signoff.csv` holds Release 1.3's figures (its hold slack 0.005612
-  ns against Release 1.4's 0.007579 ns).
+  the record file at Release 1.4's commit holds Release 1.3's figures
+  (its hold slack 0.005612 ns against Release 1.4's 0.007579 ns).
 - The design is about three times the plan's 50,000 cells (run record R01);
   11 lanes is the count nearest the target and is the planned size.
 - At 11 lanes a subband whose last correlation batch has 9 or 10 eligible
@@ -367,10 +367,10 @@ lanes the synthesis of commit f34e190 has 154,278 cells (run R34).
   better than sign-off at FF and 6.6 ps better at SS, in the same order
   (`s_axis_tdata[53]`: +0.55 ps in the flow, -5.2 ps at sign-off; run
   record R34, section 6), so on those inputs the flow can hide a miss of
-  up to about 6 ps. Since commit f724b62 the routed ECO buffers every
-  path from an input port under 12 ps in the flow's timer
-  (`ECO_INPUT_HOLD_MARGIN`) and passes over paths through a net named
-  like an instance; where the flow reads worse than sign-off on other
+  up to about 6 ps. The routed ECO gives every path from an input port
+  under 12 ps in the flow's timer (`ECO_INPUT_HOLD_MARGIN`) the slower
+  threshold voltage of its cells and passes over paths through a net
+  named like an instance; where the flow reads worse than sign-off on other
   inputs, or better by more than 12 ps, that margin does not hold. The
   cause of the 5.8 ps was not traced.
 - The hand-off GDS leaves out the flow's 4 placement-blockage shapes on
@@ -399,7 +399,7 @@ section 5).
 | `make synth floorplan place` | The flow to a placed database under `build/icov/` |
 | `make global-place` | The flow to global placement as CI runs it, without the placer's timing and routability modes, in flow variant `base_gp`, to `build/icov/global_placed.odb` |
 | `make cts route finish` | Scan chains and clock tree, routing (detailed routing by `flow/detail_route.tcl`, its first three passes in clips of `ROUTE_CLIP_SIZE` cells), and the final database with its GDS |
-| `make eco` | The routed ECO stage in flow variant `base_eco`: a faster threshold voltage for drivers near their slew limit and for cells on paths short of the setup margin, a slower one for cells on register paths short of the hold margin (no wire changes), a buffer before the register on each path from an input port short of the input hold margin (its nets routed again), setup and hold repair with routing of the change (off while `ECO_REPAIR = 0`), fill, net names, final report and GDS |
+| `make eco` | The routed ECO stage in flow variant `base_eco`: a faster threshold voltage for drivers near their slew limit and for cells on paths short of the setup margin, a slower one for cells on register paths short of the hold margin (no wire changes), a slower one for the cells of each path from an input port short of the input hold margin, setup and hold repair with routing of the change (off while `ECO_REPAIR = 0`), fill, net names, final report and GDS |
 | `make signoff` | The whole `signoff run` on the block after its ECO, then every own check; fails at the end on any miss |
 | `make handoff` | For the chip: GDS and LEF abstract of the L, a late and an early Liberty timing view and SPEF at SS, TT and FF, the netlist, and one SDC for each mode with its clock references resolved, under `build/icov/handoff/` |
 | `make handoff-check` | Reads each view back: the LEF against the GDS, the late and early timing views against the netlist and SPEF at SS and FF, and the netlist, SPEF and each SDC in OpenSTA |
